@@ -184,7 +184,7 @@ With ``test_mode`` high the synchronisers are bypassed and each domain is held i
 Register port
 -------------
 
-The register port is a four-phase handshake on ``cfg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls afterwards. The next request may start once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and keeps the result of the last access (zero after a write) until the next access completes. An access takes about 3 ``cfg_clk`` cycles and 4 ``core_clk`` cycles each way.
+The register port is a four-phase handshake on ``cfg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls afterwards. The next request may start once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. It changes only while a request waits for its acknowledge, so it keeps the result of the last access (zero after a write) from the rise of ``reg_ack`` until the next request. A core reset clears it to zero. An access takes about 3 ``cfg_clk`` cycles and 4 ``core_clk`` cycles each way.
 
 - A write to an address that is not in the map, or to a read-only register, is acknowledged and has no effect. A read of such an address returns zero.
 - A request that is high while the core domain is in reset is served after that reset ends. A write that was pending when a core reset started can therefore be performed twice. Every register write is idempotent.

@@ -112,7 +112,7 @@ A live sample with flag 0 clear adds to the word of each corner c:
 - Q field: (Q * w[c] + 4096) >>> 13, in 24 bits
 - weight field: (w[c] + 16) >> 5, in 16 bits
 
-Each field wraps modulo its width. A sample with flag 0 set is counted for its position and adds nothing. Each contribution lies in -1,024 to 1,023 and each weight contribution in 0 to 8. An 80x80 cell gathers at most the weight of 6,400 full samples, and rounding adds at most half a unit a sample over the 25,600 samples that reach a node. The I and Q sums therefore stay within 6,566,400 of zero and the weight sum within 64,000, so nothing wraps at the 1280x960 frame. A cell of more than 6,400 pixels is outside this bound and its sums can wrap.
+Each field wraps modulo its width. A sample with flag 0 set is counted for its position and adds nothing. Each contribution lies in -1,024 to 1,024 and each weight contribution in 0 to 8. An 80x80 cell gathers at most the weight of 6,400 full samples, 1,638,400 weight units, and the rounding of the weights adds at most half a unit for each of the 25,600 samples that reach a node, 1,651,200 in all. The rounding of the contributions adds at most another half unit a sample. The I and Q sums therefore stay within 4 x 1,651,200 + 12,800 = 6,617,600 of zero, against 8,388,607 for 24 bits, and the weight sum within 1,651,200 / 32 + 12,800 = 64,400, against 65,535, so nothing wraps at the 1280x960 frame. A cell of more than 6,400 pixels is outside this bound and its sums can wrap.
 
 Blur
 ~~~~
