@@ -156,9 +156,9 @@ The four corners of a sample always have four parities, so each of the four spla
    * - 0
      - request registered
    * - 1
-     - the SRAM takes the read address, formed from the request register; the contributions I*w, Q*w and the weight eighths are registered
+     - the SRAM takes the read address, formed from the request register; the products I*w and Q*w are registered in carry-save form
    * - 2
-     - SRAM read data registered (bank data register)
+     - SRAM read data registered (bank data register); the rounded contributions and the weight eighths registered
    * - 3
      - sum registered in the bank's write-data register, with the write address: the bank data, or the sum of the previous request when it wrote the same word, plus the contribution
    * - 4

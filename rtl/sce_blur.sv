@@ -157,12 +157,15 @@ module sce_blur
   logic [2:0] fetch_pair;
   logic       fetch_vertical;
   logic       fetch_odd;
+  logic [1:0] even_parity;
+  logic [1:0] odd_parity;
   logic       fetch_bin;
   logic       fetch_first;
   logic       fetch_last;
   logic [2:0] arrive_pair;
   logic       arrive_vertical;
-  logic       arrive_odd;
+  logic [7:0] arrive_even_select;  // one-hot bank of the even entry
+  logic [7:0] arrive_odd_select;   // one-hot bank of the odd entry
   logic       arrive_bin;
   logic       arrive_first;
   logic       arrive_last;
@@ -178,6 +181,9 @@ module sce_blur
       arrive_valid <= fetch_valid;
     end
   end
+
+  assign even_parity = fetch_vertical ? {1'b0, fetch_odd} : {fetch_odd, 1'b0};
+  assign odd_parity = fetch_vertical ? {1'b1, fetch_odd} : {fetch_odd, 1'b1};
 
   always_ff @(posedge sequence_clk) begin
     if (vertical) begin
@@ -204,15 +210,14 @@ module sce_blur
 
     arrive_pair <= fetch_pair;
     arrive_vertical <= fetch_vertical;
-    arrive_odd <= fetch_odd;
+    arrive_even_select <= 8'b1 << {buffer, even_parity};
+    arrive_odd_select <= 8'b1 << {buffer, odd_parity};
     arrive_bin <= fetch_bin;
     arrive_first <= fetch_first;
     arrive_last <= fetch_last;
   end
 
   // LINE BUFFER
-  logic [1:0]                                even_parity;
-  logic [1:0]                                odd_parity;
   logic [WORD_BITS-1:0]                      even_word;
   logic [WORD_BITS-1:0]                      odd_word;
   logic [MAC_LANES-1:0]                      chain_valid;
@@ -224,10 +229,15 @@ module sce_blur
   logic [MAC_LANES-1:0][3:0]                 chain_offset;
   logic [MAC_LANES-1:0][WORD_BITS-1:0]       tap_data;
 
-  assign even_parity = arrive_vertical ? {1'b0, arrive_odd} : {arrive_odd, 1'b0};
-  assign odd_parity = arrive_vertical ? {1'b1, arrive_odd} : {arrive_odd, 1'b1};
-  assign even_word = bank_data[{buffer, even_parity}];
-  assign odd_word = bank_data[{buffer, odd_parity}];
+  always_comb begin
+    even_word = '0;
+    odd_word = '0;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      even_word |= bank_data[bank] & {WORD_BITS{arrive_even_select[bank]}};
+      odd_word |= bank_data[bank] & {WORD_BITS{arrive_odd_select[bank]}};
+    end
+  end
 
   sce_line_buffer u_line_buffer (
     .clk          (clk),
@@ -246,7 +256,8 @@ module sce_blur
   // Every word is read once in the row pass, so the totals are taken there.
   logic                  pair_clk;
   logic                  pair_valid;
-  logic [WSUM_BITS:0]    pair_weight;
+  logic [WSUM_BITS-1:0]  pair_even_weight;
+  logic [WSUM_BITS-1:0]  pair_odd_weight;
   logic                  pair_first;
   logic                  pair_last;
   logic                  pair_bin;
@@ -271,13 +282,14 @@ module sce_blur
   end
 
   always_ff @(posedge pair_clk) begin
-    pair_weight <= (WSUM_BITS+1)'(even_word[WORD_BITS-1:2*ACC_BITS]) + (WSUM_BITS+1)'(odd_word[WORD_BITS-1:2*ACC_BITS]);
+    pair_even_weight <= even_word[WORD_BITS-1:2*ACC_BITS];
+    pair_odd_weight <= odd_word[WORD_BITS-1:2*ACC_BITS];
     pair_first <= arrive_first;
     pair_last <= arrive_last;
     pair_bin <= arrive_bin;
   end
 
-  assign next_total = (pair_first ? '0 : running_total) + TOTAL_BITS'(pair_weight);
+  assign next_total = (pair_first ? '0 : running_total) + TOTAL_BITS'(pair_even_weight) + TOTAL_BITS'(pair_odd_weight);
 
   sce_clock_gate u_running_gate (
     .clk       (clk),
