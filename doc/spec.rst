@@ -388,7 +388,7 @@ Sizes
 
 Each level is sized from its scan netlist, with the SRAM hold buffers and an allowance for tree and repair growth, and corrected once after the first full pass.
 
-- Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The first estimate of 24,000 cells of about 0.10 um2 on average with scan flip-flops gives 2,400 um2, plus about 2,900 hold buffers (five for each of the 584 bank inputs, 0.044 um2 each, 130 um2) and 15% growth for the tree and repair (380 um2). At 52% the core is (2,889 + 2,910) / 0.52 = 11,150 um2, which the 94 um width reaches at a height of about 119 um. The pass-through needs a gap of at least 9 um between the second and third banks, which four banks of 21.6 um with their halos leave at that height.
+- Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it). With about 2,900 hold buffers (five for each of the 584 bank inputs, 130 um2), 15% growth for the tree and repair and 70 um2 of taps, cells, taps and banks come to 9,440 um2, which is 52% of a 91.8 x 198.7 um core. The partition is therefore 94 x 203.04 um, with the core edges on the 2.16 um grid of rows and M4 tracks. The pass-through gap of at least 9 um between the second and third banks is easily left at that height.
 - Top: about 12,000 cells of 0.10 um2 with 15% growth give 1,380 um2, and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2. At 54% the strip is 7,760 um2, 400 um wide and about 20 um tall, which also holds the macros turned (16.72 um tall). The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates

@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+BUILD := build
+SIGNOFF := signoff run
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+include flow/sce_part.mk
+-include flow/sce.mk
+
+.PHONY: lanes3-synth help ci lint bench bench-sce bench-sce_part model-test lanes3 early early-sce early-sce_part
+
+help:
+	@echo "ci            what CI runs on every landing"
+	@echo "bench         sign-off lock, design and bench checks of both levels"
+	@echo "model-test    reference model on a full-size sub-frame"
+	@echo "lanes3        latency and rate runs with three MAC lanes, on a patched copy"
+	@echo "sce_part-place, sce-synth, early, check-floorplan: flow stages and early checks"
+
+# RTL AND BENCH
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module sce scripts/lint_kit.vlt \
+	  rtl/sce_pkg.sv $(filter-out rtl/sce_pkg.sv,$(wildcard rtl/*.sv)) rtl/models/*.sv $(KIT_CELL_MODELS)
+
+bench: bench-sce_part bench-sce
+
+bench-sce_part:
+	$(SIGNOFF) signoff/sce_part.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/sce_part.bench
+
+bench-sce:
+	$(SIGNOFF) signoff/sce.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/sce.bench
+
+model-test:
+	mkdir -p $(BUILD)/model_test
+	verilator --binary --timing -j 4 -O2 -Wno-fatal --top-module sce_model_test \
+	  --Mdir $(BUILD)/model_test model/sce_model_pkg.sv tb/sce_model_test.sv
+	$(BUILD)/model_test/Vsce_model_test | tee $(BUILD)/model_test/run.log
+	grep -qx "BENCH PASS" $(BUILD)/model_test/run.log
+	! grep -q "BENCH FAIL" $(BUILD)/model_test/run.log
+
+# Three lanes: the package is patched in a copy, since the bench may not override parameters
+lanes3:
+	rm -rf $(BUILD)/lanes3 && mkdir -p $(BUILD)/lanes3
+	cp -r rtl tb model $(BUILD)/lanes3/
+	sed -i 's/localparam int MAC_LANES = 4;/localparam int MAC_LANES = 3;/' $(BUILD)/lanes3/rtl/sce_pkg.sv
+	grep -q "MAC_LANES = 3;" $(BUILD)/lanes3/rtl/sce_pkg.sv
+	cd $(BUILD)/lanes3 && verilator --binary --timing -j 4 -O2 -Wno-fatal --top-module sce_tb --Mdir obj \
+	  $(shell python3 -c 'import json; d=json.load(open("designs/sce.json")); print(" ".join(d["files"] + d["bench"]["files"]))')\
+	  $(KIT_CELL_MODELS)
+	cd $(BUILD)/lanes3 && for run in +test=latency +test=workload; do \
+	  obj/Vsce_tb $$run +period_ns=0.909 > run.log; cat run.log >> lanes3.log; grep -qx "BENCH PASS" run.log; ! grep -q "BENCH FAIL" run.log; done
+	grep FIGURE $(BUILD)/lanes3/lanes3.log
+
+# EARLY SIGN-OFF
+early: early-sce_part early-sce
+
+early-sce_part: sce_part-place
+	$(SIGNOFF) signoff/sce_part.toml --early $(SCE_PART_PLACED) --out $(BUILD)/signoff/sce_part.early
+
+early-sce: sce-synth
+	$(SIGNOFF) signoff/sce.toml --early $(SCE_SYNTH) --out $(BUILD)/signoff/sce.early
+
+# CI
+ci:
+	scripts/ci.sh
+
+# Partition synthesis at three lanes, for the lane-count choice
+LANES3_BUILD := $(BUILD)/lanes3_synth
+lanes3-synth: $(SCE_PART_LIB)
+	rm -rf $(LANES3_BUILD) && mkdir -p $(LANES3_BUILD)/rtl
+	cp rtl/*.sv $(LANES3_BUILD)/rtl/
+	sed -i 's/localparam int MAC_LANES = 4;/localparam int MAC_LANES = 3;/' $(LANES3_BUILD)/rtl/sce_pkg.sv
+	grep -q "MAC_LANES = 3;" $(LANES3_BUILD)/rtl/sce_pkg.sv
+	cd $(LANES3_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  $(subst $(CURDIR)/$(SCE_PART_BUILD),$(CURDIR)/$(LANES3_BUILD),$(SCE_PART_ORFS_ARGS)) \
+	  SCE_PART_RTL='$(addprefix $(CURDIR)/$(LANES3_BUILD)/,$(SCE_PART_RTL))' SCE_PART_LIB=$(CURDIR)/$(SCE_PART_LIB) NUM_CORES=4 \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	grep -E "cells$$|Chip area" $(LANES3_BUILD)/reports/synth_stat.txt

@@ -1,0 +1,134 @@
+SCE_BUILD := build/sce
+SCE_RTL ?= $(shell python3 flow/scripts/sce_rtl_files.py sce sce_part)
+SCE_SYNTH := $(SCE_BUILD)/results/1_2_yosys.v
+SCE_PLACED := $(SCE_BUILD)/results/3_place.odb
+SCE_EBUF_LIB := $(SCE_BUILD)/lib/fakeram_256x64.lib
+SCE_EBUF_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# Views of the placed partition. A delivered set of views may be named instead,
+# and is then used as it is.
+SCE_PART_ABSTRACT := build/sce_part/abstract
+SCE_PART_VIEWS ?= $(SCE_PART_ABSTRACT)
+SCE_PART_PLACED ?= build/sce_part/results/3_place.odb
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
+# whole list is given on the command line.
+SCE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SCE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/sce/config.mk \
+	WORK_HOME=$(CURDIR)/$(SCE_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(SCE_BUILD)/results \
+	LOG_DIR=$(CURDIR)/$(SCE_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(SCE_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(SCE_BUILD)/objects \
+	NUM_CORES=$(THREADS) \
+	SCE_RTL='$(abspath $(SCE_RTL))' \
+	SCE_PART_VIEWS=$(abspath $(SCE_PART_VIEWS)) \
+	SCE_EBUF_LIB=$(CURDIR)/$(SCE_EBUF_LIB) \
+	DONT_USE_CELLS='$(SCE_DONT_USE)'
+
+# STAGE INPUTS
+SCE_VIEW_FILES = $(addprefix $(SCE_PART_VIEWS)/,sce_part.lef sce_part_slow.lib sce_part_typ.lib sce_part_fast.lib)
+SCE_SYNTH_INPUTS = $(SCE_RTL) $(SCE_VIEW_FILES) $(SCE_EBUF_KIT_LIB) \
+	constraints/sce_func.sdc constraints/sce_shift.sdc flow/sce.mk flow/sce/config.mk \
+	flow/scripts/sce_rtl_files.py flow/scripts/strip_liberty_power.tcl flow/scripts/sce_scan_swap.tcl \
+	flow/scripts/sce_check_sdc.tcl
+SCE_FLOORPLAN_INPUTS = flow/scripts/sce_outline.tcl flow/scripts/sce_pins.tcl flow/scripts/sce_macros.tcl \
+	flow/scripts/sce_macro_check.tcl flow/scripts/sce_tie_cells.tcl flow/scripts/sce_pdn.tcl \
+	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl
+SCE_PLACE_INPUTS = flow/scripts/sce_guides.tcl flow/scripts/sce_scan_stitch.tcl flow/scripts/sce_place_check.tcl \
+	flow/scripts/sce_place_repair.tcl flow/scripts/sce_place_report.tcl
+
+# One check of the constraints of each mode on a database, in a session of its own
+sce_check_modes = for mode in func shift; do \
+	$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_check_sdc.tcl \
+		RUN_LOG_NAME_STEM=$(1)_check_$$mode SCE_CHECK_DB=$(1).odb SCE_CHECK_MODE=$$mode $(2) || exit 1; done
+
+# $(1) stage, $(2) previous stage or empty, $(3) inputs, $(4) result, $(5) commands, $(6) later stages
+define sce_stage
+	@set -e; mkdir -p $(SCE_BUILD); \
+	hash=$$( { cat $(if $(2),$(SCE_BUILD)/$(2).hash) $(3); openroad -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(SCE_BUILD)/$(1).hash 2>/dev/null)" ]; then \
+		echo "sce $(1): inputs unchanged, kept $(4)"; exit 0; fi; \
+	rm -f $(SCE_BUILD)/$(1).hash $(foreach later,$(6),$(SCE_BUILD)/$(later).hash); \
+	start=$$(date +%s); \
+	if ! ( $(5) ); then echo "sce $(1): failed"; exit 1; fi; \
+	echo "$$hash" > $(SCE_BUILD)/$(1).hash; \
+	echo "sce $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# STAGES
+.PHONY: sce-part-abstract sce-synth sce-floorplan sce-place
+
+# Each corner's timing view in a session of its own, from the partition's
+# placed database and configuration.
+SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/sce_part/config.mk \
+	RESULTS_DIR=$(CURDIR)/$(dir $(SCE_PART_PLACED)) \
+	LOG_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \
+	REPORTS_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \
+	OBJECTS_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \
+	NUM_CORES=$(THREADS) \
+	SCE_PART_LIB=$(CURDIR)/$(SCE_PART_LIB) \
+	'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	SCE_PART_ODB=$(abspath $(SCE_PART_PLACED)) \
+	SCE_VIEWS_SDC=$(CURDIR)/$(SCE_PART_ABSTRACT)/views.sdc \
+	SCE_VIEWS_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \
+	run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_part_abstract.tcl
+
+sce-part-abstract: sce_part-place
+	$(call sce_stage,abstract,,$(SCE_PART_PLACED) constraints/sce_part_func.sdc flow/sce_part/config.mk \
+		flow/scripts/sce_part_abstract.tcl,$(SCE_PART_ABSTRACT)/sce_part_fast.lib,\
+		rm -rf $(SCE_PART_ABSTRACT) && mkdir -p $(SCE_PART_ABSTRACT) && \
+		grep -v set_driving_cell constraints/sce_part_func.sdc > $(SCE_PART_ABSTRACT)/views.sdc && \
+		for corner in slow typ fast; do \
+			$(SCE_PART_ABSTRACT_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=$$corner || exit 1; done,synth floorplan place)
+
+sce-synth: $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),sce-part-abstract) $(SCE_EBUF_LIB)
+	$(call sce_stage,synth,$(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),abstract),$(SCE_SYNTH_INPUTS),\
+		$(SCE_BUILD)/results/1_synth.odb,\
+		$(SCE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+		$(call sce_check_modes,1_synth,SCE_CHECK_MATCH_ONLY=1),floorplan place)
+
+sce-floorplan: sce-synth
+	$(call sce_stage,floorplan,synth,$(SCE_FLOORPLAN_INPUTS),$(SCE_BUILD)/results/2_floorplan.odb,\
+		$(SCE_ORFS) do-floorplan,place)
+
+sce-place: sce-floorplan
+	$(call sce_stage,place,floorplan,$(SCE_PLACE_INPUTS),$(SCE_PLACED),\
+		$(SCE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		$(call sce_check_modes,3_3_place_gp) && \
+		$(SCE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,)
+
+# The copy is small and always rebuilt, so it needs no hash of its own.
+.PHONY: $(SCE_EBUF_LIB)
+$(SCE_EBUF_LIB):
+	@mkdir -p $(dir $@)
+	tclsh flow/scripts/strip_liberty_power.tcl $(SCE_EBUF_KIT_LIB) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ROUTING TRIAL
+# One elastic-buffer SRAM with every pin on a net, routed on the top's layers,
+# turned as the strip would need it and upright for comparison.
+.PHONY: sce-ebuf-trial
+sce-ebuf-trial:
+	@rm -rf $(SCE_BUILD)/ebuf_trial && mkdir -p $(SCE_BUILD)/ebuf_trial
+	for orient in R90 MY; do \
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_trial.tcl RUN_LOG_NAME_STEM=ebuf_trial_$$orient \
+			SCE_TRIAL_DIR=$(CURDIR)/$(SCE_BUILD)/ebuf_trial SCE_TRIAL_ORIENT=$$orient || exit 1; done
+	@cat $(SCE_BUILD)/ebuf_trial/result_*.txt
+
+# EARLY DROP
+# Static IR of the placed top from its bumps, with the SRAMs and partitions
+# at estimated power.
+.PHONY: sce-ir-estimate
+sce-ir-estimate: sce-place
+	$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir_estimate
+
+# PICTURE
+.PHONY: sce-place-image
+sce-place-image: sce-place
+	$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_place_image.tcl RUN_LOG_NAME_STEM=3_place_image \
+		SCE_IMAGE_SVG=$(CURDIR)/$(SCE_BUILD)/reports/3_place.svg
+	convert $(SCE_BUILD)/reports/3_place.svg $(SCE_BUILD)/reports/3_place.png

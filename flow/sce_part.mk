@@ -1,0 +1,112 @@
+SCE_PART_THREADS ?= $(or $(THREADS),8)
+SCE_PART_BUILD := build/sce_part
+SCE_PART_PLACED := $(SCE_PART_BUILD)/results/3_place.odb
+SCE_PART_NETLIST := $(SCE_PART_BUILD)/results/1_2_yosys.v
+
+# The partition's sources are the design file's, without the behavioural SRAM model.
+SCE_PART_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/sce_part.json"))["files"] if not f.startswith("rtl/models/")))')
+SCE_PART_LIB := $(SCE_PART_BUILD)/lib/fakeram7_128x64.lib
+SCE_PART_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
+# whole list is given on the command line.
+SCE_PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Settings that the flow's results depend on. They are hashed with each
+# stage's inputs; the thread count is not, since it changes no result.
+SCE_PART_ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/sce_part/config.mk \
+	WORK_HOME=$(CURDIR)/$(SCE_PART_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(SCE_PART_BUILD)/results \
+	LOG_DIR=$(CURDIR)/$(SCE_PART_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(SCE_PART_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(SCE_PART_BUILD)/objects \
+	SCE_PART_RTL='$(abspath $(SCE_PART_RTL))' \
+	SCE_PART_LIB=$(CURDIR)/$(SCE_PART_LIB) \
+	DONT_USE_CELLS='$(SCE_PART_DONT_USE)'
+
+# ORFS runs inside the build folder, where its tools leave their scratch files.
+SCE_PART_ORFS = cd $(SCE_PART_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(SCE_PART_ORFS_ARGS) NUM_CORES=$(SCE_PART_THREADS)
+
+# STAGE INPUTS
+SCE_PART_SYNTH_INPUTS = $(SCE_PART_RTL) constraints/sce_part_func.sdc \
+	flow/sce_part/config.mk $(SCE_PART_KIT_LIB) \
+	flow/scripts/strip_liberty_power.tcl flow/scripts/checks.tcl flow/scripts/scan_chains.tcl \
+	flow/scripts/scan_swap.tcl
+SCE_PART_FLOORPLAN_INPUTS = flow/scripts/checks.tcl flow/scripts/floorplan.tcl \
+	flow/scripts/pdn.tcl flow/scripts/pins.tcl
+SCE_PART_PLACE_INPUTS = flow/scripts/checks.tcl flow/scripts/scan_chains.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/place_repair.tcl flow/scripts/place_report.tcl
+
+# Every session checks the repository out afresh, so file dates mean nothing.
+# A stage keeps the hash of its inputs' content, and of the stage before it,
+# beside its results, and is rerun with every later stage when that changes.
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) result, $(5) ORFS steps,
+# $(6) logs of steps that read the SDC, $(7) later stages
+define sce_part_stage
+	@set -e; mkdir -p $(SCE_PART_BUILD); \
+	for file in $(3); do [ -f $$file ] || { echo "sce_part $(1): $$file is missing"; exit 1; }; done; \
+	hash=$$( { cat $(if $(2),$(SCE_PART_BUILD)/$(2).hash) $(3); echo "$(FLOW_HOME) $(SCE_PART_ORFS_ARGS)"; \
+		openroad -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(SCE_PART_BUILD)/results/$(4) ] && [ "$$hash" = "$$(cat $(SCE_PART_BUILD)/$(1).hash 2>/dev/null)" ]; then \
+		echo "sce_part $(1): inputs unchanged, keeping $(SCE_PART_BUILD)/results/$(4)"; exit 0; fi; \
+	rm -f $(SCE_PART_BUILD)/$(1).hash $(foreach later,$(7),$(SCE_PART_BUILD)/$(later).hash); \
+	start=$$(date +%s); \
+	( $(SCE_PART_ORFS) $(5) ); \
+	for log in $(6); do \
+		if grep -H -E '\[WARNING STA-[0-9]+\] .* not found\.$$' $(SCE_PART_BUILD)/logs/$$log; then \
+			echo "sce_part $(1): a constraint matches nothing"; exit 1; fi; \
+	done; \
+	echo "$$hash" > $(SCE_PART_BUILD)/$(1).hash; \
+	echo "sce_part $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# STAGES
+.PHONY: sce_part-synth sce_part-floorplan sce_part-place
+
+sce_part-synth: $(SCE_PART_LIB)
+	$(call sce_part_stage,synth,,$(SCE_PART_SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,1_synth.log,floorplan place)
+
+sce_part-floorplan: sce_part-synth
+	$(call sce_part_stage,floorplan,synth,$(SCE_PART_FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan,,place)
+
+sce_part-place: sce_part-floorplan
+	$(call sce_part_stage,place,floorplan,$(SCE_PART_PLACE_INPUTS),3_place.odb,do-place,,)
+
+# The copy takes a second, so it is remade on every run and replaced only when it differs.
+.PHONY: $(SCE_PART_LIB)
+$(SCE_PART_LIB):
+	@mkdir -p $(dir $@)
+	@tclsh flow/scripts/strip_liberty_power.tcl $(SCE_PART_KIT_LIB) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# FLOORPLAN CHECK
+# OpenROAD takes no script arguments, so the check reads its inputs from the environment.
+SCE_PART_CHECK = openroad -no_init -no_splash -exit -threads $(SCE_PART_THREADS) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-cases sce_part-check-floorplan sce_part-check-floorplan-cases
+
+check-floorplan: sce_part-check-floorplan
+check-floorplan-cases: sce_part-check-floorplan-cases
+
+sce_part-check-floorplan: sce_part-place
+	FLOORPLAN_DB=$(SCE_PART_PLACED) FLOORPLAN_SETTINGS=flow/sce_part/config.mk $(SCE_PART_CHECK)
+
+# Each case plants one fault, as a database edit (.tcl) or a settings override
+# (.mk), and names the check that must fail on it. The target fails when the
+# check passes a case, or fails it for another reason.
+sce_part-check-floorplan-cases: sce_part-place
+	@set -e; mkdir -p $(SCE_PART_BUILD)/cases; \
+	for file in tests/cases/floorplan_*; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(SCE_PART_BUILD)/cases/$$(basename $$file).log; \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		settings=flow/sce_part/config.mk; fault=; \
+		case $$file in *.tcl) fault=$$file;; *.mk) settings="$$settings $$file";; esac; \
+		if FLOORPLAN_DB=$(SCE_PART_PLACED) FLOORPLAN_SETTINGS="$$settings" FLOORPLAN_FAULT="$$fault" \
+			$(SCE_PART_CHECK) > $$log 2>&1; then \
+			echo "$$file: the check passed it"; exit 1; fi; \
+		if ! grep -q "^FAIL $$expected:" $$log; then \
+			echo "$$file: failed without 'FAIL $$expected', see $$log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "^FAIL $$expected:" $$log)"; \
+	done

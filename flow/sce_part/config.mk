@@ -1,0 +1,64 @@
+# DESIGN
+SCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SCE_SCRIPTS = $(SCE_ROOT)/flow/scripts
+
+export DESIGN_NAME = sce_part
+export DESIGN_NICKNAME = sce_part
+export PLATFORM = asap7
+export VERILOG_FILES = $(SCE_PART_RTL)
+export SDC_FILE = $(SCE_ROOT)/constraints/sce_part_func.sdc
+
+# The post-tree hook re-reads the constraints, and the flow unsets SDC_FILE by then.
+export SCE_PART_SDC = $(SDC_FILE)
+
+# The bank Liberty is a run-time copy without the kit's placeholder power tables.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(SCE_PART_LIB)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flip-flops and clock buffers are LVT and logic may use RVT and SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export POST_SYNTH_TCL = $(SCE_SCRIPTS)/scan_swap.tcl
+
+# FLOORPLAN
+# The height comes from the scan netlist: banks 2,889 um2, cells 5,502 um2,
+# hold buffers 130 um2, 15% growth for the tree and repair and 70 um2 of taps
+# make 9,440 um2, which is 52% of a 91.8 x 198.7 um core. Core edges sit on the
+# 2.16 um grid of rows and M4 tracks.
+export DIE_AREA = 0 0 94 203.04
+export CORE_AREA = 1.08 2.16 92.92 200.88
+export MACRO_PLACEMENT_TCL = $(SCE_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SCE_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(SCE_SCRIPTS)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(SCE_SCRIPTS)/scan_stitch.tcl
+export SCE_PART_PORT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
+export POST_RESIZE_TCL = $(SCE_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(SCE_SCRIPTS)/place_report.tcl
+export SCE_PART_SUPPLY = $(WC_VOLTAGE)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SCE_SCRIPTS)/post_cts.tcl

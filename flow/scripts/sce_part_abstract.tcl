@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# One corner a session: with several loaded, every view would get the slow
+# clock-to-output and hide hold misses at the top.
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} { utl::error FLW 901 "views are written one corner a session, got: $view_corner" }
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SCE_PART_ODB)
+
+# The constraints are the partition's own without set_driving_cell, which
+# write_timing_model would add into every arc.
+read_sdc $::env(SCE_VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set views $::env(SCE_VIEWS_DIR)
+write_timing_model -scene $view_corner -library_name sce_part_$view_corner -cell_name sce_part $views/sce_part_$view_corner.lib
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/sce_part.lef
+}
+utl::info FLW 902 "sce_part views for $view_corner written to $views"

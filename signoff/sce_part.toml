@@ -1,0 +1,53 @@
+include = "signoff/sce_part.limits.toml"
+design = "designs/sce_part.json"
+
+[files]
+synth = "build/sce_part/results/1_2_yosys.v"
+odb = "build/sce_part/results/6_final.odb"
+gds = "build/sce_part/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_part_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# Port budgets from the top's register groups above each spine (the specification's Partition port budgets)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fsbus_in_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fsbus_out_*"
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
