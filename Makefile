@@ -73,7 +73,7 @@ lanes3-synth: $(SCE_PART_LIB)
 	cp rtl/*.sv $(LANES3_BUILD)/rtl/
 	sed -i 's/localparam int MAC_LANES = 4;/localparam int MAC_LANES = 3;/' $(LANES3_BUILD)/rtl/sce_pkg.sv
 	grep -q "MAC_LANES = 3;" $(LANES3_BUILD)/rtl/sce_pkg.sv
-	cd $(LANES3_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	cd $(LANES3_BUILD) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  $(subst $(CURDIR)/$(SCE_PART_BUILD),$(CURDIR)/$(LANES3_BUILD),$(SCE_PART_ORFS_ARGS)) \
 	  SCE_PART_RTL='$(addprefix $(CURDIR)/$(LANES3_BUILD)/,$(SCE_PART_RTL))' SCE_PART_LIB=$(CURDIR)/$(SCE_PART_LIB) NUM_CORES=4 \
 	  do-yosys-canonicalize do-yosys do-1_synth

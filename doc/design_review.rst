@@ -35,12 +35,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5
      - With channels and margins counted as top area, 54% leaves a strip too low for a turned 256x64 macro.
      - high
-     - The top's utilization is measured over the strip only. The turned macros' pin access is shown by a routing trial.
-     - the floorplan check in CI, and the routing trial's run record
+     - The top's utilization is measured over the strip only. The routing trial showed that no pin of a turned macro can be reached, so the macros stand upright, the strip is 42.39 um tall, and the utilization miss (32%) is recorded.
+     - ``make sce-ebuf-trial`` and its run record, the top's placement report
    * - R6
      - Four turned elastic-buffer macros end to end cover the spine pins of one or two partitions.
      - high
-     - The macros sit above the channels and at the west end, clear of every spine.
+     - The macros sit upright, one at the west end and one above each channel, clear of every spine.
      - the floorplan check in CI (keep-outs), the top's placement run
    * - R7
      - SRAM power at one access a cycle for every macro, plus the kit's placeholder tables, exceeds the top's IR share before any logic.

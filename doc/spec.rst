@@ -380,7 +380,7 @@ Floorplan
 The die is 400 um wide. The four partitions sit on a 100 um pitch (94 um wide with a 6 um channel), 3 um from each side edge, in one row along the south edge, so every partition sees the same phase of the 50 um bump grid. The top's strip runs along the north edge.
 
 - Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are centred on the north edge. Signals route on M2 to M6.
-- Top: the strip holds the four elastic-buffer macros, turned to fit its height and placed clear of every partition's spine pins, above the channels and at the die's west end. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
+- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels. A routing trial showed that a turned macro's pins cannot be reached (its M4 pins then face north or south behind its own M1 to M4 obstruction), so the strip is as tall as an upright macro. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
 - M8 and M9 carry only power.
 
 Sizes
@@ -389,7 +389,7 @@ Sizes
 Each level is sized from its scan netlist, with the SRAM hold buffers and an allowance for tree and repair growth, and corrected once after the first full pass.
 
 - Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it). With about 2,900 hold buffers (five for each of the 584 bank inputs, 130 um2), 15% growth for the tree and repair and 70 um2 of taps, cells, taps and banks come to 9,440 um2, which is 52% of a 91.8 x 198.7 um core. The partition is therefore 94 x 203.04 um, with the core edges on the 2.16 um grid of rows and M4 tracks. The pass-through gap of at least 9 um between the second and third banks is easily left at that height.
-- Top: about 12,000 cells of 0.10 um2 with 15% growth give 1,380 um2, and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2. At 54% the strip is 7,760 um2, 400 um wide and about 20 um tall, which also holds the macros turned (16.72 um tall). The channels and side margins hold only port buffers and repeaters and are not counted.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um: 157 rows, 42.39 um. The first scan netlist of the top has 17,195 cells of 2,561 um2, and the strip is 32% full, a miss of the 54% target that follows from the macro height and is recorded in runs/. The die is 400 x 245.7 um. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~

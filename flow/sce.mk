@@ -15,7 +15,7 @@ SCE_PART_PLACED ?= build/sce_part/results/3_place.odb
 # whole list is given on the command line.
 SCE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-SCE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SCE_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce/config.mk \
 	WORK_HOME=$(CURDIR)/$(SCE_BUILD) \
 	RESULTS_DIR=$(CURDIR)/$(SCE_BUILD)/results \
@@ -63,7 +63,7 @@ endef
 
 # Each corner's timing view in a session of its own, from the partition's
 # placed database and configuration.
-SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce_part/config.mk \
 	RESULTS_DIR=$(CURDIR)/$(dir $(SCE_PART_PLACED)) \
 	LOG_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \

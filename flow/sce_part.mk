@@ -25,7 +25,7 @@ SCE_PART_ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/sce_part/config.mk \
 	DONT_USE_CELLS='$(SCE_PART_DONT_USE)'
 
 # ORFS runs inside the build folder, where its tools leave their scratch files.
-SCE_PART_ORFS = cd $(SCE_PART_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SCE_PART_ORFS = cd $(SCE_PART_BUILD) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	$(SCE_PART_ORFS_ARGS) NUM_CORES=$(SCE_PART_THREADS)
 
 # STAGE INPUTS
@@ -110,3 +110,11 @@ sce_part-check-floorplan-cases: sce_part-place
 			echo "$$file: failed without 'FAIL $$expected', see $$log"; exit 1; fi; \
 		echo "$$file: $$(grep -m1 "^FAIL $$expected:" $$log)"; \
 	done
+
+# LAYOUT PICTURE
+# Drawn by the top's picture script, which reads any placed database.
+.PHONY: sce_part-place-image
+sce_part-place-image: sce_part-place
+	RESULTS_DIR=$(CURDIR)/$(SCE_PART_BUILD)/results SCE_IMAGE_SVG=$(CURDIR)/$(SCE_PART_BUILD)/reports/3_place.svg \
+	  openroad -no_init -no_splash -exit flow/scripts/sce_place_image.tcl
+	convert $(SCE_PART_BUILD)/reports/3_place.svg $(SCE_PART_BUILD)/reports/3_place.png

@@ -19,7 +19,7 @@ step() {
 
 # FLOW: partition through placement, top synthesis, early sign-off, floorplan check
 flow_group() {
-  step early make --no-print-directory -j 2 early THREADS=6
+  step early make --no-print-directory early
   step check-floorplan make --no-print-directory check-floorplan
   step check-floorplan-cases make --no-print-directory check-floorplan-cases
 }
