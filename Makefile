@@ -27,10 +27,10 @@ lint:
 bench: bench-sce_part bench-sce
 
 bench-sce_part:
-	$(SIGNOFF) signoff/sce_part.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/sce_part.bench
+	$(SIGNOFF) signoff/sce_part.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/sce_part.bench
 
 bench-sce:
-	$(SIGNOFF) signoff/sce.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/sce.bench
+	$(SIGNOFF) signoff/sce.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/sce.bench
 
 model-test:
 	mkdir -p $(BUILD)/model_test

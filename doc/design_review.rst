@@ -26,12 +26,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A core reset in mid-frame leaves partial sums in the splat buffer, and after power-up the first swap waits for a replay that waits for the swap.
      - high
      - All banks are cleared after every core reset before ``tready`` rises. ``LAYERS_VALID`` records whether the slice buffer holds layers, and the first swap does not wait for a replay while it is clear.
-     - bench runs ``reset_core`` and ``first_swap``; gate simulation from random memory contents at sign-off
+     - bench runs ``resets`` and ``first_swap``; gate simulation from random memory contents at sign-off
    * - R4
      - With the register file's clock gate closed, a held reset never reaches the registers.
      - high
      - Every clock-gate enable is ORed with its domain's distributed reset.
-     - bench run ``regs`` (reset values after a reset with all gates idle), and the four-state reset simulation
+     - bench run ``registers`` (reset values after a reset with all gates idle), and the four-state reset simulation
    * - R5
      - With channels and margins counted as top area, 54% leaves a strip too low for a turned 256x64 macro.
      - high
@@ -51,17 +51,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - At 80-pixel cells the sample at x = 1279 has its upper-left node in column 15, so two corners fall in one single-port bank or wrap.
      - high
      - The upper-left node is clamped to columns 0 to 14 and rows 0 to 10 and the fraction saturates.
-     - bench run ``edges`` (frame corners and edges at odd and even cell sizes)
+     - bench run ``grid`` (frame corners and edges at odd and even cell sizes)
    * - R9
      - A 16-bit weight sum in weight units overflows after 256 full samples, and full-precision I sums need 37 bits.
      - medium
      - The weight sum is kept in eighths of a sample and each I/Q contribution is rounded at bit 13.
-     - ``make model-test`` (a full 1280x960 sub-frame of full-scale samples), bench run ``edges`` (a saturated cell)
+     - ``make model-test`` (a full 1280x960 sub-frame of full-scale samples), bench runs ``grid`` and ``cells`` (large sums at the bench's frame sizes)
    * - R10
      - A core reset just after an edge leaves ``tready`` high for two more edges, so samples are accepted and lost. Frame-store words after a fab reset are dropped without notice.
      - medium
      - ``tready`` and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output. The interface note states which frame-store words are dropped.
-     - bench runs ``reset_core``, ``reset_fab`` and ``reset_all``
+     - bench runs ``resets`` and ``reset_all``
    * - R11
      - ``scan_en`` held by case analysis in both modes is never timed.
      - medium
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A core reset in mid-sub-frame with the sources not reset: the restarted sample count ends in the middle of the next sub-frame, and every later swap falls inside a sub-frame.
      - high
      - After a core reset each stream port ignores samples up to the next ``tuser`` (live dropped, replay passed unchanged), and counting starts there.
-     - bench run ``reset_core`` (sources continue through the reset)
+     - bench run ``resets`` (sources continue through the reset)
    * - S3
      - Sign-off gives every bank the average of its two roles (1.875 mW), but roles change only at a swap, so within a sub-frame each slice bank draws 3.0 mW and the local drop around it is understated.
      - medium

@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the tree. Overflow and DRC count wait for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - partition synthesis, 4 and 3 lanes
+     - 7e06ae8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,170 and 33,624 cells
+     - synthesis_first.rst
+   * - partition placement
+     - 7e06ae8
+     - detailed placement
+     - +77.3
+     - 0
+     - -0.8
+     - not routed
+     - not routed
+     - 94 x 203.04 um, 47.0%
+     - partition_place_first.rst
+   * - top placement
+     - 7e06ae8
+     - detailed placement
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - not routed
+     - not routed
+     - TOP_AREA
+     - top_place_first.rst
+   * - elastic-buffer routing trial
+     - 7e06ae8
+     - detailed route of one macro
+     -
+     -
+     -
+     - 0
+     - turned: no pin reached; upright: 0
+     - one macro
+     - top_place_first.rst
