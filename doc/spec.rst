@@ -389,7 +389,7 @@ Sizes
 Each level is sized from its scan netlist, with the SRAM hold buffers and an allowance for tree and repair growth, and corrected once after the first full pass.
 
 - Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it). With about 2,900 hold buffers (five for each of the 584 bank inputs, 130 um2), 15% growth for the tree and repair and 70 um2 of taps, cells, taps and banks come to 9,440 um2, which is 52% of a 91.8 x 198.7 um core. The partition is therefore 94 x 203.04 um, with the core edges on the 2.16 um grid of rows and M4 tracks. The pass-through gap of at least 9 um between the second and third banks is easily left at that height.
-- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um: 157 rows, 42.39 um. The first scan netlist of the top has 17,195 cells of 2,561 um2, and the strip is 32% full, a miss of the 54% target that follows from the macro height and is recorded in runs/. The die is 400 x 245.7 um. The channels and side margins hold only port buffers and repeaters and are not counted.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um: 157 rows, 42.39 um. The first netlist of the top has 17,182 cells, and the strip is 32% full, a miss of the 54% target that follows from the macro height and is recorded in runs/. The die is 400 x 245.7 um. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~

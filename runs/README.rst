@@ -39,12 +39,12 @@ Every run that decided something, with the stage it reached. Slack is at the slo
    * - top placement
      - 7e06ae8
      - detailed placement
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - +12.4
+     - 0
+     - -9.0
      - not routed
      - not routed
-     - TOP_AREA
+     - 400 x 245.7 um, strip 32.3%
      - top_place_first.rst
    * - elastic-buffer routing trial
      - 7e06ae8

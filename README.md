@@ -12,16 +12,16 @@ The placed partition (94 x 203 um): eight banks in two columns, the pass-through
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Live throughput | 550 Msample/s | 550.06 | bench run `workload`, commit 61252ab |
+| Live throughput | 550 Msample/s | 550.06 | bench run `workload`, commit 7e06ae8 |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack at placement, slow corner | no worse than -45 ps | partition +77.3 ps, top TOP_WNS ps (ideal clocks) | runs/partition_place_first.rst, runs/top_place_first.rst |
-| Utilization | partition 52%, top 54% | partition 47.0%, top strip TOP_UTIL% at placement | same runs; the top misses, see below |
-| SLVT share | at most 35% per level | partition 20.7%, top TOP_SLVT% | same runs |
+| Setup slack at placement, slow corner | no worse than -45 ps | partition +77.3 ps, top +12.4 ps (ideal clocks) | runs/partition_place_first.rst, runs/top_place_first.rst |
+| Utilization | partition 52%, top 54% | partition 47.0%, top strip 32.3% at placement | same runs; the top misses, see below |
+| SLVT share | at most 35% per level | partition 20.7%, top 11.8% | same runs |
 | Channels | at most 12 um | 6 um | floorplan |
 | Port budgets | live 410, replay 455, out 365, fab bus 500 ps, register port 2.0 ns | in the SDCs; early sign-off passes both levels | CI |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | estimates only: partition 0.69% / 0.78%, top TOP_IR | runs/; not at power-virus power |
-| Cells | partition 24,000, top 12,000 | partition 38,170, top 17,195 (synthesis) | runs/synthesis_first.rst |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | estimates only: partition 0.69% / 0.78%, top 2.06% / 1.94% | runs/; not at power-virus power |
+| Cells | partition 24,000, top 12,000 | partition 38,170, top 17,182 (synthesis) | runs/synthesis_first.rst |
 
 Open items are listed in `signoff/pending`. The main ones:
 
