@@ -43,3 +43,4 @@ Open
 - Strip utilization 32.3% against 54%.
 - Grid drop over its share on both rails at an estimated power.
 - The M5 spine pins of partitions 1 to 3 fall 0.016 um off the top's M5 tracks on the 100 um pitch, a risk for detailed routing.
+- Synthesis merged the four per-partition ``fab_clk`` reset registers into one (the top's ``fab_clk`` scan chain holds one flip-flop), so one register drives the reset of all four partitions across the die. Its timing passes at placement; keeping the four copies needs a keep attribute in synthesis.

@@ -60,5 +60,11 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The hooks size the tree for M5 wires and hang the banks on the register tree.
+export PRE_CTS_TCL = $(SCE_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/post_cts.tcl
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/grt_report.tcl

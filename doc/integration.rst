@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet: the figures below come from the first placement of both levels (runs/), and the hand-off views are not built yet.
+
+Outline and pins
+----------------
+
+- The block is 400 x 245.7 um. The four partitions fill the south 203 um on a 100 um pitch, and the top's strip of 42.39 um runs along the north edge.
+- Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
+- Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` (1.1 GHz), ``fab_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other. Every crossing inside the block is synchronised, so no timing relation between them is needed outside.
+- The three resets are asynchronous at the pins and are synchronised inside. Their minimum low times are in the interface note.
+- ``test_mode`` must be tied low in functional operation. In scan shift all three clocks run at 10 ns from their own pins.
+
+Power
+-----
+
+- Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, 20 bumps a rail over the block. Each partition sits at the same phase of the bump grid.
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. The first estimates are over both shares (runs/).
+- SRAM power is the specification's estimate: 1.875 mW for each of the 32 banks and 1.125 mW for each elastic-buffer macro under the power virus.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, with ``BUFx2_ASAP7_75t_R`` drivers and 4 fF loads. They are in constraints/sce_func.sdc and constraints/sce_shift.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+   * - live stream
+     - ``core_clk``
+     - 410 ps
+   * - replay stream
+     - ``core_clk``
+     - 455 ps
+   * - corrected stream
+     - ``core_clk``
+     - 365 ps
+   * - register port
+     - ``cfg_clk``
+     - 2.0 ns
+   * - frame-store bus
+     - ``fab_clk``
+     - 500 ps
+   * - scan ports
+     - each chain's clock, in ``shift``
+     - 3.0 ns
+
+Scan
+----
+
+There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The interface note gives the port bits. The scan flip-flops output the inverse of the bit they hold.

@@ -41,7 +41,7 @@ Open items are listed in `signoff/pending`. The main ones:
 | `flow/` | OpenROAD-flow-scripts configurations, make fragments and hook scripts |
 | `scripts/` | CI driver and the floorplan check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface note, design review |
+| `doc/` | specification, interface note, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs of the floorplan check |
 
@@ -51,7 +51,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the bench and mutants of both levels, the partition flow through placement, the top's synthesis, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It takes about 22 minutes.
+- `make ci` is the test command: lint, the model test, the bench and mutants of both levels, the partition flow through placement, the top's synthesis, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench and mutant checks of both levels.
 - `make sce_part-place`, `make sce-place` run the flows through placement; each stage is redone when the content of its inputs changes.
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
