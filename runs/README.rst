@@ -56,3 +56,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - turned: no pin reached; upright: 0
      - one macro
      - top_place_first.rst
+   * - partition clock tree and global routing
+     - fa83e08
+     - global route
+     - -0.1
+     - -0.1
+     - +9.0
+     - 0
+     - not routed
+     - 94 x 203.04 um, 49.5%
+     - partition_cts_grt.rst

@@ -6,24 +6,26 @@ set report $::env(REPORTS_DIR)/4_cts_summary.rpt
 # BANK CLOCK PINS
 # A bank may only go on a leaf that its own clock reaches through buffers
 # alone, never behind a clock gate. Of those, it takes the leaf whose driver is
-# nearest its clock pin.
+# nearest its clock pin. Leaves that feed clock gates count too: the leaves of
+# the few ungated registers lie up to 160 um from a bank, and that bare wire
+# alone cost 290 ps.
 proc sce_ungated_leaves {root} {
     set leaves {}
     set nets [list $root]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
-        set registers 0
+        set sinks 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[regexp {^(SDF|DFF)} [$master getName]]} { incr registers }
+            if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} { incr sinks }
             if {[regexp {^(BUF|INV)x} [$master getName]]} {
                 set output [[$iterm getInst] findITerm Y]
                 if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
         }
-        if {$registers} { lappend leaves $net }
+        if {$sinks} { lappend leaves $net }
     }
     return $leaves
 }
@@ -70,13 +72,13 @@ if {[catch {check_placement -verbose} message]} { utl::error FLW 963 "placement 
 estimate_parasitics -placement
 
 # TREE
-set clock_buffers 0
+set tree_buffers 0
+set dummy_loads 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A]
-    if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} { incr clock_buffers }
+    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} { incr tree_buffers }
+    if {[string match clkload* [$inst getName]]} { incr dummy_loads }
 }
-set lines [list "clock buffers and inverters $clock_buffers" \
+set lines [list "clock tree buffers $tree_buffers, dummy loads $dummy_loads" \
     "cells added by setup repair [expr {$after_setup - $before}], hold buffers $hold_buffers"]
 foreach corner {slow fast} {
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (propagated clocks)" $corner \

@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The placed partition (94 x 203 um): eight banks in two columns, the pass-through at mid-height, spine pins on the north edge.
 
-**Status: not signed off.** Both levels are placed from the full RTL at 909 ps. Clock trees, routing, GDS and the full `signoff run` are not done yet.
+**Status: not signed off.** Both levels are placed from the full RTL at 909 ps. The partition has also been taken through its clock tree and global routing (-0.1 ps after global route, no overflow). Detailed routing, GDS and the full `signoff run` are not done yet.
 
 ## Targets and results
 
@@ -53,5 +53,5 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 - `make ci` is the test command: lint, the model test, the bench and mutants of both levels, the partition flow through placement, the top's synthesis, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench and mutant checks of both levels.
-- `make sce_part-place`, `make sce-place` run the flows through placement; each stage is redone when the content of its inputs changes.
+- `make sce_part-place`, `make sce-place` run the flows through placement, and `make sce_part-cts`, `make sce_part-grt` take the partition on through its clock tree and global routing; each stage is redone when the content of its inputs changes.
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
