@@ -1,7 +1,7 @@
 Partition: clock tree and global routing
 ========================================
 
-``make sce_part-cts`` and ``make sce_part-grt`` at commit fa83e08 with the working tree's ``post_cts.tcl``, 6 threads. The changed settings reran synthesis, floorplan and placement first (124 s, 102 s and 498 s), and the placed database came out as before (+77.3 ps, 39,252 cells). The tree step took 160 s and global routing 613 s, most of it in pin access and the flow's repair after routing. Detailed routing was not started.
+``make sce_part-cts`` and ``make sce_part-grt`` at commit fa83e08 with the ``post_cts.tcl`` of commit 86fc077, 6 threads. The changed settings reran synthesis, floorplan and placement first (124 s, 102 s and 498 s), and the placed database came out as before (+77.3 ps, 39,252 cells). The tree step took 160 s and global routing 613 s, most of it in pin access and the flow's repair after routing. Detailed routing was not started.
 
 Clock tree
 ----------
