@@ -91,7 +91,7 @@ lanes3-synth: $(SCE_PART_LIB)
 # runs outside CI. A failing step stops nothing after it, and the target fails
 # at the end if any step failed.
 SIGNOFF_STEPS = signoff-sce_part signoff-sce scan-shift reset-x layout-checks flat-timing ir-maps \
-	scan-shift-cases reset-x-cases layout-checks-cases
+	scan-shift-cases reset-x-cases layout-checks-cases sce-check-cts-cases
 
 .PHONY: signoff signoff-sce_part signoff-sce
 signoff:

@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5
      - With channels and margins counted as top area, 54% leaves a strip too low for a turned 256x64 macro.
      - high
-     - The top's utilization is measured over the strip only. The routing trial showed that no pin of a turned macro can be reached, so the macros stand upright, the strip is 42.39 um tall, and the utilization miss (32%) is recorded.
+     - The top's utilization is measured over the strip only. The routing trial showed that no pin of a turned macro can be reached, so the macros stand upright with a 16 um routing band below them, the strip is 58.32 um tall, and the utilization miss is recorded.
      - ``make sce-ebuf-trial`` and its run record, the top's placement report
    * - R6
      - Four turned elastic-buffer macros end to end cover the spine pins of one or two partitions.

@@ -6,7 +6,7 @@ These notes are for the team that places Pyroxenite-SCE in the SoC. The block is
 Outline and pins
 ----------------
 
-- The block is 400 x 245.7 um. The four partitions fill the south 203 um on a 100 um pitch, and the top's strip of 42.39 um runs along the north edge.
+- The block is 400 x 261.63 um. The four partitions fill the south 203 um on a 100 um pitch, and the top's strip of 58.32 um runs along the north edge. At the frozen partition height of 194.4 um the block becomes 400 x 252.99 um.
 - Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
 - Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
 

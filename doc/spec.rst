@@ -53,6 +53,8 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other.
 
+The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 338 ps after ``core_clk`` and 150 ps after ``fab_clk``. The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers matches the partition's pins plus that latency. The delay is common to every top register and adds no skew among them. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
+
 Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a registered synchronous reset. ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
 
 Every clock-gate enable is ORed with the distributed reset of its domain. A synchronous reset then reaches flip-flops behind an idle gate.
@@ -389,7 +391,7 @@ Sizes
 Each level is sized from its scan netlist, with the SRAM hold buffers and an allowance for tree and repair growth, and corrected once after the first full pass.
 
 - Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it). With about 2,900 hold buffers (five for each of the 584 bank inputs, 130 um2), 15% growth for the tree and repair and 70 um2 of taps, cells, taps and banks come to 9,440 um2, which is 52% of a 91.8 x 198.7 um core. The partition is therefore 94 x 203.04 um, with the core edges on the 2.16 um grid of rows and M4 tracks. The pass-through gap of at least 9 um between the second and third banks is easily left at that height.
-- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um: 157 rows, 42.39 um. The first netlist of the top has 17,182 cells, and the strip is 32% full, a miss of the 54% target that follows from the macro height and is recorded in runs/. The die is 400 x 245.7 um. The channels and side margins hold only port buffers and repeaters and are not counted.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um. Over an upright macro only M6 runs east and west, and up to 940 nets cross the strip beside the macro above the middle channel, so a band of 16 um of full rows is left below the macros for them (about 38 horizontal tracks a micron on M2, M4 and M6, with a fifth in reserve). Without the band, global routing of the top did not clear its overflow. The strip is therefore 216 rows, 58.32 um. The top's netlist has about 17,000 cells, and the strip is under a third full, a miss of the 54% target that follows from the macro height and the band and is recorded in runs/. The die is 400 x 261.63 um over partitions of 203.04 um. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ SCE_SYNTH_INPUTS = $(SCE_RTL) $(SCE_VIEW_FILES) $(SCE_EBUF_KIT_LIB) \
 SCE_FLOORPLAN_INPUTS = flow/scripts/sce_outline.tcl flow/scripts/sce_pins.tcl flow/scripts/sce_macros.tcl \
 	flow/scripts/sce_macro_check.tcl flow/scripts/sce_tie_cells.tcl flow/scripts/sce_pdn.tcl \
 	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl
-SCE_PLACE_INPUTS = flow/scripts/sce_guides.tcl flow/scripts/sce_scan_stitch.tcl flow/scripts/sce_place_check.tcl \
+SCE_PLACE_INPUTS = flow/scripts/sce_guides.tcl flow/scripts/sce_scan_stitch.tcl flow/scripts/sce_port_buffers.tcl flow/scripts/sce_place_check.tcl \
 	flow/scripts/sce_place_repair.tcl flow/scripts/sce_place_report.tcl
 
 # One check of the constraints of each mode on a database, in a session of its own
@@ -137,7 +137,7 @@ sce-place-image: sce-place
 # Each stage keeps its database and the hash of its inputs, chained to the
 # stage before, so a changed input reruns from its own stage onward.
 SCE_PART_GDS ?= build/sce_part/results/6_final.gds
-SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl
+SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl flow/scripts/sce_cts_checks.tcl
 SCE_GRT_INPUTS = flow/scripts/sce_grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl $(FLOW_HOME)/scripts/fillcell.tcl
 SCE_FINAL_INPUTS = flow/scripts/sce_final_rc.tcl flow/scripts/sce_final_report.tcl $(SCE_PART_GDS)
@@ -167,3 +167,20 @@ sce-final: sce-route
 		{ [ -z "$(SCE_PART_GDS)" ] || [ -f $(SCE_PART_GDS) ] || { echo "no partition GDS $(SCE_PART_GDS)"; exit 1; }; } && \
 		rm -f $(SCE_BUILD)/results/6_final.gds $(SCE_BUILD)/results/6_1_merged.gds && \
 		$(SCE_ORFS) do-finish && $(SCE_ORFS) ADDITIONAL_GDS=$(abspath $(SCE_PART_GDS)) do-gds,)
+
+# TREE CHECK CASES
+# Each case plants one fault in the tree's database before the post-tree
+# checks run, and names the message that must stop them.
+.PHONY: sce-check-cts-cases
+sce-check-cts-cases: sce-cts
+	@set -e; mkdir -p $(SCE_BUILD)/cases; \
+	for file in tests/cases/sce_cts_*.tcl; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(SCE_BUILD)/cases/$$(basename $$file .tcl); \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		if $(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_cts_case.tcl LOG_DIR=$(CURDIR)/$(SCE_BUILD)/cases \
+			RUN_LOG_NAME_STEM=$$(basename $$file .tcl) SCE_CASE=$(CURDIR)/$$file > /dev/null 2>&1; then \
+			echo "$$file: the checks passed it"; exit 1; fi; \
+		if ! grep -q "ERROR $$expected" $$log.log; then echo "$$file: failed without $$expected, see $$log.log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "ERROR $$expected" $$log.log)"; \
+	done

@@ -64,11 +64,18 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The hooks size the tree for M5 wires, take the elastic-buffer SRAMs off the
-# macro tree and hang them on the register tree, and repair after reading the
-# constraints again.
+# The hooks size the tree for M5 wires and build it for the top's own
+# registers and gates. After it, the SRAMs hang on register leaves, the
+# partitions get trunks of their own, the top's tree is delayed to meet their
+# insertion delay, and timing is repaired on the constraints read again.
 export PRE_CTS_TCL = $(SCE_SCRIPTS)/sce_pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Mean clock arrival at the partition's own registers at the slow corner, in
+# ps, on its routed database. The top's tree is delayed to meet it. Its views
+# give only the range (core_clk 147 to 401 ps with the banks, fab_clk 128 to
+# 167 ps), so the mean is taken from the partition's routed timing.
+export SCE_PART_LATENCY = core_clk 338 fab_clk 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 

@@ -15,13 +15,17 @@ proc instances_of {master_name} {
 }
 
 # PARTITIONS
-# West to east in instance order, all R0, on the south edge.
+# West to east in instance order, all R0, on the south edge. Each stands on
+# the top's M5 track grid (0.048 um), or its spine pins fall between tracks
+# and some get no access point (DRT-0073). The pitch is 100 um within 0.024 um,
+# so each partition still sees the same bumps.
 set partitions [instances_of sce_part]
 if {[llength $partitions] != 4} { utl::error FLW 831 "expected 4 sce_part instances, found [llength $partitions]" }
+set m5_pitch [micron 0.048]
 set index 0
 foreach inst $partitions {
     $inst setOrient R0
-    $inst setLocation [micron [expr {3.0 + 100.0 * $index}]] 0
+    $inst setLocation [expr {round([micron [expr {3.0 + 100.0 * $index}]] / double($m5_pitch)) * $m5_pitch}] 0
     $inst setPlacementStatus LOCKED
     incr index
 }

@@ -49,13 +49,21 @@ set hold_area [expr {$sram_inputs * $hold_buffers_per_input * $hold_buffer_area}
 set strip_area [expr {(($cell_area + $hold_area) * (1 + $growth) + $macro_area) / $target_utilization}]
 
 # STRIP HEIGHT
-# Whole rows, and never lower than an upright elastic-buffer SRAM and a row
-# below it. The SRAMs cannot be turned, so the strip is usually set by them
-# and not by the utilization.
+# Whole rows, and never lower than an upright elastic-buffer SRAM, a routing
+# band and a row below it. The SRAMs cannot be turned, so the strip is set by
+# them and not by the utilization.
 set ebuf [$db findMaster fakeram_256x64]
 set ebuf_height [expr {[$ebuf getHeight] / double($dbu)}]
 set strip_rows [expr {int(ceil($strip_area / $die_width / $row_height))}]
-set min_rows [expr {int(ceil(($ebuf_height + $row_height) / $row_height))}]
+
+# ROUTING BAND
+# Over an upright SRAM only M6 runs east-west, about 500 tracks at the strip's
+# height after straps and the router's reserve. Up to 940 nets cross the strip
+# beside the SRAM above the middle channel, so a band of full rows is left
+# under the SRAMs. At about 38 horizontal tracks a micron on M2, M4 and M6,
+# 16 um carries the rest with a fifth in reserve.
+set band 16.0
+set min_rows [expr {int(ceil(($ebuf_height + $band + $row_height) / $row_height))}]
 if {$strip_rows < $min_rows} { set strip_rows $min_rows }
 set strip_bottom [expr {ceil($partition_height / $row_height - 1e-6) * $row_height}]
 

@@ -1,4 +1,5 @@
 source $::env(SCE_SCRIPTS)/sce_scan_stitch.tcl
+source $::env(SCE_SCRIPTS)/sce_port_buffers.tcl
 source $::env(SCE_SCRIPTS)/sce_macro_check.tcl
 
 # Port buffers and the cells that placement adds join the supplies here.

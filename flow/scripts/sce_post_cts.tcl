@@ -1,3 +1,5 @@
+source $::env(SCE_SCRIPTS)/sce_cts_checks.tcl
+
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/4_cts_summary.rpt
 
@@ -26,7 +28,8 @@ proc sce_ungated_leaves {root} {
     return $leaves
 }
 
-foreach {name clock} $::sce_ebuf_clocks {
+foreach {name pin_name clock} $::sce_macro_clocks {
+    if {$pin_name ne "clk"} continue
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -46,6 +49,110 @@ foreach {name clock} $::sce_ebuf_clocks {
     utl::info FLW 933 [format "%s on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# PARTITION TRUNKS
+# Each partition clock gets a trunk of its own from the port: a buffer at the
+# middle of the row, one above the middle of each pair of partitions and one
+# beside each partition's clock pin, so that the four pins see equal wire.
+set ::sce_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc sce_buffer {name x y input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::sce_clock_buffer $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+proc sce_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+set partitions {}
+foreach {name pin_name clock} $::sce_macro_clocks {
+    if {$pin_name ne "clk"} { dict lappend partitions $pin_name $name }
+}
+set row_y [expr {[ord::dbu_to_microns [[[$block findInst [lindex [dict get $partitions core_clk] 0]] getBBox] yMax]] + 1.0}]
+set ::sce_trunk_roots {}
+dict for {clock names} $partitions {
+    set port_net [[$block findBTerm $clock] getNet]
+    set pins [lmap name $names { [$block findInst $name] findITerm $clock }]
+    set pins [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pins]
+    set xs [lmap pin $pins { ord::dbu_to_microns [lindex [$pin getAvgXY] 1] }]
+    set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set trunk [sce_net ${clock}_part_trunk]
+    set root [sce_buffer ${clock}_part_root $middle $row_y $port_net $trunk]
+    foreach pair {{0 1} {2 3}} side {west east} {
+        lassign $pair first second
+        set branch [sce_net ${clock}_part_$side]
+        sce_buffer ${clock}_part_$side [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}] $row_y $trunk $branch
+        foreach index $pair {
+            set leaf [sce_net ${clock}_part_leaf$index]
+            sce_buffer ${clock}_part_leaf$index [lindex $xs $index] $row_y $branch $leaf
+            [lindex $pins $index] connect $leaf
+        }
+    }
+    dict set ::sce_trunk_roots $clock $root
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TOP DELAY
+# A partition's registers are clocked at its clock pin plus its own mean
+# insertion delay, given in the settings from its routed database. The top's
+# tree is delayed at its root, one buffer at a time beside the port, until
+# the mean arrival at the spine registers that talk to the partitions meets
+# them. The whole top tree moves together, so no skew is added inside it.
+proc sce_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc sce_pins_named {cells name} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cells] {
+        if {[get_property $pin name] eq $name} { lappend pins $pin }
+    }
+    return $pins
+}
+
+set balance_lines {}
+foreach {clock latency} $::env(SCE_PART_LATENCY) {
+    sce_cts::latency_in_view $clock $latency
+    set port_net [[$block findBTerm $clock] getNet]
+    set part_pins [sce_pins_named [get_cells -filter "ref_name == sce_part" *] $clock]
+    set spine_pins [sce_pins_named [lmap cell [all_registers -cells -clock $clock] {
+        expr {[string match {g_spine*} [get_full_name $cell]] ? $cell : [continue]}
+    }] CLK]
+    set port_x [ord::dbu_to_microns [[[$block findBTerm $clock] getBBox] xCenter]]
+    set port_y [ord::dbu_to_microns [[[$block findBTerm $clock] getBBox] yCenter]]
+    set stages 0
+    while {1} {
+        set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
+        set top_registers [sce_mean_arrival $spine_pins]
+        if {$top_registers >= $partition_registers - 8.0 || $stages >= 24} break
+        set delayed [sce_net ${clock}_top_delay$stages]
+        set root [dict get $::sce_trunk_roots $clock]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm getInst] eq $root} continue
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+        sce_buffer ${clock}_top_delay$stages $port_x [expr {$port_y - 2.0}] $port_net $delayed
+        incr stages
+        estimate_parasitics -placement
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
+    set top_registers [sce_mean_arrival $spine_pins]
+    lappend balance_lines [format "%s: partition pins %.1f ps + %.1f ps = %.1f ps; %d spine registers at %.1f ps after %d delay buffers at the root" \
+        $clock [sce_mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
+    utl::info FLW 941 [lindex $balance_lines end]
+}
+
 # PORT BUDGETS FROM THE TREE
 # The budgets count from the mean clock arrival at the registers, which only
 # exists once the tree is built. The flow has unset SDC_FILE by now.
@@ -54,32 +161,7 @@ source $::env(SCE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Every endpoint is timed by a clock or bounded by a set_max_delay, which
-# OpenSTA lists among the unconstrained ones, and check_setup is otherwise clean.
-tee -quiet -variable unclean [list check_setup -verbose -unconstrained_endpoints]
-set unclean [lmap line [split $unclean "\n"] { expr {[regexp {^\s+\S+$} $line] ? [string trim $line] : [continue]} }]
-# The names come as printed, so a bus bit's brackets read as a pattern unless
-# they are escaped, and an escaped name needs its backslashes taken off.
-proc sce_endpoint {name} {
-    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
-        set objects [concat [get_pins -quiet $form] [get_ports -quiet $form]]
-        if {[llength $objects]} { return $objects }
-    }
-    utl::error FLW 938 "check_setup names $name, which matches no pin or port"
-}
-set unclean [lmap name $unclean {
-    set ends [find_timing_paths -to [sce_endpoint $name] -path_delay max]
-    expr {[llength $ends] && [[lindex $ends 0] is_path_delay] ? [continue] : $name}
-}]
-if {[llength $unclean]} {
-    puts [join $unclean "\n"]
-    utl::error FLW 934 "[llength $unclean] unconstrained endpoints after the tree"
-}
-tee -quiet -variable unclean [list check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]
-if {[string trim $unclean] ne ""} {
-    puts $unclean
-    utl::error FLW 937 "check_setup is not clean after the tree"
-}
+sce_cts::constraints
 
 # REPAIR
 # Setup first, then hold, at both corners. The SRAM inputs need about 50 ps of hold.
@@ -112,6 +194,7 @@ foreach corner {slow fast} {
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
+set lines [concat $lines $balance_lines]
 set summary [open $report w]
 puts $summary [join $lines "\n"]
 close $summary

@@ -15,7 +15,7 @@ The RTL is frozen at this pass. Later changes need a reason from a report, a rev
 | Level | Die (um) | Core (um) | Core area (um2) | Basis |
 |---|---|---|---|---|
 | `sce_part` | 94 x 194.4 | 91.8 x 190.08, from (1.08, 2.16) | 17,449 | 9,043.3 um2 of cells, taps and banks on the routed database at 51.8% (routed at 94 x 203.04 um: 49.6%) |
-| `sce` | 400 x 237.06 | four partitions on a 100 um pitch, strip 42.39 um tall | strip 16,955 | the strip stays as tall as an upright elastic-buffer SRAM, so the top's 54% is not reachable (32.6% at placement) |
+| `sce` | 400 x 252.99 | four partitions on a 100 um pitch, strip 58.32 um tall | strip 23,328 | an upright elastic-buffer SRAM and a 16 um routing band below it, without which global routing did not clear its overflow, so the top's 54% is not reachable |
 
 ## Targets and results
 
