@@ -141,3 +141,8 @@ layout-checks-cases: $(LAYOUT_FLOW_sce_part) $(LAYOUT_FLOW_sce) $(LAYOUT_BANK_LI
 		if ! grep -q "^FAIL $$expected:" $$log; then echo "$$file: failed without 'FAIL $$expected', see $$log"; exit 1; fi; \
 		echo "$$file: $$(grep -m1 "^FAIL $$expected:" $$log) ($$(( $$(date +%s) - start )) s)"; \
 	done
+
+# ROUTED PICTURE OF THE TOP
+.PHONY: sce-route-image
+sce-route-image: $(LAYOUT_FLOW_sce)
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(dir $(LAYOUT_SCE_DB))6_final.gds runs/sce_routed.png 800

@@ -96,3 +96,23 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - not routed
      - 400 x 245.7 um
      - top_cts_first.rst
+   * - top without the routing band under the SRAMs
+     - c03606d, strip 42.39 um
+     - global route, stopped with overflow after 30 extra iterations
+     - +0.7 after the tree
+     -
+     - +9.2 after the tree
+     - not cleared
+     - not routed
+     - 400 x 245.7 um
+     - top_route_first.rst
+   * - top, tree by hand, routed to GDS, full sign-off
+     - c03606d
+     - GDS, sign-off FAIL (name clash, slack, slew, clock slew)
+     - -15.1
+     - -76.4
+     - -14.2 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 400 x 261.63 um, 23,135 cells
+     - top_route_first.rst

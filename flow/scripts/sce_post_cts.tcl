@@ -53,6 +53,8 @@ foreach {name pin_name clock} $::sce_macro_clocks {
 # Each partition clock gets a trunk of its own from the port: a buffer at the
 # middle of the row, one above the middle of each pair of partitions and one
 # beside each partition's clock pin, so that the four pins see equal wire.
+# A buffer never takes its net's name, since Verilog readers and SPEF name
+# maps reject an instance and a net of one name.
 set ::sce_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 proc sce_buffer {name x y input output} {
     set inst [odb::dbInst_create [ord::get_db_block] $::sce_clock_buffer $name]
@@ -85,16 +87,26 @@ dict for {clock names} $partitions {
     foreach pair {{0 1} {2 3}} side {west east} {
         lassign $pair first second
         set branch [sce_net ${clock}_part_$side]
-        sce_buffer ${clock}_part_$side [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}] $row_y $trunk $branch
+        sce_buffer ${clock}_part_${side}_buffer [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}] $row_y $trunk $branch
         foreach index $pair {
             set leaf [sce_net ${clock}_part_leaf$index]
-            sce_buffer ${clock}_part_leaf$index [lindex $xs $index] $row_y $branch $leaf
+            sce_buffer ${clock}_part_leaf${index}_buffer [lindex $xs $index] $row_y $branch $leaf
             [lindex $pins $index] connect $leaf
         }
     }
     dict set ::sce_trunk_roots $clock $root
 }
 detailed_placement
+
+# LONG CLOCK WIRES
+# The fab_clk tree of the top has a few registers, one above each spine, and
+# the first routed top showed 138 ps of slew at their clock pins at the typical
+# corner. Long clock wires get a buffer, so that no clock pin exceeds
+# sign-off's 60 ps.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+detailed_placement
+global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -140,7 +152,7 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
             $iterm disconnect
             $iterm connect $delayed
         }
-        sce_buffer ${clock}_top_delay$stages $port_x [expr {$port_y - 2.0}] $port_net $delayed
+        sce_buffer ${clock}_top_delay${stages}_buffer $port_x [expr {$port_y - 2.0}] $port_net $delayed
         incr stages
         estimate_parasitics -placement
     }

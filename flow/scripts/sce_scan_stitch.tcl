@@ -86,6 +86,42 @@ dict for {clock chains} $plan {
     }
 }
 
+# SCAN PORT BUFFERS
+# The flow buffered the ports before the chains existed, so a chain port that
+# the RTL left open or tied reaches its flip-flop bare. It gets a buffer
+# beside the port here, as every other port has.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach chain [concat {*}[dict values $plan]] {
+    foreach {prefix direction} {scan_in input scan_out output} {
+        set bterm [$block findBTerm "$prefix\[$chain\]"]
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+        set inner [odb::dbNet_create $block "${prefix}_${chain}_buffered"]
+        set buffer [odb::dbInst_create $block $port_buffer "${prefix}_${chain}_port_buffer"]
+        if {$direction eq "input"} {
+            foreach iterm $loads { $iterm connect $inner }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        set core [$block getCoreArea]
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+}
+utl::info FLW 885 "$added scan ports buffered after stitching"
+
 # Every scan flip-flop must be on a chain by now
 set open 0
 foreach inst [$block getInsts] {

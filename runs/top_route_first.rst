@@ -1,0 +1,72 @@
+Top: tree by hand, first routing and first sign-off run
+=========================================================
+
+The top was taken from synthesis to GDS on the routed partition's views (partition database of commit d54dbda), with the tree of commit c03606d, 7 threads to global route and 8 after. Synthesis, floorplan and placement took 91, 147 and 265 s, the tree 183 s, global route 248 s, detailed route 2,327 s and the final stages 280 s.
+
+Clock tree
+----------
+
+The tree builder now sees only the top's registers, clock gates and the elastic-buffer SRAMs, which go on ungated leaves once the tree is built. Each partition clock gets a trunk of its own from the port, and the top's tree is delayed at its root until its spine registers meet the partitions' pins plus their mean register arrival (338 ps on ``core_clk``, 150 ps on ``fab_clk``, from the routed partition). From ``build/sce/logs/4_1_cts.log``::
+
+    [INFO FLW-0941] core_clk: partition pins 285.4 ps + 338.0 ps = 623.4 ps; 1068 spine registers at 627.5 ps after 7 delay buffers at the root
+    [INFO FLW-0941] fab_clk: partition pins 239.0 ps + 150.0 ps = 389.0 ps; 4 spine registers at 400.6 ps after 8 delay buffers at the root
+
+Hold repair then needed 3,057 buffers against 8,719 with the builder's own balance, and legalized. Sign-off's port skew passed at every corner (``core_clk`` 36.3 ps against 45.5 ps at SS).
+
+Strip and routing band
+----------------------
+
+Over an upright elastic-buffer SRAM only M6 runs east and west, and up to 940 nets cross the strip beside the SRAM above the middle channel. A 16 um band of full rows is now left below the SRAMs, and the strip is 216 rows (58.32 um), the die 400 x 261.63 um. The same netlist without the band (strip 42.39 um) was taken through the tree to global routing side by side: after 30 extra iterations the overflow was not cleared, the router dropped the non-default rules of both clock roots (``GRT-0273``) and kept going, and the run was stopped. With the band, global routing ended with no overflow and detailed routing with no violations.
+
+First sign-off run
+------------------
+
+``signoff run signoff/sce.toml`` on that database: SIGNOFF FAIL. DRC, LVS, routing, grid, placement, corners, bench, coverage, mutants and the constraint checks passed. The failures and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+     - Fix in the next run
+   * - gatesim, equiv, rtl, structure, crossings, power, ir
+     - not run, ``Cannot add cell `\core_clk_part_east' because a signal with the same name was already created``
+     - the trunk and delay buffers had the names of the nets they drive
+     - buffers take a ``_buffer`` suffix
+   * - parasitics
+     - 27 of 25,015 nets without parasitics
+     - the same name clash in the SPEF name map
+     - as above
+   * - slack, setup func SS
+     - -15.1 ps, 19 endpoints (``u_regport.access_addr[15]`` to ``u_regport.reg_rdata[12]``)
+     - routed wires against global-route estimates (-0.6 ps there)
+     - setup margin of 20 ps in repair
+   * - slack, hold func FF
+     - -14.2 ps, 151 endpoints, mostly scan paths between tree branches
+     - routed clock wires moved the skew by about 22 ps
+     - hold margin of 25 ps
+   * - slack, output setup shift
+     - -1.215 ns, ``cfg_rst_n`` to ``reg_ack``
+     - through the synchroniser bypass the reset reaches ``reg_ack`` through gates, and the 900 ps reset bound lies under the port's 2.0 ns output budget
+     - a bound of one functional ``cfg_clk`` period on that path, with its reason in the shift SDC
+   * - clocks, slew TT
+     - 138.4 ps at ``g_spine[0].u_spine.part_fab_rst_n``, 8 pins over 60 ps
+     - long leaves of the top's sparse ``fab_clk`` tree
+     - ``repair_clock_nets -max_wire_length 60`` after the trunks, as in the partition
+   * - electrical, slew SS and FF
+     - 7 pins over 320 ps at SS (worst ``place6322/A``, 348.5 ps), 10 at FF
+     - long routed nets
+     - slew margin of 20% in repair
+   * - electrical, port buffers
+     - ``scan_in[24]``, ``scan_out[20]``, ``scan_out[21]``, ``scan_out[24]`` unbuffered
+     - the ports were buffered before the top's chains were stitched
+     - the stitch adds a buffer beside each bare chain port
+   * - levels
+     - open
+     - the partition's own run is open
+     - partition ECO
+
+The project's scan shift of the top failed to build for the same name clash (Verilator: ``Instance has the same name as variable: 'fab_clk_part_west'``).
+
+Figures of this run: 23,135 placed cells in the top, 3,106 um2 of cells, 294,515 um of wire, 0 router and 0 DRC violations, clock latency 514.6 ps at SS, port skew 65.8 ps in shift (limit 500) and 36.3 ps in func.
