@@ -94,12 +94,6 @@ set reset_pins [get_ports {core_rst_n fab_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 900 -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# Through the bypass cfg_rst_n reaches reg_ack through gates alone, and reg_ack
-# carries the register port's 2.0 ns output budget. That path is held to one
-# cfg_clk period of the functional mode (5 ns) instead of 900 ps, which the
-# budget alone would exceed.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
-
 # reg_req is sampled by its two-stage synchroniser on core_clk.
 set_max_delay -ignore_clock_latency 900 -from [get_ports reg_req] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports reg_req] -to [get_clocks core_clk]

@@ -1,4 +1,21 @@
 name,figure,value
+sce,bench_live_msps,550.06
+sce,bench_replay_latency_cycles,16
+sce,bench_replay_msps,550.06
+sce,bench_window_end_ns,15792
+sce,bench_window_start_ns,13065
+sce,cell_area_um2,3106.21
+sce,core_area_um2,104430
+sce,die_area_um2,104652
+sce,excepted_endpoints,390
+sce,exceptions,23
+sce,hold_slack_ns,-0.014221
+sce,max_delays_ns,0.9
+sce,period_ns,0.909
+sce,setup_slack_ns,-1.215
+sce,synth_cells,17052
+sce,timed_endpoints,21136
+sce,wire_length_um,294515
 sce_part,bench_live_msps,550.06
 sce_part,bench_replay_latency_cycles,16
 sce_part,bench_replay_msps,550.06

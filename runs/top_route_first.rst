@@ -41,23 +41,23 @@ First sign-off run
    * - slack, setup func SS
      - -15.1 ps, 19 endpoints (``u_regport.access_addr[15]`` to ``u_regport.reg_rdata[12]``)
      - routed wires against global-route estimates (-0.6 ps there)
-     - setup margin of 20 ps in repair
+     - ECO on the routed top (tried as a margin, see below)
    * - slack, hold func FF
      - -14.2 ps, 151 endpoints, mostly scan paths between tree branches
      - routed clock wires moved the skew by about 22 ps
-     - hold margin of 25 ps
+     - ECO on the routed top (tried as a margin, see below)
    * - slack, output setup shift
      - -1.215 ns, ``cfg_rst_n`` to ``reg_ack``
      - through the synchroniser bypass the reset reaches ``reg_ack`` through gates, and the 900 ps reset bound lies under the port's 2.0 ns output budget
-     - a bound of one functional ``cfg_clk`` period on that path, with its reason in the shift SDC
+     - none yet: a wider bound breaks the specification's 0.9 ns limit on ``set_max_delay`` (see below)
    * - clocks, slew TT
      - 138.4 ps at ``g_spine[0].u_spine.part_fab_rst_n``, 8 pins over 60 ps
      - long leaves of the top's sparse ``fab_clk`` tree
-     - ``repair_clock_nets -max_wire_length 60`` after the trunks, as in the partition
+     - ``repair_clock_nets -max_wire_length 60`` before the trunks are built, as in the partition
    * - electrical, slew SS and FF
      - 7 pins over 320 ps at SS (worst ``place6322/A``, 348.5 ps), 10 at FF
      - long routed nets
-     - slew margin of 20% in repair
+     - ECO on the routed top
    * - electrical, port buffers
      - ``scan_in[24]``, ``scan_out[20]``, ``scan_out[21]``, ``scan_out[24]`` unbuffered
      - the ports were buffered before the top's chains were stitched
@@ -70,3 +70,36 @@ First sign-off run
 The project's scan shift of the top failed to build for the same name clash (Verilator: ``Instance has the same name as variable: 'fab_clk_part_west'``).
 
 Figures of this run: 23,135 placed cells in the top, 3,106 um2 of cells, 294,515 um of wire, 0 router and 0 DRC violations, clock latency 514.6 ps at SS, port skew 65.8 ps in shift (limit 500) and 36.3 ps in func.
+
+Runs after the first sign-off
+-----------------------------
+
+Three changes were tried on the same netlist, and none reached routing:
+
+- ``repair_clock_nets -max_wire_length 60`` placed after the partition trunks strung buffers along them. The partition pins moved from 285 ps to 808 ps, the root delay stopped at its limit of 24 buffers with the spine registers 188 ps early, hold repair inserted 8,700 buffers and legalization failed (``DPL-0036`` on 2,027 cells). The repair now runs before the trunks exist, and that tree balanced as before (partition pins 285.3 ps, spine registers 629.6 ps after 6 delay buffers).
+- Repair margins of 20 ps setup, 25 ps hold and 20% slew, to cover the losses seen after routing, met timing after the tree (setup +20.1 ps, hold +24.5 ps at the fast corner) with 6,650 hold buffers, but global routing then overflowed::
+
+      [ERROR GRT-0116] Global routing finished with congestion.
+      Total          3618102        572409           15.82%            14 / 23 / 4901
+
+  The margins were taken back to 0 and 10 ps. The remaining misses are left to an ECO on the routed database, which does not exist for the top yet.
+- A bound of 5 ns on ``cfg_rst_n`` to ``reg_ack`` in the shift constraints failed sign-off's sdc check in CI (``limits/shift: set_max_delay: 5 (at most 0.9)``) and was removed. The miss stays open.
+
+Flat timing and layout figures
+------------------------------
+
+``make flat-timing`` on the first routed top and the routed partition (both netlists and SPEF in sta, 1,179 s)::
+
+    FAIL setup: func slow: WNS -15.1 ps, TNS -351.1 ps
+    PASS hold: func slow: WNS 2.0 ps, TNS 0.0 ps
+    FAIL hold: func fast: WNS -14.2 ps, TNS -645.3 ps
+    PASS setup: shift slow: WNS 127.9 ps, TNS 0.0 ps
+    FAIL hold: shift fast: WNS -14.2 ps, TNS -645.3 ps
+
+The worst paths are the top's own, as in sign-off. The top's SPEF carried the name clash above, so 27 clock nets were read without their wires. ``make layout-checks-sce`` on the same database::
+
+    FAIL utilization: 25.5% of the strip (cells 3063.1, taps 79.7, macros 2809.0 um2; fill and decap 16956.1 um2 not counted), target 54% within 2 points
+    PASS slvt: 1661 of 23135 cells, 7.2%, limit 35%
+    PASS channels: west to east 3.02, 5.98, 5.98, 6.03, 2.98 um, limit 12.0 um
+
+At the slow corner the partitions' port registers are clocked 15 to 82 ps after the top's spine registers (``u_part0`` on ``core_clk`` the most). The tree was balanced on placement estimates, and the trunk nets were read without their wires, so these offsets are to be measured again on the next routed top.

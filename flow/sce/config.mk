@@ -59,11 +59,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = $(SCE_SCRIPTS)/sce_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCE_SCRIPTS)/sce_place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(SCE_SCRIPTS)/sce_place_repair.tcl
-# The first routed top lost 15 ps of setup, 22 ps of hold and 9% of slew
-# against global-route estimates, so repair works to margins that cover them.
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 25
-export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -49,6 +49,17 @@ foreach {name pin_name clock} $::sce_macro_clocks {
     utl::info FLW 933 [format "%s on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# LONG CLOCK WIRES
+# The fab_clk tree of the top has a few registers, one above each spine, and
+# the first routed top showed 138 ps of slew at their clock pins at the typical
+# corner. Long clock wires get a buffer, so that no clock pin exceeds
+# sign-off's 60 ps. This runs before the partition trunks exist: run after
+# them, it strung buffers along the trunks and put the partition pins 520 ps
+# later.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+global_connect
+
 # PARTITION TRUNKS
 # Each partition clock gets a trunk of its own from the port: a buffer at the
 # middle of the row, one above the middle of each pair of partitions and one
@@ -98,15 +109,6 @@ dict for {clock names} $partitions {
 }
 detailed_placement
 
-# LONG CLOCK WIRES
-# The fab_clk tree of the top has a few registers, one above each spine, and
-# the first routed top showed 138 ps of slew at their clock pins at the typical
-# corner. Long clock wires get a buffer, so that no clock pin exceeds
-# sign-off's 60 ps.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
-detailed_placement
-global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,11 +2,11 @@
 
 Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-flight camera SoC. Each live I/Q sample is bilinearly splatted into a 16x12 grid in one of eight depth bins, each bin's layer is blurred in blanking with a separable 7-tap kernel, and every replayed sample has the sum of the eight blurred layers at its position subtracted from it. It is built in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a top level `sce` with four copies of the hardened partition `sce_part`, with 36 SRAMs.
 
-<img src="runs/sce_part_routed.png" width="150" alt="routed partition, M3 and M4">
+<img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed partition (94 x 203 um, M3 green and M4 blue): eight banks in two columns, the pass-through band at mid-height, spine pins on the north edge.
+The routed top (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The figures below come from commit d54dbda for the partition and e879426 for the top, unless a row says otherwise. The partition is routed to GDS and its full `signoff run` is open on two checks (setup by 13.5 ps and 17 slew misses on routed nets), with IR, DRC, LVS, power and every function check passed. The top has been taken through its clock tree on the routed partition's views, where the last run stopped in legalization after 8,719 hold buffers; it was not routed, streamed or signed off in this pass, and flat timing across the levels was not run.
+**Status: not signed off.** The partition figures come from commit d54dbda and the top's from commit c03606d, unless a row says otherwise. Both levels are routed to GDS and have been through `signoff run` in full. The partition is open on setup by 13.5 ps and 17 slew misses on routed nets, with IR, DRC, LVS, power and every function check passed. The top's run failed: its DRC, LVS, routing and constraint checks passed, but its clock-trunk buffers had the names of their nets, so the netlist checks, IR and the project's scan shift of the top could not run, and setup, hold and slew miss by small amounts after routing. The fixes of the tree hook are committed but not yet routed.
 
 ## RTL freeze
 
@@ -24,21 +24,23 @@ The RTL is frozen at this pass. Later changes need a reason from a report, a rev
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition -13.5 ps routed (sign-off); top -265.2 ps after the tree (flow-only `scan_en` paths), -37.6 ps otherwise | runs/partition_route_first.rst, runs/top_cts_first.rst |
-| Hold slack | 0 | partition +6.7 ps (sign-off, all corners and modes); top +9.2 ps after the tree | same |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 49.6% routed; top strip 32.6% at placement | `make layout-checks-sce_part`; top placement report |
-| SLVT share | at most 35% per level | partition 21.9% routed, top 7.8% at placement | same |
-| Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` on the placed top |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.17% (1.10 mV VDD, 1.07 mV VSS) at 56.7 mW, estimate; top not run | sign-off `ir`; runs/ir_sce_part_VDD.png, runs/ir_sce_part_VSS.png |
+| Setup slack, slow corner | 0 | partition -13.5 ps, top -15.1 ps (sign-off, routed) | runs/partition_route_first.rst, runs/top_route_first.rst |
+| Hold slack | 0 | partition +6.7 ps; top -14.2 ps at the fast corner (sign-off, routed) | same |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 49.6%, top strip 25.5% (routed) | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9%, top 7.2% (routed) | same |
+| Channels | at most 12 um | 6 um (3 um at the die edges), routed | `make layout-checks-sce` |
+| Port skew | sign-off's limits | top `core_clk` 36.3 ps against 45.5 ps at SS; partition passed | sign-off `clocks` |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.17% (1.10 mV VDD, 1.07 mV VSS) at 56.7 mW, estimate; top not run (see above) | sign-off `ir`; runs/ir_sce_part_VDD.png, runs/ir_sce_part_VSS.png |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 100% (two reasoned exclusions) | sign-off `coverage`, in CI |
-| Scan shift | every chain | partition 5 chains pass on the routed database; top 25 chains passed on an earlier placed database only | `make scan-shift` |
-| Cells | partition 24,000, top 12,000 | partition 43,858 placed, top 18,756 placed | sign-off `placement`; top placement report |
+| Scan shift | every chain | partition 5 chains pass on the routed database; the top's did not build on its routed netlist | `make scan-shift` |
+| Flat timing | both levels, both modes, slow and fast | setup -15.1 ps (func slow), hold -14.2 ps (fast, both modes); shift slow passes | `make flat-timing` on the top of commit c03606d |
+| Cells | partition 24,000, top 12,000 | partition 43,858, top 23,135 (routed) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. Open items are listed in `signoff/pending`. The main ones:
 
 - Partition: 13.5 ps of setup and 17 slew misses on long routed nets, for an ECO stage on the routed database, and 49.6% utilization against 52%.
-- Top: not routed. Its `fab_clk` tree must be balanced by hand against the partitions' views, and its hold repair needed 7,179 buffers.
-- The elastic-buffer SRAMs cannot be turned, so the top's strip is 42.39 um tall and its utilization is far below 54%.
+- Top: the netlist checks and IR did not run (buffer names), setup -15.1 ps, hold -14.2 ps, 7 slew misses, clock slew 138.4 ps on the sparse `fab_clk` leaves, and a reset bypass path in shift mode that the specification's 0.9 ns bound on `set_max_delay` and the register port's 2.0 ns budget make impossible.
+- The elastic-buffer SRAMs cannot be turned and need a routing band below them, so the top's strip is 58.32 um tall and its utilization is far below 54%.
 - The locked cell limits are twice the specification's sizes.
 
 ## Layout
