@@ -116,3 +116,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 400 x 261.63 um, 23,135 cells
      - top_route_first.rst
+   * - top, second routing attempt with the name and clock-wire fixes
+     - 4ad6fcf
+     - global route, stopped in the incremental route after repair (over 25 minutes)
+     - +0.7 after the tree
+     - 0
+     - -12.9 after the tree
+     - cleared before repair
+     - not routed
+     - 400 x 261.63 um
+     - top_route_first.rst

@@ -103,3 +103,14 @@ The worst paths are the top's own, as in sign-off. The top's SPEF carried the na
     PASS channels: west to east 3.02, 5.98, 5.98, 6.03, 2.98 um, limit 12.0 um
 
 At the slow corner the partitions' port registers are clocked 15 to 82 ps after the top's spine registers (``u_part0`` on ``core_clk`` the most). The tree was balanced on placement estimates, and the trunk nets were read without their wires, so these offsets are to be measured again on the next routed top.
+
+Second routing attempt
+----------------------
+
+With the margins back at 0 and 10 ps, the clock-wire repair ahead of the trunks and the scan port buffers (commit 4ad6fcf), the top was run again from its floorplan, 8 threads:
+
+- Placement: 10 scan ports buffered after stitching (``FLW-0885``).
+- Tree: partition pins 285.3 ps, spine registers 629.3 ps after 6 delay buffers on ``core_clk`` (``fab_clk``: 239.0 and 398.0 ps). Hold repair inserted 2,919 buffers and stopped short of its margin (``RSZ-0064``), leaving -12.9 ps at the slow and -6.8 ps at the fast corner, on the scan-enable pin of ``u_regfile.x_recip[10]``. That check exists only in the flow, which leaves ``scan_en`` free in ``func``, while sign-off holds it at 0 there and times it with a 3.0 ns budget in ``shift``.
+- Global route: the first pass cleared its overflow after 3 extra iterations. Repair then inserted 89 buffers for setup and 343 for hold (600 hold endpoints), and ``global_route -end_incremental`` ran on one thread for more than 25 minutes without ending. The run was stopped there.
+
+So the fixes for the buffer names, the clock leaves and the scan ports have not been routed, and the figures above stay those of commit c03606d. The slow incremental route after repair was not diagnosed. The first run's repair at global route inserted only 6 hold buffers, so the hold misses that the tree now leaves behind are the first thing to look at.
