@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took about 19 minutes on a clean clone of commit 4d678c0 with an empty HOME, beside flow runs.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took about 20 minutes on a clean clone of commit 4ad6fcf with an empty HOME, beside flow runs.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top; `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database. Each stage is redone when the content of its inputs changes.
 - `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end.
