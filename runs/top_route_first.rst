@@ -114,3 +114,5 @@ With the margins back at 0 and 10 ps, the clock-wire repair ahead of the trunks 
 - Global route: the first pass cleared its overflow after 3 extra iterations. Repair then inserted 89 buffers for setup and 343 for hold (600 hold endpoints), and ``global_route -end_incremental`` ran on one thread for more than 25 minutes without ending. The run was stopped there.
 
 So the fixes for the buffer names, the clock leaves and the scan ports have not been routed, and the figures above stay those of commit c03606d. The slow incremental route after repair was not diagnosed. The first run's repair at global route inserted only 6 hold buffers, so the hold misses that the tree now leaves behind are the first thing to look at.
+
+A third run from the same placement without the clock-wire repair (the other fixes kept, in a scratch copy) met hold after the tree (+5.6 ps at the fast corner, 3,182 buffers), and global routing then found 553 hold misses, worst -14.0 ps, on the elastic-buffer SRAM inputs and on ``u_part0/fsbus_in_data[*]``. Repair put 676 hold buffers there, most of them in the 3 um margin between the west edge and the first partition, and the incremental route after it again ran on one thread far past the first run's 248 s for the whole stage. The buffer names explain the difference from the first run: with the trunk nets named like their buffers, the first run's parasitics left the trunk wires out, so the partitions' clock pins looked earlier than they were and the pass-through inputs looked safe for hold. Its sign-off and flat-timing hold figures at the frame-store inputs are optimistic for the same reason. The next tree must allow for the trunk wires at global route, or leave room for the hold buffers of the 272 frame-store inputs outside the 3 um margin.
