@@ -40,23 +40,30 @@ SCE_PART_PLACE_INPUTS = flow/scripts/checks.tcl flow/scripts/scan_chains.tcl flo
 SCE_PART_CTS_INPUTS = flow/scripts/checks.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 SCE_PART_GRT_INPUTS = flow/scripts/checks.tcl flow/scripts/grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_PART_ROUTE_INPUTS = flow/sce_part/config.mk
+SCE_PART_ECO_INPUTS = flow/scripts/checks.tcl flow/scripts/eco_rcx.tcl flow/scripts/eco.tcl constraints/sce_part_func.sdc \
+	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_PART_FINAL_INPUTS = flow/sce_part/config.mk
 
 # Every session checks the repository out afresh, so file dates mean nothing.
 # A stage keeps the hash of its inputs' content, and of the stage before it,
 # beside its results, and is rerun with every later stage when that changes.
+# The build folder is hashed under its default name, so that a copy of the
+# folder (SCE_PART_BUILD=build/NAME) keeps the stages that it holds.
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) result, $(5) ORFS steps,
-# $(6) logs of steps that read the SDC, $(7) later stages
+# $(6) logs of steps that read the SDC, $(7) later stages, $(8) commands
+# run before the ORFS steps
+SCE_PART_HASHED_ARGS = $(subst =$(CURDIR)/$(SCE_PART_BUILD),=$(CURDIR)/build/sce_part,$(SCE_PART_ORFS_ARGS))
+
 define sce_part_stage
 	@set -e; mkdir -p $(SCE_PART_BUILD); \
 	for file in $(3); do [ -f $$file ] || { echo "sce_part $(1): $$file is missing"; exit 1; }; done; \
-	hash=$$( { cat $(if $(2),$(SCE_PART_BUILD)/$(2).hash) $(3); echo "$(FLOW_HOME) $(SCE_PART_ORFS_ARGS)"; \
+	hash=$$( { cat $(if $(2),$(SCE_PART_BUILD)/$(2).hash) $(3); echo "$(FLOW_HOME) $(SCE_PART_HASHED_ARGS)"; \
 		openroad -version; yosys -V; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(SCE_PART_BUILD)/results/$(4) ] && [ "$$hash" = "$$(cat $(SCE_PART_BUILD)/$(1).hash 2>/dev/null)" ]; then \
 		echo "sce_part $(1): inputs unchanged, keeping $(SCE_PART_BUILD)/results/$(4)"; exit 0; fi; \
 	rm -f $(SCE_PART_BUILD)/$(1).hash $(foreach later,$(7),$(SCE_PART_BUILD)/$(later).hash); \
 	start=$$(date +%s); \
-	( $(SCE_PART_ORFS) $(5) ); \
+	$(if $(8),( $(8) ); )( $(SCE_PART_ORFS) $(5) ); \
 	for log in $(6); do \
 		if grep -H -E '\[WARNING STA-[0-9]+\] .* not found\.$$' $(SCE_PART_BUILD)/logs/$$log; then \
 			echo "sce_part $(1): a constraint matches nothing"; exit 1; fi; \
@@ -66,32 +73,42 @@ define sce_part_stage
 endef
 
 # STAGES
-.PHONY: sce_part-synth sce_part-floorplan sce_part-place sce_part-cts sce_part-grt sce_part-route sce_part-final
+.PHONY: sce_part-synth sce_part-floorplan sce_part-place sce_part-cts sce_part-grt sce_part-route sce_part-eco sce_part-final
 
 sce_part-synth: $(SCE_PART_LIB)
-	$(call sce_part_stage,synth,,$(SCE_PART_SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,1_synth.log,floorplan place cts grt route final)
+	$(call sce_part_stage,synth,,$(SCE_PART_SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,1_synth.log,floorplan place cts grt route eco final)
 
 sce_part-floorplan: sce_part-synth
-	$(call sce_part_stage,floorplan,synth,$(SCE_PART_FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan,,place cts grt route final)
+	$(call sce_part_stage,floorplan,synth,$(SCE_PART_FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan,,place cts grt route eco final)
 
 sce_part-place: sce_part-floorplan
-	$(call sce_part_stage,place,floorplan,$(SCE_PART_PLACE_INPUTS),3_place.odb,do-place,,cts grt route final)
+	$(call sce_part_stage,place,floorplan,$(SCE_PART_PLACE_INPUTS),3_place.odb,do-place,,cts grt route eco final)
 
 # The tree's hook reads the constraints again, so its log is searched as well.
 sce_part-cts: sce_part-place
-	$(call sce_part_stage,cts,place,$(SCE_PART_CTS_INPUTS),4_cts.odb,do-cts,4_1_cts.log,grt route final)
+	$(call sce_part_stage,cts,place,$(SCE_PART_CTS_INPUTS),4_cts.odb,do-cts,4_1_cts.log,grt route eco final)
 
 # Global routing only. The router stops on any overflow.
 sce_part-grt: sce_part-cts
-	$(call sce_part_stage,grt,cts,$(SCE_PART_GRT_INPUTS),5_1_grt.odb,do-grt,5_1_grt.log,route final)
+	$(call sce_part_stage,grt,cts,$(SCE_PART_GRT_INPUTS),5_1_grt.odb,do-grt,5_1_grt.log,route eco final)
 
 # Detailed routing and filler cells
 sce_part-route: sce_part-grt
-	$(call sce_part_stage,route,grt,$(SCE_PART_ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,final)
+	$(call sce_part_stage,route,grt,$(SCE_PART_ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,eco final)
 
-# Final database, netlist, SPEF and GDS
-sce_part-final: sce_part-route
-	$(call sce_part_stage,final,route,$(SCE_PART_FINAL_INPUTS),6_final.gds,do-finish do-gds,,)
+# Timing and slew ECO on the routed database: repair on extracted parasitics,
+# then legalization and routing of what changed. Extraction has a session of
+# its own, because it rewrites the wires of the database that it runs on.
+sce_part-eco: sce_part-route
+	$(call sce_part_stage,eco,route,$(SCE_PART_ECO_INPUTS),5_4_eco.odb,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.log,final,\
+		$(SCE_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx)
+
+# Final database, netlist, SPEF and GDS from the ECO database. ORFS's own fill
+# step only copies 5_route.odb on this platform, so the copy is made here.
+sce_part-final: sce_part-eco
+	$(call sce_part_stage,final,eco,$(SCE_PART_FINAL_INPUTS),6_final.gds,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds,,,\
+		cp $(SCE_PART_BUILD)/results/5_4_eco.odb $(SCE_PART_BUILD)/results/6_1_fill.odb)
 
 # The copy takes a second, so it is remade on every run and replaced only when it differs.
 .PHONY: $(SCE_PART_LIB)
