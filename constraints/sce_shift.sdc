@@ -89,9 +89,12 @@ set_output_delay {*}$cfg -min 0 [get_ports reg_ack]
 
 # CROSSINGS AND ASYNCHRONOUS INPUTS
 # The reset pins stay asynchronous in scan test. Through the bypass they reach
-# the distributed reset registers of every domain as well as the synchronisers.
+# the distributed reset registers of every domain and the synchronisers, which
+# the bound covers. They also reach live_tready, replay_tready and reg_ack
+# through gates. Those outputs carry no shift data, and against reg_ack's
+# 2.0 ns output budget a 0.9 ns bound could never be met.
 set reset_pins [get_ports {core_rst_n fab_rst_n cfg_rst_n}]
-set_max_delay -ignore_clock_latency 900 -from $reset_pins
+set_max_delay -ignore_clock_latency 900 -from $reset_pins -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 set_false_path -hold -from $reset_pins
 
 # reg_req is sampled by its two-stage synchroniser on core_clk.

@@ -89,17 +89,17 @@ sce-synth: $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),sce-part-abstra
 	$(call sce_stage,synth,$(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),abstract),$(SCE_SYNTH_INPUTS),\
 		$(SCE_BUILD)/results/1_synth.odb,\
 		$(SCE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
-		$(call sce_check_modes,1_synth,SCE_CHECK_MATCH_ONLY=1),floorplan place cts grt route final)
+		$(call sce_check_modes,1_synth,SCE_CHECK_MATCH_ONLY=1),floorplan place cts grt route eco final)
 
 sce-floorplan: sce-synth
 	$(call sce_stage,floorplan,synth,$(SCE_FLOORPLAN_INPUTS),$(SCE_BUILD)/results/2_floorplan.odb,\
-		$(SCE_ORFS) do-floorplan,place cts grt route final)
+		$(SCE_ORFS) do-floorplan,place cts grt route eco final)
 
 sce-place: sce-floorplan
 	$(call sce_stage,place,floorplan,$(SCE_PLACE_INPUTS),$(SCE_PLACED),\
 		$(SCE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 		$(call sce_check_modes,3_3_place_gp) && \
-		$(SCE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,cts grt route final)
+		$(SCE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,cts grt route eco final)
 
 # The copy is small and always rebuilt, so it needs no hash of its own.
 .PHONY: $(SCE_EBUF_LIB)
@@ -138,35 +138,49 @@ sce-place-image: sce-place
 # stage before, so a changed input reruns from its own stage onward.
 SCE_PART_GDS ?= build/sce_part/results/6_final.gds
 SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl flow/scripts/sce_cts_checks.tcl
-SCE_GRT_INPUTS = flow/scripts/sce_grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+SCE_GRT_INPUTS = flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl $(FLOW_HOME)/scripts/fillcell.tcl
+SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl \
+	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_FINAL_INPUTS = flow/scripts/sce_final_rc.tcl flow/scripts/sce_final_report.tcl $(SCE_PART_GDS)
 
 # The tree's hook reads the constraints again, so its log must show no
 # constraint that matches nothing.
 sce_sdc_matched = ! grep -H -E '\[WARNING STA-[0-9]+\] .* not found\.$$' $(SCE_BUILD)/logs/$(1)
 
-.PHONY: sce-cts sce-grt sce-route sce-final
+.PHONY: sce-cts sce-grt sce-route sce-eco sce-final
 
 sce-cts: sce-place
 	$(call sce_stage,cts,place,$(SCE_CTS_INPUTS),$(SCE_BUILD)/results/4_cts.odb,\
-		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route final)
+		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route eco final)
 
 # Global routing stops on any overflow.
 sce-grt: sce-cts
 	$(call sce_stage,grt,cts,$(SCE_GRT_INPUTS),$(SCE_BUILD)/results/5_1_grt.odb,\
-		$(SCE_ORFS) do-grt,route final)
+		$(SCE_ORFS) do-grt,route eco final)
 
 sce-route: sce-grt
 	$(call sce_stage,route,grt,$(SCE_ROUTE_INPUTS),$(SCE_BUILD)/results/5_route.odb,\
-		$(SCE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,final)
+		$(SCE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,eco final)
+
+# Timing and slew ECO on the routed database, as in the partition. Extraction
+# has a session of its own, because it rewrites the wires of its database.
+sce-eco: sce-route
+	$(call sce_stage,eco,route,$(SCE_ECO_INPUTS),$(SCE_BUILD)/results/5_4_eco.odb,\
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx && \
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(call sce_sdc_matched,5_4_eco.log),final)
 
 # The partitions' GDS is merged into the top's. The SRAMs have none in the kit.
-sce-final: sce-route
-	$(call sce_stage,final,route,$(SCE_FINAL_INPUTS),$(SCE_BUILD)/results/6_final.gds,\
+# ORFS's own fill step only copies 5_route.odb on this platform, so the ECO
+# database is copied here.
+sce-final: sce-eco
+	$(call sce_stage,final,eco,$(SCE_FINAL_INPUTS),$(SCE_BUILD)/results/6_final.gds,\
 		{ [ -z "$(SCE_PART_GDS)" ] || [ -f $(SCE_PART_GDS) ] || { echo "no partition GDS $(SCE_PART_GDS)"; exit 1; }; } && \
 		rm -f $(SCE_BUILD)/results/6_final.gds $(SCE_BUILD)/results/6_1_merged.gds && \
-		$(SCE_ORFS) do-finish && $(SCE_ORFS) ADDITIONAL_GDS=$(abspath $(SCE_PART_GDS)) do-gds,)
+		cp $(SCE_BUILD)/results/5_4_eco.odb $(SCE_BUILD)/results/6_1_fill.odb && \
+		$(SCE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed && \
+		$(SCE_ORFS) ADDITIONAL_GDS=$(abspath $(SCE_PART_GDS)) do-gds,)
 
 # TREE CHECK CASES
 # Each case plants one fault in the tree's database before the post-tree

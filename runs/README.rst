@@ -126,3 +126,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - not routed
      - 400 x 261.63 um
      - top_route_first.rst
+   * - partition ECO on the routed database, full sign-off
+     - 572a18a
+     - GDS, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +6.1 (sign-off, all modes and corners)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 203.04 um, 49.6%, 43,871 cells
+     - partition_eco.rst

@@ -98,11 +98,23 @@ Sign-off
 
 The frozen checks (ports, clock tree, logic, pins, pin order, outline) found no change, so the clock tree and the registers are as they were built. Sign-off counts 303 rerouted nets where the ECO destroyed the wires of 45, most likely because the router also rerouted untouched nets while it cleared its own markers.
 
+Rebuilt in the repository's build
+---------------------------------
+
+The stage was then run by ``make sce_part-final`` in the repository's own build folder from the committed scripts (4 threads). Its report gave the same lines as above, and the views for the top were written from its database. ``make signoff-sce_part`` on that build, with the three pending rows of the first routed pass removed, gave::
+
+    PASS  electrical   13 of 13 items passed, 257 s
+    PASS  slack        36 of 36 items passed, 257 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    SIGNOFF PASS sce_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+This is the partition's first SIGNOFF PASS. Its utilization of 49.6% still lies outside the specification's 52% within 2 points, which the project's own layout check reports (``utilization_sce_part`` in ``signoff/pending``).
+
 Open
 ----
 
 - Setup at the slow corner now has 3.6 ps of slack, and fast-corner hold 6.1 ps. The blur total path still carries 115 ps of wire behind ``place5451`` (31 fF). The ECO sized around it rather than buffering that wire.
 - The ECO stage takes an hour at 4 threads, almost all of it in detailed routing, and needs 19 GB.
-- The bench, coverage, mutants, ``rtl``, crossings, macros, size and lock checks were not rerun on the ECO build. The RTL did not change, and equivalence of the final netlist with the synthesized one passed, but crossings on the new netlist stand unchecked.
+- The first sign-off of the copy left out the bench, coverage, mutants, ``rtl``, crossings, macros, size and lock checks. The full run on the repository's build above ran them all.
 - The DRC deck ran on 42 of the die's 210 windows, as in the first routed pass.
 - The ECO writes no check of its own. It stops on the tools' results (illegal placement, router markers left, unrouted nets, a database without guides), and none of those stops has been seen to fire.

@@ -80,7 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 
 # GLOBAL ROUTE
-export POST_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_grt_report.tcl
+# The hook repairs on global routes and routes the design again in full.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_grt_repair.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

@@ -85,7 +85,11 @@ set partitions {}
 foreach {name pin_name clock} $::sce_macro_clocks {
     if {$pin_name ne "clk"} { dict lappend partitions $pin_name $name }
 }
-set row_y [expr {[ord::dbu_to_microns [[[$block findInst [lindex [dict get $partitions core_clk] 0]] getBBox] yMax]] + 1.0}]
+# The trunks run 5 um above the partitions. At 1 um, in the global-route
+# tiles that the partitions' blockages share, the router put 109 um of the
+# fab_clk trunk on M2, and two partitions' clock pins came 35 ps later than
+# the tree had estimated.
+set row_y [expr {[ord::dbu_to_microns [[[$block findInst [lindex [dict get $partitions core_clk] 0]] getBBox] yMax]] + 5.0}]
 set ::sce_trunk_roots {}
 dict for {clock names} $partitions {
     set port_net [[$block findBTerm $clock] getNet]
@@ -132,6 +136,16 @@ proc sce_pins_named {cells name} {
     return $pins
 }
 
+# The frame-store bus has no register in the top. Its inputs are captured by
+# u_part0's pass-through stage, which at the fast corner wants them 55 ps
+# after its clock pin, and the top's four fab_clk registers set the bus
+# budgets' reference. With those registers balanced to the partition's, about
+# 190 hold buffers went into the 3 um west margin beside the bus ports, and
+# 30 ps later the bus inputs still missed hold by 4.2 ps at global route. They
+# are put 60 ps later, which the bus outputs, with over 90 ps of hold slack,
+# can spare.
+set balance_offset {core_clk 0.0 fab_clk 60.0}
+
 set balance_lines {}
 foreach {clock latency} $::env(SCE_PART_LATENCY) {
     sce_cts::latency_in_view $clock $latency
@@ -146,7 +160,7 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     while {1} {
         set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
         set top_registers [sce_mean_arrival $spine_pins]
-        if {$top_registers >= $partition_registers - 8.0 || $stages >= 24} break
+        if {$top_registers >= $partition_registers + [dict get $balance_offset $clock] - 8.0 || $stages >= 24} break
         set delayed [sce_net ${clock}_top_delay$stages]
         set root [dict get $::sce_trunk_roots $clock]
         foreach iterm [$port_net getITerms] {
@@ -166,6 +180,36 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
         $clock [sce_mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
     utl::info FLW 941 [lindex $balance_lines end]
 }
+
+# REGISTER PORT READ CLOCK
+# The tree builder does not balance gated branches against each other. The
+# register port's read data registers, behind u_read_gate, came 136 ps before
+# the address registers that feed them, behind u_capture_gate, and the read
+# multiplexer missed setup by 54 ps at global route. The read gate's clock
+# gets buffers until the two groups of registers are clocked together.
+set read_clock [get_pins u_regport.u_read_gate.u_icg/CLK]
+set read_pins [get_pins -of_objects [get_cells u_regport.reg_rdata*] -filter "name == CLK"]
+set address_pins [get_pins -of_objects [get_cells u_regport.access_addr*] -filter "name == CLK"]
+if {[llength $read_pins] != 32 || [llength $address_pins] != 16} {
+    utl::error FLW 947 "expected 32 read data and 16 address registers, found [llength $read_pins] and [llength $address_pins]"
+}
+set read_iterm [sta::sta_to_db_pin $read_clock]
+lassign [$read_iterm getAvgXY] found read_x read_y
+set stages 0
+while {[sce_mean_arrival $read_pins] < [sce_mean_arrival $address_pins] - 10.0 && $stages < 8} {
+    set source [$read_iterm getNet]
+    set delayed [sce_net u_regport_read_clock_delay$stages]
+    $read_iterm disconnect
+    $read_iterm connect $delayed
+    sce_buffer u_regport_read_clock_delay${stages}_buffer [ord::dbu_to_microns $read_x] [ord::dbu_to_microns $read_y] $source $delayed
+    incr stages
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+lappend balance_lines [format "register port: read data registers at %.1f ps, address registers at %.1f ps after %d buffers at the read gate" \
+    [sce_mean_arrival $read_pins] [sce_mean_arrival $address_pins] $stages]
+utl::info FLW 948 [lindex $balance_lines end]
 
 # PORT BUDGETS FROM THE TREE
 # The budgets count from the mean clock arrival at the registers, which only
