@@ -54,6 +54,10 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
      - each chain's clock, in ``shift``
      - 3.0 ns
 
+The frame-store bus has no register in the top, so its budgets count from the top's four ``fab_clk`` registers. The clock tree places them 60 ps after the mean clock arrival at the partitions' registers at the slow corner, which gives the bus inputs their hold time at ``u_part0`` without buffers at the west edge. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
+
+In ``shift`` the reset pins are bounded only at the registers that they reach. Through the synchroniser bypass they also reach ``live_tready``, ``replay_tready`` and ``reg_ack`` through gates, and these outputs are not observed during scan shift.
+
 Scan
 ----
 

@@ -4,32 +4,33 @@ sce,bench_replay_latency_cycles,16
 sce,bench_replay_msps,550.06
 sce,bench_window_end_ns,15792
 sce,bench_window_start_ns,13065
-sce,cell_area_um2,3106.21
+sce,cell_area_um2,3119.77
 sce,core_area_um2,104430
 sce,die_area_um2,104652
-sce,excepted_endpoints,390
+sce,excepted_endpoints,384
 sce,exceptions,23
-sce,hold_slack_ns,-0.014221
+sce,hold_slack_ns,0.003523
 sce,max_delays_ns,0.9
 sce,period_ns,0.909
-sce,setup_slack_ns,-1.215
+sce,power_mw,250.227
+sce,setup_slack_ns,0.005784
 sce,synth_cells,17052
 sce,timed_endpoints,21136
-sce,wire_length_um,294515
+sce,wire_length_um,293311
 sce_part,bench_live_msps,550.06
 sce_part,bench_replay_latency_cycles,16
 sce_part,bench_replay_msps,550.06
 sce_part,bench_window_end_ns,15792
 sce_part,bench_window_start_ns,13065
-sce_part,cell_area_um2,6083.67
+sce_part,cell_area_um2,6085.93
 sce_part,core_area_um2,18242.5
 sce_part,die_area_um2,19085.8
 sce_part,excepted_endpoints,0
 sce_part,exceptions,1
-sce_part,hold_slack_ns,0.006744
+sce_part,hold_slack_ns,0.006074
 sce_part,period_ns,0.909
-sce_part,power_mw,56.7489
-sce_part,setup_slack_ns,-0.013513
+sce_part,power_mw,56.752
+sce_part,setup_slack_ns,0.003551
 sce_part,synth_cells,38020
 sce_part,timed_endpoints,24801
-sce_part,wire_length_um,372134
+sce_part,wire_length_um,372030

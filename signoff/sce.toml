@@ -28,6 +28,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["replay_tdata[32]", "replay_tdata[33]", "replay_tdata[34]", "replay_tdata[35]", "replay_tdata[36]", "replay_tdata[37]", "replay_tdata[38]", "replay_tdata[39]", "replay_tdata[40]", "replay_tdata[41]", "replay_tdata[42]", "replay_tdata[43]", "replay_tdata[44]", "replay_tdata[45]", "replay_tdata[46]", "replay_tdata[47]"]
+reason = "the replay stream has the live stream's format, but correction reads only I, Q and the sample's place in the frame; the coarse range selects a bin only when splatting, and flag bit 0 does not keep a replayed sample from being corrected, so bits 47 to 32 are read by no register"
+
+# Resets: asserted at any time, released through two stages of their own clock
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset clears its synchroniser asynchronously and is released through its two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers in scan test, so the tester drives every reset straight from its pin and holds it while the chains shift"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regport.u_request_sync.stage1"]
+reason = "the four-phase request is sampled by a two-stage synchroniser on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.done"]
+to = ["u_regport.u_done_sync.stage1"]
+reason = "the done flag returns to cfg_clk through a two-stage synchroniser and raises reg_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_we", "reg_wdata"]
+reason = "address, write flag and data are held while reg_req is high, and the capture gate opens only once the synchronised request is seen"
+
 [[macro]]
 name = "sce_part"
 lef = "build/sce_part/abstract/sce_part.lef"

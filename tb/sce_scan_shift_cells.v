@@ -13,6 +13,28 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
+// Stronger drive, as timing repair sizes some flops up
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
 // Clock gate: latch open while CLK is low, test enable ORed with the enable
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;

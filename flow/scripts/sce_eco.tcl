@@ -60,6 +60,105 @@ remove_fillers
 if {![grt::have_routes]} { utl::error FLW 990 "the routed database holds no route guides" }
 global_route -start_incremental
 est::set_parasitics_src global_routing
+set before [sce_eco::layout_state]
+
+# CLOCK PINS
+# A register far from its leaf buffer can exceed sign-off's 60 ps of clock
+# slew at the typical corner, which reads about 15% under the slow corner.
+# Every register clock pin over 66 ps at the slow corner gets a tree buffer
+# of its own beside it. SRAM clock pins are left alone, since a later SRAM
+# clock would cost hold at every SRAM input.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property $pin slew_max_rise] > 66.0} { lappend far_pins $pin }
+}
+set index 0
+foreach pin $far_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set net [odb::dbNet_create $block sce_eco_clock_leaf$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $clock_buffer sce_eco_clock_leaf${index}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    utl::info FLW 997 [format "clock pin %s (%.1f ps) gets %s" [get_full_name $pin] [get_property $pin slew_max_rise] [$buffer getName]]
+    incr index
+}
+
+# PORT REGISTER SKEW
+# The tree builder does not balance gated branches against the ungated ones.
+# On the routed top the first flip-flop of scan chain 22, in an entry of the
+# correction queue, was clocked 52 ps after the mean of the core_clk port
+# registers, against sign-off's 45.5 ps. Where a core_clk register on a port
+# path, scan ports included, lies over 35 ps after that mean, the buffers and
+# the clock gate of its branch are swapped to their SLVT twins, which keep
+# their footprint and wires.
+set stream_inputs [get_ports {live_tvalid live_tdata[*] live_tlast live_tuser replay_tvalid replay_tdata[*] replay_tlast replay_tuser out_tready scan_in[*]}]
+set stream_outputs [get_ports {live_tready replay_tready out_tvalid out_tdata[*] out_tlast out_tuser scan_out[*]}]
+set core_registers [dict create]
+foreach cell [all_registers -cells -clock core_clk] {
+    dict set core_registers [get_full_name $cell] 1
+}
+set port_names {}
+foreach path [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_names [get_full_name [get_cells -of_objects [$path pin]]]
+}
+foreach port $stream_outputs {
+    set driver [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    for {set level 0} {$level < 6} {incr level} {
+        set output [$driver getFirstOutput]
+        if {$output eq "NULL"} break
+        set inst [$output getInst]
+        if {[string match {SDF*} [[$inst getMaster] getName]]} { lappend port_names [$inst getName]; break }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set driver [[$inst findITerm A] getNet]
+    }
+}
+set port_pins {}
+foreach name [lsort -unique $port_names] {
+    set cell {}
+    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+        set cell [get_cells -quiet $form]
+        if {[llength $cell] == 1} break
+    }
+    if {[llength $cell] != 1} { utl::error FLW 989 "port register $name not found" }
+    if {![string match {SDF*} [get_property $cell ref_name]]} continue
+    if {![dict exists $core_registers [get_full_name $cell]]} continue
+    lappend port_pins [get_pins -of_objects $cell -filter "name == CLK"]
+}
+set mean 0.0
+foreach pin $port_pins { set mean [expr {$mean + [get_property $pin arrival_max_rise]}] }
+set mean [expr {$mean / max(1, [llength $port_pins])}]
+utl::info FLW 998 [format "%d core_clk port registers, mean clock arrival %.1f ps" [llength $port_pins] $mean]
+set swapped [dict create]
+foreach pin $port_pins {
+    if {[get_property $pin arrival_max_rise] <= $mean + 35.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master]} break
+        set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
+        if {$twin ne "NULL" && ![dict exists $swapped [$inst getName]]} {
+            $inst swapMaster $twin
+            dict set swapped [$inst getName] $master
+        }
+        if {[string match ICG* $master]} break
+        set iterm [$inst findITerm A]
+    }
+}
+dict for {name master} $swapped {
+    utl::info FLW 999 "$name swapped from $master to its SLVT twin"
+}
 
 # CLOCK TREE HELD
 # The trunks, the delayed root and the leaves stay as built, since the
@@ -76,7 +175,6 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 utl::info FLW 991 "[llength $held] clock nets and buffers held"
-set before [sce_eco::layout_state]
 
 # REPAIR
 # Slew first, then setup at the slow corner and hold at the fast one. The
