@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. Both levels have been routed to GDS once (runs/), and the partition's LEF and Liberty are built from its routed database. The top's hand-off views are not built yet.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. Both levels have been routed to GDS (runs/), the partition has passed sign-off, and its LEF and Liberty are built from its routed ECO database. The top's netlist, SPEF and GDS come from its own final stage, but its LEF and Liberty are not built yet.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
-- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. The routed partition drops 0.17% at estimated power. The top has no sign-off drop figure yet (runs/).
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. The routed partition drops 0.17% and the routed top 1.24% at estimated power (runs/).
 - SRAM power is the specification's estimate: 1.875 mW for each of the 32 banks and 1.125 mW for each elastic-buffer macro under the power virus.
 
 Timing budgets

@@ -136,3 +136,33 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 203.04 um, 49.6%, 43,871 cells
      - partition_eco.rst
+   * - top, repair at global route then a full reroute, tree balanced to the partitions' registers (scratch copy)
+     - f108b65 without the fab_clk offset
+     - global route, stopped with overflow after repair
+     - -54.0 after the reroute
+     - -862.0
+     - +7.6 on the frame-store inputs
+     - 1,673 after repair, all in the west margin
+     - not routed
+     - 400 x 261.63 um
+     - top_route_second.rst
+   * - top, second routing with the ECO stage, full sign-off
+     - f108b65
+     - GDS, sign-off FAIL (structure and crossings entries missing; clocks open)
+     - +5.8
+     - 0
+     - +3.5 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 400 x 261.63 um, 23,049 cells
+     - top_route_second.rst
+   * - top, ECO with clock-pin buffer and SLVT gated branches, full sign-off
+     - 0127814
+     - GDS, sign-off FAIL (one hold endpoint)
+     - +5.9
+     - 0
+     - -2.6 (sign-off FF, one endpoint)
+     - 0
+     - 0 (router and sign-off drc)
+     - 400 x 261.63 um, 23,052 cells
+     - top_route_second.rst
