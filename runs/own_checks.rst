@@ -52,6 +52,6 @@ Each check that the project writes was seen to fail once on a bad input.
      - ``FAIL <figure>:`` for the planted item in each case
      - ``make layout-checks-cases``
 
-On the routed partition (commit d54dbda) the scan shift passed all five chains and the layout figures failed only utilization (49.6%). The top's checks have not run on a routed top.
+On the routed databases of commit 0127814 the scan shift passed all five chains of the partition and all 25 of the top, the layout figures failed only utilization at both levels (49.6% and 25.6%), and flat timing failed hold by 9.3 ps on the partial-sum paths (runs/top_route_second.rst). The scan, layout-figure and tree cases were run again on these databases, and each failed as it should. The scan case that closes a clock gate now counts flops through the clock buffers below the gate: on a routed database the gate drives buffers, and the case had stopped in its own setup.
 
 The flow faults were planted by hand and are not yet committed as cases, so only the floorplan check's failures are repeated on every landing.

@@ -1,12 +1,25 @@
 # fails: any
 # The test enable of the clock gate with the most flops tied low, so that
-# scan_en no longer opens it. The chain trace cannot see this fault.
+# scan_en no longer opens it. The chain trace cannot see this fault. Flops
+# are counted through the clock buffers below each gate.
+proc case_flops_below {net} {
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDFH* $master]} { incr flops }
+        if {[string match BUF* $master]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} { incr flops [case_flops_below $next] }
+        }
+    }
+    return $flops
+}
+
 set most 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set flops [llength [lsearch -all [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        [[$iterm getInst] getMaster] getName
-    }] SDFH*]]
+    set flops [case_flops_below [[$inst findITerm GCLK] getNet]]
     if {$flops > $most} {
         set most $flops
         set gate $inst
