@@ -40,7 +40,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 
 - Top: one hold endpoint misses by 2.6 ps at the fast corner (`live_tvalid` to `u_live.input_valid`), left by the ECO that buffered that register's clock pin for clock slew.
 - Flat timing finds hold misses of up to 9.3 ps on the partial-sum paths from `u_part3` into the top's spine registers, which the top's run on the partition's views does not see.
-- Utilization: the partition's core is 49.6% full against 52%, and the top's strip 25.6% against 54%, because the elastic-buffer SRAMs cannot be turned and need a routing band below them.
+- Utilization: the partition's core is 49.6% full against 52%, which the frozen outline corrects once it is built. The top's strip is 25.6% full against 54%, because the elastic-buffer SRAMs cannot be turned and need a routing band below them.
 - The locked cell limits are twice the specification's sizes.
 
 ## Layout
