@@ -112,3 +112,10 @@ min = 550
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 18
+
+# Outline that the top's 54% utilization gives: 400 um wide, the partitions'
+# 194.4 um, and a strip whose cells, taps and elastic-buffer macros fill 52% or
+# more of it (about 28.7 um), so no more than 223.5 um tall in all.
+[[goal]]
+figure = "die_area_um2"
+max = 89400

@@ -11,7 +11,7 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
-macro_mw.fakeram7_128x64 = 1.875  # 3.0 mW at one access a cycle, 0.625 a cycle under the power virus
+macro_mw.fakeram7_128x64 = 3.0    # one access a cycle: a slice bank's steady rate for a whole sub-frame under the power virus
 
 [timing]
 max_delay_ns = 0.9
@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 94 um on the 100 um partition pitch by 194.4 um, which
+# puts the routed cells, taps and banks at the 52% utilization target.
+[[goal]]
+figure = "die_area_um2"
+max = 18274
