@@ -64,8 +64,21 @@ if {[llength $partitions] != 4} {
 set boundary [get_pins -of_objects $partitions]
 puts "sce with [llength $partitions] sce_part instances, [llength [get_cells -hierarchical *]] cells, $mode mode, $corner corner"
 
+# CONSTRAINTS
+# The top's own, with the tree taken as built so that the port budgets count
+# from the mean arrival.
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+    fail read "cannot read $::env(FLAT_SDC): $message"
+    finish
+}
+set_propagated_clock [all_clocks]
+
 # PARASITICS
-# Each partition instance takes the partition's SPEF under its own path.
+# After the constraints, and each file once: the top's SPEF first, then the
+# partition's under each instance's path, which completes every net that
+# crosses a boundary. Reading the top's again afterwards cut those nets back
+# to their top halves, and 2,456 drivers were then timed with pin loads only.
 if {$top_spef ne ""} {
     if {[catch {
         read_spef $top_spef
@@ -79,18 +92,6 @@ if {$top_spef ne ""} {
     puts "parasitics: none, wires are left out"
 }
 
-# CONSTRAINTS
-# The top's own, with the tree taken as built so that the port budgets count
-# from the mean arrival. The top SPEF is read again because the constraints'
-# set_load comes after it.
-set ::clock_tree_built 1
-if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
-    fail read "cannot read $::env(FLAT_SDC): $message"
-    finish
-}
-set_propagated_clock [all_clocks]
-if {$top_spef ne ""} { read_spef $top_spef }
-
 # The top's constraints derate only its own SRAM. The banks inside the
 # partitions have a typical view as well and carry the partition's 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
@@ -101,6 +102,22 @@ if {$fault ne ""} {
         fail read "fault script $fault: $message"
         finish
     }
+}
+
+# ANNOTATION
+# Every driver with a wire must have its whole net annotated.
+if {$top_spef ne ""} {
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail parasitics "report_parasitic_annotation gave no count of partially unannotated drivers"
+        finish
+    }
+    if {$partial > 0} {
+        fail parasitics "$partial drivers with partially annotated nets"
+        finish
+    }
+    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+    pass parasitics "no partially annotated net, [expr {[info exists unannotated] ? $unannotated : 0}] drivers without wires"
 }
 
 # SLACK
