@@ -5,7 +5,31 @@ source_env_var_if_exists PLATFORM_TCL
 # clock-to-output and hide hold misses at the top.
 set view_corner $::env(CORNERS)
 if {[llength $view_corner] != 1} { utl::error FLW 901 "views are written one corner a session, got: $view_corner" }
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set views $::env(SCE_VIEWS_DIR)
+
+# EARLY PIN CAPACITANCE
+# write_timing_model builds each clock-to-output arc from the late arrival,
+# which takes the upper end of every pin's capacitance range. The top times
+# hold on that arc, while flat timing takes the lower end, so the views are
+# read with run-time Liberty copies whose ranges are closed to the lower end.
+# Setup across the boundary loses the same few percent of pessimism.
+set copies $views/liberty
+file mkdir $copies
+define_corners $view_corner
+foreach source $::env([string toupper $view_corner]_LIB_FILES) {
+    set input [open $source r]
+    if {[file extension $source] eq ".gz"} { zlib push gunzip $input }
+    set text [read $input]
+    close $input
+    set closed [regsub -all {(capacitance_range\s*\(\s*)([^,\s]+)(\s*,\s*)[^)\s]+} $text {\1\2\3\2} text]
+    set copy $copies/[file tail [regsub {\.gz$} $source {}]]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    puts "$copy: $closed capacitance ranges closed"
+    read_liberty -corner $view_corner $copy
+    file delete $copy
+}
 read_db $::env(SCE_PART_ODB)
 
 # The constraints are the partition's own without set_driving_cell, which
@@ -27,7 +51,6 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
-set views $::env(SCE_VIEWS_DIR)
 write_timing_model -scene $view_corner -library_name sce_part_$view_corner -cell_name sce_part $views/sce_part_$view_corner.lib
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sce_part.lef
