@@ -72,10 +72,11 @@ set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     if {![string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[get_property $pin slew_max_rise] > 66.0} { lappend far_pins $pin }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > 66.0} { lappend far_pins $pin $slew }
 }
 set index 0
-foreach pin $far_pins {
+foreach {pin slew} $far_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set leaf [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
@@ -88,7 +89,7 @@ foreach pin $far_pins {
     [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    utl::info FLW 997 [format "clock pin %s (%.1f ps) gets %s" [get_full_name $pin] [get_property $pin slew_max_rise] [$buffer getName]]
+    utl::info FLW 997 [format "clock pin %s (%.1f ps) gets %s" [get_full_name $pin] $slew [$buffer getName]]
     incr index
 }
 
@@ -179,10 +180,11 @@ utl::info FLW 991 "[llength $held] clock nets and buffers held"
 # REPAIR
 # Slew first, then setup at the slow corner and hold at the fast one. The
 # margins cover the step from global-route estimates on the changed nets to
-# their extracted wires.
+# their extracted wires. On the second routed top, hold read 3.8 ps better
+# here than at sign-off, so a 2 ps margin left -2.6 ps; 6 ps covers that step.
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 lappend lines {*}[sce_eco::figures "repaired, estimated"]
 foreach object $held {
     $object setDoNotTouch 0
