@@ -116,8 +116,35 @@ sce-ebuf-trial:
 	@rm -rf $(SCE_BUILD)/ebuf_trial && mkdir -p $(SCE_BUILD)/ebuf_trial
 	for orient in R90 MY; do \
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_trial.tcl RUN_LOG_NAME_STEM=ebuf_trial_$$orient \
+			SCE_TRIAL_DIR=$(CURDIR)/$(SCE_BUILD)/ebuf_trial SCE_TRIAL_ORIENT=$$orient || exit 1; \
+		case $$orient in R90|R270|MXR90|MYR90) \
+			$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_access.py RUN_LOG_NAME_STEM=ebuf_access_$$orient \
+				SCE_ACCESS_INPUT=$(CURDIR)/$(SCE_BUILD)/ebuf_trial/placed_$$orient.odb \
+				SCE_ACCESS_OUTPUT=$(CURDIR)/$(SCE_BUILD)/ebuf_trial/access_$$orient.odb || exit 1;; \
+		esac; \
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_trial_route.tcl RUN_LOG_NAME_STEM=ebuf_route_$$orient \
 			SCE_TRIAL_DIR=$(CURDIR)/$(SCE_BUILD)/ebuf_trial SCE_TRIAL_ORIENT=$$orient || exit 1; done
 	@cat $(SCE_BUILD)/ebuf_trial/result_*.txt
+
+# Each case plants a fault in the turned trial's placement, and the access
+# hook has to stop on it with the error named in the case.
+.PHONY: sce-ebuf-access-cases
+sce-ebuf-access-cases:
+	@set -e; placed=$(SCE_BUILD)/ebuf_trial/placed_R90.odb; \
+	if [ ! -f $$placed ]; then echo "$$placed: missing, run sce-ebuf-trial first"; exit 1; fi; \
+	mkdir -p $(SCE_BUILD)/ebuf_trial/cases; \
+	for file in tests/cases/ebuf_access_*; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(SCE_BUILD)/ebuf_trial/cases/$$(basename $$file).log; \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		if SCE_ACCESS_FAULT=$(CURDIR)/$$file SCE_ACCESS_INPUT=$(CURDIR)/$$placed \
+			SCE_ACCESS_OUTPUT=$(CURDIR)/$(SCE_BUILD)/ebuf_trial/cases/access.odb \
+			openroad -exit -no_init -no_splash -threads $(THREADS) -python flow/scripts/sce_ebuf_access.py > $$log 2>&1; then \
+			echo "$$file: the hook passed it"; exit 1; fi; \
+		if ! grep -q "^\[ERROR $$expected\]" $$log; then \
+			echo "$$file: failed without '$$expected', see $$log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "^\[ERROR $$expected\]" $$log)"; \
+	done
 
 # EARLY DROP
 # Static IR of the placed top from its bumps, with the SRAMs and partitions

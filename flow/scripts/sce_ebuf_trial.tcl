@@ -92,50 +92,12 @@ define_pdn_grid -name ebuf -macro -cells fakeram_256x64 -voltage_domains CORE -h
 add_pdn_connect -grid ebuf -layers [expr {$turned ? {M4 M6} : {M4 M5}}]
 pdngen
 
-# PLACE AND ROUTE
-place_pins -hor_layers M4 -ver_layers M5
+# PLACE
+# The ports stay off the north edge so that their nets do not cross the SRAM
+# and crowd its supply straps, which is not what the trial measures.
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:*
 global_placement -density 0.5
 detailed_placement
 check_placement
 set_routing_layers -signal M2-M7
-
-# The router stops at the first pin without an access point. Each such pin
-# is recorded and taken off its net, and the routing is tried again, so the
-# result lists every unreachable pin.
-set unreachable {}
-while 1 {
-    global_route -congestion_report_file $work/congestion.rpt
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $work/drc.rpt -droute_end_iter 20 -verbose 0} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {No access point for u_ram/(\S+)} $text -> pin] || $pin in $unreachable} {
-        utl::error FLW 923 "routing stopped: $message"
-    }
-    lappend unreachable $pin
-    set net [[$ram findITerm $pin] getNet]
-    foreach iterm [$net getITerms] { $iterm disconnect }
-}
-
-# RESULT
-set signal_pins 0
-set open {}
-foreach iterm [$ram getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    incr signal_pins
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] eq "NULL"} { lappend open [[$iterm getMTerm] getName] }
-}
-set violations 0
-if {[file exists $work/drc.rpt]} {
-    set report [open $work/drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
-write_db $work/trial_$orient.odb
-set summary [format "fakeram_256x64 %s: %d signal pins, %d without an access point, %d unrouted, %d router violations" \
-    $orient $signal_pins [llength $unreachable] [llength $open] $violations]
-set out [open $work/result_$orient.txt w]
-puts $out $summary
-if {[llength $unreachable]} { puts $out "without an access point: [join $unreachable { }]" }
-close $out
-utl::info FLW 922 $summary
+write_db $work/placed_$orient.odb
