@@ -35,12 +35,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export POST_SYNTH_TCL = $(SCE_SCRIPTS)/scan_swap.tcl
 
 # FLOORPLAN
-# The height comes from the scan netlist: banks 2,889 um2, cells 5,502 um2,
-# hold buffers 130 um2, 15% growth for the tree and repair and 70 um2 of taps
-# make 9,440 um2, which is 52% of a 91.8 x 198.7 um core. Core edges sit on the
-# 2.16 um grid of rows and M4 tracks.
-export DIE_AREA = 0 0 94 203.04
-export CORE_AREA = 1.08 2.16 92.92 200.88
+# The outline is frozen at 94 x 194.4 um. The first routed pass measured
+# cells, taps and banks at 9,046 um2 after ECO, so a core of 91.84 x 190.08 um
+# holds them at 51.8%. Core edges sit on the 2.16 um grid of rows and M4 tracks.
+export DIE_AREA = 0 0 94 194.4
+export CORE_AREA = 1.08 2.16 92.92 192.24
 export MACRO_PLACEMENT_TCL = $(SCE_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO = 2.16 1.08
 export MACRO_ROWS_HALO_X = 2.16
