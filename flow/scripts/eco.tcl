@@ -2,9 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/checks.tcl
 namespace eval sce_eco {}
 
-load_design 5_route.odb 5_route.sdc
+# A round reads the database and SPEF of the stage before it and writes its
+# own under its stem: 5_4_eco after routing, 5_5_eco after the first round.
+set stem $::env(SCE_ECO_STEM)
+load_design $::env(SCE_ECO_INPUT).odb 5_route.sdc
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set report $::env(REPORTS_DIR)/$stem.rpt
 set lines {}
 
 # CONSTRAINTS
@@ -47,7 +50,7 @@ proc sce_eco::layout_state {} {
 # the detailed router with shorts all over the block. The routed database is
 # therefore extracted in a session of its own (eco_rcx.tcl).
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SCE_ECO_SPEF)
 }
 lappend lines {*}[sce_eco::figures "routed"]
 report_check_types -max_slew -max_capacitance -violators
@@ -84,10 +87,11 @@ set before [sce_eco::layout_state]
 # REPAIR
 # Slew first, then setup at the slow corner and hold at the fast one. The
 # margins cover the step from global-route estimates on the changed nets to
-# their extracted wires.
+# their extracted wires. On the routed top, hold read 3.8 ps better here than
+# at sign-off, so the hold margin is 6 ps, as in the top's ECO.
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 lappend lines {*}[sce_eco::figures "repaired, estimated"]
 foreach object $held {
     $object setDoNotTouch 0
@@ -137,6 +141,44 @@ dict for {name state} $before {
     incr removed
     foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
 }
+# NEIGHBOURS
+# A new or moved cell can take the last access point of a pin on the cell
+# beside it, and the router then stops with DRT-1231 on a net that kept its
+# wires (u_slice.operand_weight[30] SE, on the partition at its frozen
+# outline). The nets of every cell within a row and 2 um of a changed cell
+# lose their wires too.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 2.0]
+set near [dict create]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set x [expr {([$box xMin] - $reach) / $reach}]} {$x <= ([$box xMax] + $reach) / $reach} {incr x} {
+        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] { dict set near "$neighbour_row $x" 1 }
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set hit 0
+    for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+        if {[dict exists $near "$row $x"]} {
+            set hit 1
+            break
+        }
+    }
+    if {!$hit} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+utl::info FLW 987 "$neighbours cells beside changed ones have their nets rerouted too"
+
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -152,10 +194,10 @@ utl::info FLW 983 [lindex $lines end]
 # own and needs three or four iterations, most of the stage's hour, to clear
 # them. Every guide is kept: with the untouched nets' guides cleared it
 # stalled at 349 markers.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
 if {[drt::detailed_route_num_drvs] > 0} {
-    utl::error FLW 984 "[drt::detailed_route_num_drvs] routing violations left, see 5_4_eco_drc.rpt"
+    utl::error FLW 984 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
 }
 if {![design_is_routed -verbose]} { utl::error FLW 985 "nets left unrouted" }
 
@@ -164,15 +206,15 @@ if {![design_is_routed -verbose]} { utl::error FLW 985 "nets left unrouted" }
 filler_placement $::env(FILL_CELLS)
 if {[catch {check_placement -verbose} message]} { utl::error FLW 986 "placement is not legal: $message" }
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$stem.odb
 
 # PARASITICS OF THE ECO
 # Only now, with the database written, may this session extract.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/$stem.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
 }
 lappend lines {*}[sce_eco::figures "after the ECO"]
 

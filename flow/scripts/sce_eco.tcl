@@ -233,6 +233,44 @@ dict for {name state} $before {
     incr removed
     foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
 }
+# NEIGHBOURS
+# A new or moved cell can take the last access point of a pin on the cell
+# beside it, and the router then stops with DRT-1231 on a net that kept its
+# wires (u_slice.operand_weight[30] SE, on the partition at its frozen
+# outline). The nets of every cell within a row and 2 um of a changed cell
+# lose their wires too.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 2.0]
+set near [dict create]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set x [expr {([$box xMin] - $reach) / $reach}]} {$x <= ([$box xMax] + $reach) / $reach} {incr x} {
+        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] { dict set near "$neighbour_row $x" 1 }
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set hit 0
+    for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+        if {[dict exists $near "$row $x"]} {
+            set hit 1
+            break
+        }
+    }
+    if {!$hit} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+utl::info FLW 1000 "$neighbours cells beside changed ones have their nets rerouted too"
+
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
