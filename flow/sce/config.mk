@@ -71,11 +71,13 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SCE_SCRIPTS)/sce_pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Mean clock arrival at the partition's own registers at the slow corner, in
-# ps, on its routed database. The top's tree is delayed to meet it. Its views
-# give only the range (core_clk 147 to 401 ps with the banks, fab_clk 128 to
-# 167 ps), so the mean is taken from the partition's routed timing.
-export SCE_PART_LATENCY = core_clk 338 fab_clk 150
+# Partition latency that the top's tree is delayed to meet, in ps at the slow
+# corner. core_clk is the mean arrival at the partition's registers on its
+# routed database (make layout-checks-sce_part: 326.6 ps at 94 x 194.4 um).
+# fab_clk keeps the first pass's basis, 22.6 ps under that mean (187.1 ps),
+# since the first pass's 150 ps against a mean of 172.6 ps left the
+# frame-store inputs with no hold buffer in the west margin.
+export SCE_PART_LATENCY = core_clk 327 fab_clk 164
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 
