@@ -25,7 +25,8 @@ LAYOUT_STA = timeout 1800 sta -no_init -exit -threads 2
 # Only the scripts' own lines reach the terminal; the whole log stays in the build folder.
 LAYOUT_SHOW = grep -E '^(PASS|FAIL|N/A|  |sce|core:|strip:|layout figures|clock tree|flat timing|parasitics|paths in|port register)' $(1) || true
 
-.PHONY: layout-checks layout-checks-sce_part layout-checks-sce layout-checks-cases flat-timing ir-maps
+.PHONY: layout-checks layout-checks-sce_part layout-checks-sce layout-checks-cases flat-timing ir-maps \
+	ir-engine ir-engine-cases
 
 # FIGURES AND CLOCK TREE
 # The partition's clock session writes the insertion delay at its port
@@ -107,6 +108,50 @@ ir-maps:
 		python3 scripts/layout/ir_map.py $(IR_SIGNOFF_DIR)/$$level/ir/$$net.voltage.csv $(IR_MAPS_DIR)/$${level}_$$net.png \
 			--title "$$level $$net static drop, sign-off run" || status=1; \
 	done; done; exit $$status
+
+# ENGINE IR MAP
+# The partition's drop is placed in every instance and added to the top's at
+# its pins, then scaled from the runs' load to the specification's. The
+# databases must be the ones that both sign-off runs read.
+IR_ENGINE_DIR ?= build/ir_engine
+IR_ENGINE_PART_DB ?= $(LAYOUT_SCE_PART_DB)
+
+define IR_ENGINE_PLACE
+mkdir -p $(IR_ENGINE_DIR); \
+IR_ENGINE_TOP_DB=$(LAYOUT_SCE_DB) IR_ENGINE_PART_DB=$(IR_ENGINE_PART_DB) IR_ENGINE_PLACEMENT=$(IR_ENGINE_DIR)/placement.txt \
+	$(LAYOUT_OPENROAD) scripts/layout/ir_engine.tcl > $(IR_ENGINE_DIR)/placement.log 2>&1 \
+	|| { $(call LAYOUT_SHOW,$(IR_ENGINE_DIR)/placement.log); exit 1; }
+endef
+
+ir-engine:
+	@$(IR_ENGINE_PLACE); \
+	python3 scripts/layout/ir_engine.py --top-run $(IR_SIGNOFF_DIR)/sce --part-run $(IR_SIGNOFF_DIR)/sce_part \
+		--placement $(IR_ENGINE_DIR)/placement.txt --out $(IR_ENGINE_DIR)
+
+# Each case stands in for the voltage file that its '# level:' and '# rail:'
+# lines name, in a copy of the sign-off runs made of links. The script must
+# fail it with its '# fails:' key and a message holding its '# reason:'.
+ir-engine-cases:
+	@set -e; $(IR_ENGINE_PLACE); \
+	for file in tests/cases/ir_engine_*; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		reason=$$(sed -n 's/^# reason: //p' $$file); \
+		level=$$(sed -n 's/^# level: //p' $$file); \
+		rail=$$(sed -n 's/^# rail: //p' $$file); \
+		if [ -z "$$expected" ] || [ -z "$$reason" ] || [ -z "$$level" ] || [ -z "$$rail" ]; then \
+			echo "$$file: needs '# fails:', '# reason:', '# level:' and '# rail:' lines"; exit 1; fi; \
+		run=$(IR_ENGINE_DIR)/cases/$$(basename $$file .csv); \
+		rm -rf $$run; \
+		for each in sce sce_part; do mkdir -p $$run/$$each/ir; ln -s $(abspath $(IR_SIGNOFF_DIR))/$$each/ir/* $$run/$$each/ir/; done; \
+		rm $$run/$$level/ir/$$rail.voltage.csv; \
+		cp $$file $$run/$$level/ir/$$rail.voltage.csv; \
+		if python3 scripts/layout/ir_engine.py --top-run $$run/sce --part-run $$run/sce_part --rails $$rail \
+			--placement $(IR_ENGINE_DIR)/placement.txt --out $$run > $$run.log 2>&1; then \
+			echo "$$file: the script passed it"; exit 1; fi; \
+		if ! grep "^FAIL $$expected:" $$run.log | grep -qF "$$reason"; then \
+			echo "$$file: failed without 'FAIL $$expected' for '$$reason', see $$run.log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "^FAIL $$expected:" $$run.log)"; \
+	done
 
 # BAD INPUTS
 # Each case plants one fault and names, in its '# fails:' line, the figure

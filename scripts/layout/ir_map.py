@@ -78,6 +78,11 @@ def main():
     ground = max(abs(v) for v in volts) < arguments.supply / 2
     reference = min(volts) if ground else max(volts)
     drops = [abs(v - reference) for v in volts]
+    draw(points, drops, arguments.png, arguments.title, arguments.supply, arguments.columns)
+
+
+def draw(points, drops, png, title, supply, columns):
+    """Map of the drops at points (x, y, anything), with the worst point framed."""
     worst_index = max(range(len(points)), key=drops.__getitem__)
     worst = drops[worst_index]
     worst_x, worst_y, _ = points[worst_index]
@@ -90,18 +95,18 @@ def main():
     y_high = max(p[1] for p in points)
     width = max(x_high - x_low, 1e-3)
     height = max(y_high - y_low, 1e-3)
-    tile = width / arguments.columns
+    tile = width / columns
     rows = max(1, round(height / tile))
     tiles = {}
     for (x, y, _), drop in zip(points, drops):
-        key = (min(int((x - x_low) / tile), arguments.columns - 1), min(int((y - y_low) / tile), rows - 1))
+        key = (min(int((x - x_low) / tile), columns - 1), min(int((y - y_low) / tile), rows - 1))
         tiles[key] = max(tiles.get(key, 0.0), drop)
 
     # The file holds points on wires and pins only, so a tile between rails
     # can be empty. It takes the worst of its filled neighbours, twice over.
     for _ in range(2):
         grown = dict(tiles)
-        for column_index in range(arguments.columns):
+        for column_index in range(columns):
             for row_index in range(rows):
                 if (column_index, row_index) in tiles:
                     continue
@@ -112,10 +117,10 @@ def main():
         tiles = grown
 
     # PICTURE
-    pixels = max(2, 960 // max(arguments.columns, rows))
+    pixels = max(2, 960 // max(columns, rows))
     margin = 40
     legend = 110
-    map_width = arguments.columns * pixels
+    map_width = columns * pixels
     map_height = rows * pixels
     bar_height = max(map_height, 150)
     svg_width = max(map_width + 2 * margin + legend, 560)
@@ -123,7 +128,7 @@ def main():
     lines = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{svg_width}" height="{svg_height}" '
              f'font-family="sans-serif" font-size="13">',
              f'<rect width="{svg_width}" height="{svg_height}" fill="white"/>',
-             f'<text x="{margin}" y="24" font-size="15">{arguments.title}</text>',
+             f'<text x="{margin}" y="24" font-size="15">{title}</text>',
              f'<rect x="{margin}" y="{margin}" width="{map_width}" height="{map_height}" fill="#dddddd"/>']
     for (column_index, row_index), drop in sorted(tiles.items()):
         fill = colour(drop / worst if worst > 0 else 0.0)
@@ -140,7 +145,7 @@ def main():
     lines.append(f'<text x="{margin}" y="{margin + map_height + 20}">x {x_low:.1f} to {x_high:.1f} um, '
                  f'y {y_low:.1f} to {y_high:.1f} um</text>')
     lines.append(f'<text x="{margin}" y="{margin + map_height + 38}">worst {worst * 1000:.2f} mV '
-                 f'({100 * worst / arguments.supply:.2f}% of {arguments.supply:.2f} V) '
+                 f'({100 * worst / supply:.2f}% of {supply:.2f} V) '
                  f'at ({worst_x:.1f}, {worst_y:.1f}) um, framed in red</text>')
 
     # SCALE
@@ -156,15 +161,15 @@ def main():
         lines.append(f'<text x="{bar_x + 24}" y="{y + 4:.1f}">{fraction * worst * 1000:.2f} mV</text>')
     lines.append("</svg>")
 
-    svg = os.path.splitext(arguments.png)[0] + ".svg"
+    svg = os.path.splitext(png)[0] + ".svg"
     with open(svg, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    result = subprocess.run(["convert", "-font", "DejaVu-Sans", svg, arguments.png], capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(arguments.png):
+    result = subprocess.run(["convert", "-font", "DejaVu-Sans", svg, png], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(png):
         fail("picture", f"convert failed: {result.stderr.strip()}")
-    print(f"{arguments.png}: {len(points)} points, worst {worst * 1000:.2f} mV "
-          f"({100 * worst / arguments.supply:.2f}%) at ({worst_x:.1f}, {worst_y:.1f}) um, "
-          f"{os.path.getsize(arguments.png) // 1024} kB")
+    print(f"{png}: {len(points)} points, worst {worst * 1000:.2f} mV "
+          f"({100 * worst / supply:.2f}%) at ({worst_x:.1f}, {worst_y:.1f}) um, "
+          f"{os.path.getsize(png) // 1024} kB")
 
 
 if __name__ == "__main__":
