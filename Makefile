@@ -21,6 +21,7 @@ help:
 	@echo "model-test    reference model on a full-size sub-frame"
 	@echo "lanes3        latency and rate runs with three MAC lanes, on a patched copy"
 	@echo "sce_part-final, sce-final, early, check-floorplan: flow stages and early checks"
+	@echo "handoff       the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top"
 	@echo "signoff       every level to GDS, sign-off and the own checks (hours)"
 
 # RTL AND BENCH
@@ -91,8 +92,8 @@ lanes3-synth: $(SCE_PART_LIB)
 # views and its sign-off run, then the project's own checks. It takes hours and
 # runs outside CI. A failing step stops nothing after it, and the target fails
 # at the end if any step failed.
-SIGNOFF_STEPS = signoff-sce_part signoff-sce scan-shift reset-x layout-checks flat-timing ir-maps \
-	scan-shift-cases reset-x-cases layout-checks-cases sce-check-cts-cases
+SIGNOFF_STEPS = signoff-sce_part signoff-sce scan-shift reset-x layout-checks flat-timing ir-maps ir-engine \
+	fab-latency scan-shift-cases reset-x-cases layout-checks-cases sce-check-cts-cases ir-engine-cases fab-latency-cases
 
 .PHONY: signoff signoff-sce_part signoff-sce
 signoff:
