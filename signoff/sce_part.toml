@@ -25,6 +25,23 @@ to_ns = "window_end_ns"
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# Views for the top, kept in the repository
+[[rebuilt]]
+committed = "views/sce_part.lef"
+built = "build/sce_part/abstract/sce_part.lef"
+
+[[rebuilt]]
+committed = "views/sce_part_slow.lib"
+built = "build/sce_part/abstract/sce_part_slow.lib"
+
+[[rebuilt]]
+committed = "views/sce_part_typ.lib"
+built = "build/sce_part/abstract/sce_part_typ.lib"
+
+[[rebuilt]]
+committed = "views/sce_part_fast.lib"
+built = "build/sce_part/abstract/sce_part_fast.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
