@@ -166,3 +166,63 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 400 x 261.63 um, 23,052 cells
      - top_route_second.rst
+   * - elastic-buffer trial, turned SRAM with designed pin access
+     - 827ba6e
+     - detailed route of one macro
+     -
+     -
+     -
+     - 0
+     - 0 (turned and upright)
+     - one macro
+     - top_floorplan_attempts.rst
+   * - top, upright SRAMs without the band, middle of the strip free (partition views from its tree)
+     - ce5cbaa with the floorplan changes of the record
+     - global route, stopped with overflow after 30 extra iterations
+     - +0.6 after the tree
+     -
+     - +10.3 after the tree
+     - 5,923 after 5 iterations, 16,103 after 30
+     - not routed
+     - 400 x 237.06 um, strip about 35%
+     - top_floorplan_attempts.rst
+   * - top, four turned SRAMs together (runs 1 to 5 and a final one)
+     - 827ba6e with top_turned_attempt.patch
+     - global route, ended with overflow
+     - -34.9 after the tree
+     - -704.9
+     - +9.9 after the tree
+     - 151 at the end (M6 107)
+     - not routed
+     - 400 x 224.91 um, 45.4% placed
+     - top_floorplan_attempts.rst
+   * - partition at its frozen outline, first ECO round
+     - 3466053
+     - GDS
+     - -22.9 (ECO, extracted)
+     - -34.9
+     - +5.2 (ECO, extracted, FF)
+     - 0
+     - 0 (router)
+     - 94 x 194.4 um
+     - partition_frozen_outline.rst
+   * - partition, second ECO round (three ways)
+     - 3466053 and later edits
+     - ECO routing, stopped (RSZ-0074, DRT-1231, 1,709 markers left)
+     - +5.0 estimated
+     - 0
+     - +6.2 estimated
+     - 0
+     - not routed
+     - 94 x 194.4 um
+     - partition_frozen_outline.rst
+   * - partition at its frozen outline, full sign-off, banks at 3.0 mW
+     - 407fb22
+     - GDS, sign-off FAIL (setup)
+     - -22.9
+     - -34.9
+     - passes (sign-off, all modes and corners)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 194.4 um, 51.8%, 43,885 cells
+     - partition_frozen_outline.rst
