@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3. Each row gives the fix now in the specification and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, and a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8. Each row gives the fix now in the specification and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +85,45 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - S3
      - Sign-off gives every bank the average of its two roles (1.875 mW), but roles change only at a swap, so within a sub-frame each slice bank draws 3.0 mW and the local drop around it is understated.
      - medium
-     - IR sign-off is to be run for both buffer assignments with slice banks at 3.0 mW and splat banks at 0.75 mW. The locked power figure allows one value per macro, so this stays open until a sign-off run per assignment is set up.
-     - open: listed in signoff/pending until the IR runs per assignment exist
+     - Every bank is signed off at 3.0 mW, the slice role, since a slice bank keeps that rate for a whole sub-frame.
+     - sign-off ``power`` and ``ir`` of the partition at the frozen outline
+   * - P1
+     - The top's strip is 25.6% full against 54%. Upright 256x64 macros put a 42 um floor under it, and the four macros are spread over the whole 400 um.
+     - high
+     - Three further floorplans were tried (runs/top_floorplan_attempts.rst): turned macros with pin access designed in a hook, proved on one macro; upright macros without the routing band and clear of the middle, which did not clear global routing; and the full top with four turned macros together near the live port, which came within 151 overflowed tiles in global routing but did not clear them. The top stays on its best routed floorplan, upright with the band, and the utilization and die area stay in signoff/pending with that figure and its cause.
+     - ``make sce-ebuf-trial``, ``make sce-ebuf-access-cases``, the floorplan runs in runs/, sign-off ``goals``
+   * - P2
+     - Flat timing fails hold by 9.3 ps on partial sums from ``u_part3`` and a register-bus read from ``u_part0``, which the top's run on the partition's views passes.
+     - high
+     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. On the first pass's databases flat hold then passes in both modes at both corners (+2.6 ps worst), and setup at func slow misses by 15.5 ps on port paths into ``u_outq``, whose budget reference lies later in the flat netlist than in the top's run; that is still open.
+     - ``make flat-timing`` and its case ``flat_timing_top_spef_again``
+   * - P3
+     - The partition's registers are clocked 298 to 434 ps after its pin at SS (136 ps across all flip-flops), and the top's registers sit behind many delay stages to match, so long non-common clock paths under 5% OCV cost margin at every boundary.
+     - medium
+     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps); the top has not yet been rebuilt on the new partition.
+     - ``make layout-checks`` (clock tree figures)
+   * - P4
+     - Top hold -2.6 ps at FF on ``live_tvalid`` to ``u_live.input_valid``, left by the ECO's clock-pin buffer.
+     - medium
+     - The ECO's hold margin is 6 ps, above the 3.8 ps by which its estimates read better than sign-off, at both levels. The partition's ECO at the frozen outline then read +5.2 ps of hold at FF after extraction.
+     - sign-off ``slack``; for the top, its next routed run
+   * - P5
+     - No map shows the engine's drop at 1.25 times power-virus power: each level has its own map at 1x, and the top lumps each partition at its centre.
+     - high
+     - ``make ir-engine`` adds the partition's own drop to the top's drop at each instance's supply pins and scales both by 1.25, and draws one map per rail with its worst point against 19 mV.
+     - ``make ir-engine`` and ``make ir-engine-cases``
+   * - P6
+     - The plan's cell sizes (24,000 and 12,000) are half of what four MAC lanes synthesize to.
+     - low
+     - The specification gives the measured sizes (about 38,000 and 17,000 synthesized, 44,000 and 23,000 routed). The sign-off cell ceilings, 48,000 and 24,000, cover both.
+     - sign-off ``size`` at both levels
+   * - P7
+     - The frame-store budgets count from the top's ``fab_clk`` registers, clocked 60 ps after the partitions', but the integrator needs the latency at the registers that capture and launch the bus.
+     - medium
+     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset.
+     - ``make fab-latency`` and its case
+   * - P8
+     - ``make signoff`` has never run in one go.
+     - medium
+     - It is to run from a clean checkout at one commit, with the README's figures taken from that run.
+     - open until that run exists

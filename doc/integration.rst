@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. Both levels have been routed to GDS (runs/), the partition has passed sign-off, and its LEF and Liberty are built from its routed ECO database. The top's netlist, SPEF and GDS come from its own final stage, but its LEF and Liberty are not built yet.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and misses setup by 22.9 ps at SS, and the top has not yet been rebuilt on it (runs/). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and they are to be delivered from the rebuilt one.
 
 Outline and pins
 ----------------
 
-- The block is 400 x 261.63 um. The four partitions fill the south 203 um on a 100 um pitch, and the top's strip of 58.32 um runs along the north edge. At the frozen partition height of 194.4 um the block becomes 400 x 252.99 um.
+- The block will be 400 x 252.99 um: the four partitions fill the south 194.4 um on a 100 um pitch, and the top's strip of 58.32 um runs along the north edge. The first pass, on partitions of 203.04 um, was 400 x 261.63 um. The specification's die-area goal of 89,400 um2 is not met (runs/top_floorplan_attempts.rst).
 - Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
 - Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
 
@@ -21,8 +21,8 @@ Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
-- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. The routed partition drops 0.17% and the routed top 1.24% at estimated power (runs/).
-- SRAM power is the specification's estimate: 1.875 mW for each of the 32 banks and 1.125 mW for each elastic-buffer macro under the power virus.
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the first pass's sign-off runs that gave 11.33 mV on VDD and 10.14 mV on VSS against 19 mV, with the banks still at 1.875 mW (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). Both figures are estimates and are to be taken again on the rebuilt top.
+- SRAM power is the specification's estimate: 3.0 mW for each of the 32 banks, the rate of a slice bank for a whole sub-frame, and 1.125 mW for each elastic-buffer macro under the power virus.
 
 Timing budgets
 --------------
@@ -54,7 +54,64 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
      - each chain's clock, in ``shift``
      - 3.0 ns
 
-The frame-store bus has no register in the top, so its budgets count from the top's four ``fab_clk`` registers. The clock tree places them 60 ps after the mean clock arrival at the partitions' registers at the slow corner, which gives the bus inputs their hold time at ``u_part0`` without buffers at the west edge. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
+The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The clock tree places them 60 ps after the mean arrival at the partitions' registers at the slow corner. Balanced to the partitions instead, the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. The bus outputs have over 90 ps of hold slack and can spare the 60 ps. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
+
+The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the first pass's routed databases (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Count
+     - Earliest
+     - Mean
+     - Latest
+     - Mean against the reference
+   * - SS
+     - ``u_part0`` capture (``fsbus_in_*``)
+     - 272
+     - 316.9
+     - 350.1
+     - 395.1
+     - -19.0
+   * - SS
+     - ``u_part3`` launch (``fsbus_out_*``)
+     - 272
+     - 317.9
+     - 351.0
+     - 396.1
+     - -18.1
+   * - SS
+     - top reference registers
+     - 6
+     - 302.7
+     - 369.1
+     - 442.9
+     - 0
+   * - FF
+     - ``u_part0`` capture
+     - 272
+     - 188.3
+     - 211.0
+     - 236.1
+     - -0.8
+   * - FF
+     - ``u_part3`` launch
+     - 272
+     - 188.9
+     - 211.7
+     - 236.7
+     - -0.1
+   * - FF
+     - top reference registers
+     - 6
+     - 172.9
+     - 211.8
+     - 256.9
+     - 0
+
+The mean is midway between the early and late arrival, as the constraints count it. At SS the bus registers are clocked about 19 ps before the reference, so an SoC that times the bus against its own view of the capture registers sees that much less setup margin on the inputs and that much more on the outputs. These figures are to be taken again on the levels at the frozen outline.
 
 In ``shift`` the reset pins are bounded only at the registers that they reach. Through the synchroniser bypass they also reach ``live_tready``, ``replay_tready`` and ``reg_ack`` through gates, and these outputs are not observed during scan shift.
 

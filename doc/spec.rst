@@ -382,7 +382,7 @@ Floorplan
 The die is 400 um wide. The four partitions sit on a 100 um pitch (94 um wide with a 6 um channel), 3 um from each side edge, in one row along the south edge, so every partition sees the same phase of the 50 um bump grid. The top's strip runs along the north edge.
 
 - Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are centred on the north edge. Signals route on M2 to M6.
-- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels. A routing trial showed that a turned macro's pins cannot be reached (its M4 pins then face north or south behind its own M1 to M4 obstruction), so the strip is as tall as an upright macro. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
+- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels, with a 16 um routing band below them. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, and the router reaches them only through access designed in a hook (an access point on each pin with an edge via, and detailed routing with ``-no_pin_access``), which routes clean on one macro. With four turned macros the full top did not clear global routing, and neither did upright macros without the band (runs/top_floorplan_attempts.rst), so the strip is as tall as an upright macro and the band. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
 - M8 and M9 carry only power.
 
 Sizes
@@ -390,13 +390,15 @@ Sizes
 
 Each level is sized from its scan netlist, with the SRAM hold buffers and an allowance for tree and repair growth, and corrected once after the first full pass.
 
-- Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it). With about 2,900 hold buffers (five for each of the 584 bank inputs, 130 um2), 15% growth for the tree and repair and 70 um2 of taps, cells, taps and banks come to 9,440 um2, which is 52% of a 91.8 x 198.7 um core. The partition is therefore 94 x 203.04 um, with the core edges on the 2.16 um grid of rows and M4 tracks. The pass-through gap of at least 9 um between the second and third banks is easily left at that height.
-- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros cannot be reached, so the strip must hold an upright macro of 42.0 um. Over an upright macro only M6 runs east and west, and up to 940 nets cross the strip beside the macro above the middle channel, so a band of 16 um of full rows is left below the macros for them (about 38 horizontal tracks a micron on M2, M4 and M6, with a fifth in reserve). Without the band, global routing of the top did not clear its overflow. The strip is therefore 216 rows, 58.32 um. The top's netlist has about 17,000 cells, and the strip is under a third full, a miss of the 54% target that follows from the macro height and the band and is recorded in runs/. The die is 400 x 261.63 um over partitions of 203.04 um. The channels and side margins hold only port buffers and repeaters and are not counted.
+The plan's first cell estimates (partition about 24,000, top about 12,000, 108,000 in all) are corrected to the sizes measured with ``MAC_LANES`` at 4, which the 550 Msample/s replay rate needs: the partition has about 38,000 cells synthesized and 44,000 routed, the top about 17,000 and 23,000, so the engine has about 200,000 routed cells. The sign-off cell ceilings of 48,000 and 24,000, which its size check multiplies by 1.5, cover both levels.
+
+- Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it), so the first full pass was sized at 94 x 203.04 um with about 2,900 hold buffers and 15% growth. Its routed ECO database held 43,871 cells, and cells, taps and banks of 9,046 um2. The outline was then frozen at 94 x 194.4 um, whose 91.84 x 190.08 um core holds that area at 51.8%. The pass-through gap between the second and third banks is 34.56 um at that height.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros could not be routed in the full top, so the strip must hold an upright macro of 42.0 um. Over an upright macro only M6 runs east and west, and up to 940 nets cross the strip beside the macro above the middle channel, so a band of 16 um of full rows is left below the macros for them (about 38 horizontal tracks a micron on M2, M4 and M6, with a fifth in reserve). Without the band, global routing of the top did not clear its overflow. The strip is therefore 216 rows, 58.32 um. The top's netlist has about 17,000 cells, and the strip is under a third full, a miss of the 54% target that follows from the macro height and the band and is recorded in runs/. The die is 400 x 261.63 um over the first pass's partitions of 203.04 um, and 400 x 252.99 um over the frozen 194.4 um. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~
 
-A slice bank is read twice per two-cycle slot, 1.0 access per cycle. A splat bank sees one read and one write for the quarter of the samples that its partition owns, 0.25 per cycle. Each bank alternates between the roles at every swap, so over sub-frames it averages 0.625 per cycle, 1.875 mW at the 3.0 mW per access per cycle estimate. Within one sub-frame the roles do not alternate: the four slice banks draw 3.0 mW each and the four splat banks 0.75 mW. An elastic-buffer macro sees one write and one read per sample over four macros, 0.25 per cycle, 1.125 mW of the 4.5 mW estimate. These powers are estimates.
+A slice bank is read twice per two-cycle slot, 1.0 access per cycle. A splat bank sees one read and one write for the quarter of the samples that its partition owns, 0.25 per cycle. The roles change only at a swap, so for a whole sub-frame, which is the steady state for the grid, each slice bank runs at 1.0 access per cycle and draws 3.0 mW. Sign-off gives every bank that slice figure, 3.0 mW, and not the 0.625-per-cycle average over the two roles (1.875 mW), which would understate the drop around the slice banks. An elastic-buffer macro sees one write and one read per sample over four macros, 0.25 per cycle, 1.125 mW of the 4.5 mW estimate. These powers are estimates.
 
 IR budget
 ~~~~~~~~~
