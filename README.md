@@ -4,44 +4,48 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 <img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed top (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
+The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has passed `signoff run` in full (SIGNOFF PASS, commit 572a18a, after an ECO stage on its routed database). The top `sce` has been routed to GDS on the partition's views, through two ECO rounds, and through `signoff run` in full at commit 0127814 (runs/top_route_second.rst): 28 checks pass, DRC, LVS, IR, equivalence, gate simulation, mutants and levels among them, and the run fails on one hold endpoint by 2.6 ps. The figures below come from those runs unless a row says otherwise. Utilization misses its target at both levels, and the open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, and `signoff run` on it (commit 407fb22) fails only setup, by 22.9 ps at SS on two endpoints, after its ECO (runs/partition_frozen_outline.rst). The top `sce` has not yet been rebuilt on that partition. Its last routed database is the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
-## RTL freeze
+## Outlines
 
-The RTL is frozen at this pass. Later changes need a reason from a report, a review or a failing test. The outlines that the utilization targets give on this pass are:
-
-| Level | Die (um) | Core (um) | Core area (um2) | Basis |
-|---|---|---|---|---|
-| `sce_part` | 94 x 194.4 | 91.8 x 190.08, from (1.08, 2.16) | 17,449 | 9,043.3 um2 of cells, taps and banks on the routed database at 51.8% (routed at 94 x 203.04 um: 49.6%) |
-| `sce` | 400 x 252.99 | four partitions on a 100 um pitch, strip 58.32 um tall | strip 23,328 | an upright elastic-buffer SRAM and a 16 um routing band below it, without which global routing did not clear its overflow, so the top's 54% is not reachable |
+| Level | Die (um) | Core (um) | Basis |
+|---|---|---|---|
+| `sce_part` | 94 x 194.4 (18,273.6 um2) | 91.84 x 190.08, from (1.08, 2.16) | 9,046 um2 of cells, taps and banks on the first pass's routed database at 51.8% |
+| `sce` | 400 x 252.99 with upright SRAMs at that partition height | four partitions on a 100 um pitch, strip 58.32 um tall | an upright elastic-buffer SRAM and a 16 um routing band below it; the 54% strip and the 89,400 um2 die goal are not reached (runs/top_floorplan_attempts.rst) |
 
 ## Targets and results
+
+Each figure names its run. Runs on the partition at its frozen outline are at commit 407fb22; the top's are from the first pass (commit 0127814) and are to be taken again once the top is rebuilt.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition +3.6 ps, top +5.9 ps (sign-off, routed) | runs/partition_eco.rst, runs/top_route_second.rst |
-| Hold slack | 0 | partition +6.1 ps; top -2.6 ps on one endpoint at the fast corner (sign-off, routed) | same |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 49.6%, top strip 25.6% (routed) | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9%, top 7.6% (routed) | same |
-| Channels | at most 12 um | 6 um (3 um at the die edges), routed | `make layout-checks-sce` |
-| Port skew and clock slew | sign-off's limits | both levels pass | sign-off `clocks` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.17% at 56.8 mW, top 1.26% (7.96 mV) at 250.3 mW, both estimates | sign-off `ir`; runs/ir_sce_part_VDD.png, runs/ir_sce_part_VSS.png, runs/ir_sce_VDD.png, runs/ir_sce_VSS.png |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 100% (two reasoned exclusions) | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains and 25 top chains pass on the routed netlists | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | setup passes (+3.6 ps, func slow); hold -9.3 ps at fast on partition-to-top partial-sum paths | `make flat-timing` |
-| Cells | partition 24,000, top 12,000 | partition 43,871, top 23,052 (routed) | sign-off `size` |
+| Setup slack, slow corner | 0 | partition -22.9 ps on two endpoints (407fb22); top +5.9 ps (0127814) | sign-off `slack` |
+| Hold slack | 0 | partition passes (407fb22); top -2.6 ps on one endpoint at FF (0127814) | sign-off `slack` |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (407fb22); top strip 25.6% (0127814) | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9% (407fb22); top 7.6% (0127814) | same |
+| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2; top 104,649 um2 (0127814) | sign-off `goals` |
+| Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
+| Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (407fb22) | `make layout-checks-sce_part` |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (407fb22); top 1.26% (7.96 mV) at 250.3 mW (0127814, banks at 1.875 mW), estimates | sign-off `ir` |
+| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 11.33 mV VDD, 10.14 mV VSS on the first pass's sign-off runs (banks at 1.875 mW), estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
+| Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
+| Scan shift | every chain | 5 partition chains pass (407fb22); 25 top chains passed on the first pass | `make scan-shift` |
+| Flat timing | both levels, both modes, slow and fast | first pass's databases, check at 3ff436a: hold passes everywhere (+2.6 ps at func fast); setup misses by 15.5 ps at func slow on port paths into `u_outq` | `make flat-timing` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (407fb22); top 23,052 (0127814) | sign-off `size` |
 
-The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. Open items are listed in `signoff/pending`. The main ones:
+The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- Top: one hold endpoint misses by 2.6 ps at the fast corner (`live_tvalid` to `u_live.input_valid`), left by the ECO that buffered that register's clock pin for clock slew.
-- Flat timing finds hold misses of up to 9.3 ps on the partial-sum paths from `u_part3` into the top's spine registers, which the top's run on the partition's views does not see.
-- Utilization: the partition's core is 49.6% full against 52%, which the frozen outline corrects once it is built. The top's strip is 25.6% full against 54%, because the elastic-buffer SRAMs cannot be turned and need a routing band below them.
-- The locked cell limits are twice the specification's sizes.
+- Partition setup misses by 22.9 ps at SS on `u_slice.operand_parity[0]` to `g_lane[0].u_lane.operand_i_data[11]`. Its ECO rerouted the nets beside its new cells to get past a router stop (`DRT-1231`), which lengthened that select net, and a second ECO round did not route.
+- The top is not yet rebuilt on the partition at its frozen outline, so its sign-off, flat timing and the engine IR map have not run on that pair.
+- The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
+- Flat timing finds port paths into `u_outq` 15.5 ps short at func slow, whose budget reference in the flat netlist is about 76 ps later than in the top's run. The cause is not yet found.
+- The partition's mutant draw passes with four survivors that need better tests (runs/partition_frozen_outline.rst).
+- `make signoff` has not yet run to the end in one go, and release 1.0 is not tagged.
 
 ## Layout
 
@@ -54,6 +58,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 | `flow/` | OpenROAD-flow-scripts configurations, make fragments and hook scripts |
 | `scripts/` | CI driver, the floorplan check, and the scan shift, reset, layout-figure, flat-timing and IR-map scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `views/` | the partition's LEF and Liberty that the top is built with, held to the build by sign-off |
 | `doc/` | specification, interface note, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs of the project's own checks |
@@ -64,8 +69,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took about 22 minutes on a clean clone of commit 0127814 with an empty HOME, beside flow runs.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 23 minutes on a clean clone of commit 407fb22 with an empty HOME, beside flow runs.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
-- `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database. Each stage is redone when the content of its inputs changes.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps` and their bad cases). It takes hours and runs outside CI. Its steps have been run one by one on the databases of this pass, but it has not yet run to the end in one go.
+- `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database, and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes.
+- `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go; its steps have been run one by one.
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
