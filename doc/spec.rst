@@ -400,6 +400,15 @@ SRAM access rates
 
 A slice bank is read twice per two-cycle slot, 1.0 access per cycle. A splat bank sees one read and one write for the quarter of the samples that its partition owns, 0.25 per cycle. The roles change only at a swap, so for a whole sub-frame, which is the steady state for the grid, each slice bank runs at 1.0 access per cycle and draws 3.0 mW. Sign-off gives every bank that slice figure, 3.0 mW, and not the 0.625-per-cycle average over the two roles (1.875 mW), which would understate the drop around the slice banks. An elastic-buffer macro sees one write and one read per sample over four macros, 0.25 per cycle, 1.125 mW of the 4.5 mW estimate. These powers are estimates.
 
+Power virus
+~~~~~~~~~~~
+
+The power-virus load is the testbench's ``workload`` run, and power is taken in a window inside its third replayed sub-frame, with the third live sub-frame splatting beside it (13,065 to 15,792 ns of the run).
+
+- Both streams run at full rate: the bench measures 550.06 Msample/s on the live and on the replay port in that window, one sample every two cycles each, with ``out_tready`` always high.
+- I and Q are uniformly random 16-bit values, and the coarse range is uniformly random over 12 bits against the reset thresholds (512 x k), so each of the eight bins gets an eighth of the samples on average. Flag bit 0 is set on 12% of the live samples, which are then not splatted. The bench does not count the samples of each bin in the window.
+- The frame-store bus toggles every data and control bit in every ``fab_clk`` cycle.
+
 IR budget
 ~~~~~~~~~
 
