@@ -73,24 +73,24 @@ define sce_part_stage
 endef
 
 # STAGES
-.PHONY: sce_part-synth sce_part-floorplan sce_part-place sce_part-cts sce_part-grt sce_part-route sce_part-eco sce_part-final
+.PHONY: sce_part-synth sce_part-floorplan sce_part-place sce_part-cts sce_part-grt sce_part-route sce_part-eco sce_part-vt sce_part-final
 
 sce_part-synth: $(SCE_PART_LIB)
-	$(call sce_part_stage,synth,,$(SCE_PART_SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,1_synth.log,floorplan place cts grt route eco final)
+	$(call sce_part_stage,synth,,$(SCE_PART_SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,1_synth.log,floorplan place cts grt route eco vt final)
 
 sce_part-floorplan: sce_part-synth
-	$(call sce_part_stage,floorplan,synth,$(SCE_PART_FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan,,place cts grt route eco final)
+	$(call sce_part_stage,floorplan,synth,$(SCE_PART_FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan,,place cts grt route eco vt final)
 
 sce_part-place: sce_part-floorplan
-	$(call sce_part_stage,place,floorplan,$(SCE_PART_PLACE_INPUTS),3_place.odb,do-place,,cts grt route eco final)
+	$(call sce_part_stage,place,floorplan,$(SCE_PART_PLACE_INPUTS),3_place.odb,do-place,,cts grt route eco vt final)
 
 # The tree's hook reads the constraints again, so its log is searched as well.
 sce_part-cts: sce_part-place
-	$(call sce_part_stage,cts,place,$(SCE_PART_CTS_INPUTS),4_cts.odb,do-cts,4_1_cts.log,grt route eco final)
+	$(call sce_part_stage,cts,place,$(SCE_PART_CTS_INPUTS),4_cts.odb,do-cts,4_1_cts.log,grt route eco vt final)
 
 # Global routing only. The router stops on any overflow.
 sce_part-grt: sce_part-cts
-	$(call sce_part_stage,grt,cts,$(SCE_PART_GRT_INPUTS),5_1_grt.odb,do-grt,5_1_grt.log,route eco final)
+	$(call sce_part_stage,grt,cts,$(SCE_PART_GRT_INPUTS),5_1_grt.odb,do-grt,5_1_grt.log,route eco vt final)
 
 # Detailed routing and filler cells
 sce_part-route: sce_part-grt
@@ -101,14 +101,20 @@ sce_part-route: sce_part-grt
 # its own, because it rewrites the wires of the database that it runs on.
 sce_part-eco: sce_part-route
 	$(call sce_part_stage,eco,route,$(SCE_PART_ECO_INPUTS),5_4_eco.odb,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_INPUT=5_route SCE_ECO_SPEF=5_4_eco_routed.spef SCE_ECO_STEM=5_4_eco,5_4_eco.log,final,\
+		RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_INPUT=5_route SCE_ECO_SPEF=5_4_eco_routed.spef SCE_ECO_STEM=5_4_eco,5_4_eco.log,vt final,\
 		$(SCE_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx)
 
-# Final database, netlist, SPEF and GDS from the ECO database. ORFS's own fill
-# step only copies 5_route.odb on this platform, so the copy is made here.
-sce_part-final: sce_part-eco
-	$(call sce_part_stage,final,eco,$(SCE_PART_FINAL_INPUTS),6_final.gds,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds,,,\
-		cp $(SCE_PART_BUILD)/results/5_4_eco.odb $(SCE_PART_BUILD)/results/6_1_fill.odb)
+# Setup paths left late by the ECO are met by swapping their cells to SLVT
+# twins of the same footprint, so the ECO's wires stand.
+SCE_PART_VT_INPUTS = flow/scripts/eco_vt.tcl
+sce_part-vt: sce_part-eco
+	$(call sce_part_stage,vt,eco,$(SCE_PART_VT_INPUTS),5_5_vt.odb,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt,5_5_vt.log,final)
+
+# Final database, netlist, SPEF and GDS from the last ECO database. ORFS's own
+# fill step only copies 5_route.odb on this platform, so the copy is made here.
+sce_part-final: sce_part-vt
+	$(call sce_part_stage,final,vt,$(SCE_PART_FINAL_INPUTS),6_final.gds,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds,,,\
+		cp $(SCE_PART_BUILD)/results/5_5_vt.odb $(SCE_PART_BUILD)/results/6_1_fill.odb)
 
 # The copy takes a second, so it is remade on every run and replaced only when it differs.
 .PHONY: $(SCE_PART_LIB)
