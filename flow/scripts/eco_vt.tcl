@@ -27,6 +27,12 @@ set lines [sce_vt_figures "routed ECO"]
 # cells of each late data path to their SLVT twins, which keep the footprint,
 # pins and wires. Paths within 5 ps of zero at the slow corner are taken, a
 # round at a time, until none is left or a round swaps nothing.
+# The clock tree stays as built: the top's tree is balanced to the
+# partition's insertion delay, so no cell that drives a clock net is swapped.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+}
 set swapped [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set late [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0]
@@ -36,6 +42,13 @@ for {set round 1} {$round <= 4} {incr round} {
         foreach pin [lrange [[$path_end path] pins] 1 end] {
             if {[catch {[sta::sta_to_db_pin $pin] getInst} inst]} continue
             if {[dict exists $swapped [$inst getName]]} continue
+            set clock_driver 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+                    set clock_driver 1
+                }
+            }
+            if {$clock_driver} continue
             set master [[$inst getMaster] getName]
             if {[regexp {^(ICG|TAP|FILL|DECAP)} $master]} continue
             set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
