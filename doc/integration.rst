@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and misses setup by 22.9 ps at SS, and the top has not yet been rebuilt on it (runs/). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and they are to be delivered from the rebuilt one.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off, and the top has not yet been rebuilt on it (runs/). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and they are to be delivered from the rebuilt one.
 
 Outline and pins
 ----------------

@@ -226,3 +226,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 194.4 um, 51.8%, 43,885 cells
      - partition_frozen_outline.rst
+   * - partition at its frozen outline with the SLVT stage, full sign-off
+     - 5b1cfaf
+     - GDS, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +6.9 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 194.4 um, 51.8%, 43,885 cells
+     - partition_frozen_outline.rst

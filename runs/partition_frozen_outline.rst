@@ -50,10 +50,10 @@ A second round on the first round's database and its SPEF was tried three ways, 
 - A fresh global route before it routes nothing, since the global router takes every net with wires as done (``Minimum degree: 2147483647``).
 - With placement estimates for the changed nets, repair met setup on estimates (+5.0 ps, 10 cells added), but the detailed router stopped on the same pin as before (``DRT-1231 ... u_slice.operand_weight\[30\]$_DFF_P_/SE``), with the neighbours' nets rerouted and with only the 31 changed nets. Rerouting the 40 nets around that pin and running the router again left 1,709 markers that 64 iterations did not move.
 
-The second round is therefore not in the flow, and the partition's final database is the first round's, with -22.9 ps of setup at SS. That scan-enable pin loses its access to wires that the first round laid beside it, which is the next thing to fix, in the first round itself.
+The second round is therefore not in the flow. That scan-enable pin loses its access to wires that the first round laid beside it, which remains to be fixed in the first round itself.
 
-Sign-off
---------
+Sign-off before the SLVT stage
+------------------------------
 
 ``make signoff-sce_part`` at commit 407fb22 (4 jobs, 43 minutes beside the top's flow), with every bank at 3.0 mW::
 
@@ -63,8 +63,34 @@ Sign-off
     PASS  drc          3 of 3 items passed, 2039 s
     SIGNOFF FAIL sce_part (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
 
-Every other check passed: the die-area goal (18,274 um2), the partition views held to the build by ``rebuilt``, LVS, equivalence, gate simulation, crossings, clocks and mutants. The static drop is 1.35 mV (0.21%) at 65.9 mW, against 1.10 mV at 56.8 mW with the banks at 1.875 mW. ``record`` failed because runs/signoff.csv held the first pass's figures; they were renewed with ``--record`` on the checks that make them. Hold passes in every mode and corner, so the ECO's 6 ps margin held.
+Every other check passed: the die-area goal (18,274 um2), the partition views held to the build by ``rebuilt``, LVS, equivalence, gate simulation, crossings, clocks and mutants. The static drop is 1.35 mV (0.21%) at 65.9 mW, against 1.10 mV at 56.8 mW with the banks at 1.875 mW. ``record`` failed because runs/signoff.csv still held the first pass's figures. Hold passes in every mode and corner, so the ECO's 6 ps margin held.
 
 The mutant draw passed with four survivors, which need better tests: two that hold a clock gate open (``scan_en`` inverted at a gate's test enable, and ``enable | reset`` stuck at 1 in ``sce_clock_gate``), which change power but no output, and two inverted constants in ``sce_blur`` (the reset value that feeds ``ctl_blur_done``, and a bit of ``read_mask``).
 
-Own checks on the final database: ``make layout-checks-sce_part`` gives 51.8% utilization (6,085.1 um2 of cells, 67.2 of taps and 2,889.2 of banks over a 17,449.3 um2 core, target 52% within 2 points) and 21.9% SLVT (9,597 of 43,885 cells), and ``make scan-shift-sce_part`` passes all 5 chains.
+Own checks on that database: ``make layout-checks-sce_part`` gives 51.8% utilization (6,085.1 um2 of cells, 67.2 of taps and 2,889.2 of banks over a 17,449.3 um2 core, target 52% within 2 points) and 21.9% SLVT (9,597 of 43,885 cells), and ``make scan-shift-sce_part`` passes all 5 chains.
+
+SLVT stage
+----------
+
+The two late paths need no new wires: their cells are swapped to SLVT twins, which keep footprint, pins and wires, in a stage of their own after the ECO (``sce_part-vt``, flow/scripts/eco_vt.tcl). Every path within 5 ps of zero at SS is taken, a round at a time, on the ECO's own SPEF. The first version took every cell on the paths as the timer lists them, which includes the launch clock path, and swapped 45 cells, among them ``clkbuf_0_core_clk`` and the delay buffers of the tree. Setup then read +28.7 ps, but the registers' mean insertion moved from 328.5 to 319.1 ps and the port-path spread from 44.1 to 58.6 ps, against the 327 ps that the top is balanced to and the tree's 50 ps target. Cells that drive a clock net are now left alone::
+
+    routed ECO, slow: setup WNS -22.9 ps, TNS -34.9 ps; hold WNS 8.5 ps, TNS 0.0 ps
+    routed ECO, fast: setup WNS 177.0 ps, TNS 0.0 ps; hold WNS 5.2 ps, TNS 0.0 ps
+    [INFO FLW-0970] round 1: 18 cells on 2 late paths swapped to SLVT
+    after the swaps, slow: setup WNS 5.5 ps, TNS 0.0 ps; hold WNS 8.5 ps, TNS 0.0 ps
+    after the swaps, fast: setup WNS 177.0 ps, TNS 0.0 ps; hold WNS 5.2 ps, TNS 0.0 ps
+
+The 18 cells are the place buffers of the 152-load select net and the logic of the two paths.
+
+Sign-off after the SLVT stage
+-----------------------------
+
+``signoff run signoff/sce_part.toml --record`` at commit 5b1cfaf (14 jobs, 13 minutes)::
+
+    PASS  slack        36 of 36 items passed, 92 s
+    PASS  ir           2 of 2 items passed, 599 s
+    PASS  mutants      2 of 2 items passed, 745 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS sce_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +5.5 ps at SS and hold +6.9 ps at FF, in both modes. The static drop is 1.35 mV on VDD and 1.31 mV on VSS (0.21%) at 65.9 mW, with every bank at 3.0 mW, against the partition's 0.5% share; it rests on the specification's estimated SRAM power and is an estimate. The die is 18,273.6 um2 against the goal of 18,274. The partition's views did not change with the swaps, so views/ holds them as they were. ``make layout-checks-sce_part`` on the final database: 51.8% utilization, 21.9% SLVT (9,615 of 43,885 cells), ``core_clk`` flip-flops from 301.5 to 393.7 ps at SS (mean 328.5, port-path spread 44.1 ps); ``make scan-shift-sce_part`` passes all 5 chains. The same four mutants survive. The run's figures are in runs/signoff.csv.

@@ -22,15 +22,15 @@ sce_part,bench_replay_latency_cycles,16
 sce_part,bench_replay_msps,550.06
 sce_part,bench_window_end_ns,15792
 sce_part,bench_window_start_ns,13065
-sce_part,cell_area_um2,6085.93
-sce_part,core_area_um2,18242.5
-sce_part,die_area_um2,19085.8
+sce_part,cell_area_um2,6085.12
+sce_part,core_area_um2,17449.3
+sce_part,die_area_um2,18273.6
 sce_part,excepted_endpoints,0
 sce_part,exceptions,1
-sce_part,hold_slack_ns,0.006074
+sce_part,hold_slack_ns,0.006886
 sce_part,period_ns,0.909
-sce_part,power_mw,56.752
-sce_part,setup_slack_ns,0.003551
+sce_part,power_mw,65.8597
+sce_part,setup_slack_ns,0.005526
 sce_part,synth_cells,38020
 sce_part,timed_endpoints,24801
-sce_part,wire_length_um,372030
+sce_part,wire_length_um,358336

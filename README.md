@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, and `signoff run` on it (commit 407fb22) fails only setup, by 22.9 ps at SS on two endpoints, after its ECO (runs/partition_frozen_outline.rst). The top `sce` has not yet been rebuilt on that partition. Its last routed database is the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has not yet been rebuilt on that partition. Its last routed database is the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
 ## Outlines
 
@@ -17,30 +17,29 @@ The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four p
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 407fb22; the top's are from the first pass (commit 0127814) and are to be taken again once the top is rebuilt.
+Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf; the top's are from the first pass (commit 0127814) and are to be taken again once the top is rebuilt.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition -22.9 ps on two endpoints (407fb22); top +5.9 ps (0127814) | sign-off `slack` |
-| Hold slack | 0 | partition passes (407fb22); top -2.6 ps on one endpoint at FF (0127814) | sign-off `slack` |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (407fb22); top strip 25.6% (0127814) | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9% (407fb22); top 7.6% (0127814) | same |
-| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2; top 104,649 um2 (0127814) | sign-off `goals` |
+| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top +5.9 ps (0127814) | sign-off `slack` |
+| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top -2.6 ps on one endpoint at FF (0127814) | sign-off `slack` |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.6% (0127814) | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 7.6% (0127814) | same |
+| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 104,649 um2 (0127814) | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
-| Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (407fb22) | `make layout-checks-sce_part` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (407fb22); top 1.26% (7.96 mV) at 250.3 mW (0127814, banks at 1.875 mW), estimates | sign-off `ir` |
+| Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (5b1cfaf) | `make layout-checks-sce_part` |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.26% (7.96 mV) at 250.3 mW (0127814, banks at 1.875 mW), estimates | sign-off `ir` |
 | Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 11.33 mV VDD, 10.14 mV VSS on the first pass's sign-off runs (banks at 1.875 mW), estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains pass (407fb22); 25 top chains passed on the first pass | `make scan-shift` |
+| Scan shift | every chain | 5 partition chains pass (5b1cfaf); 25 top chains passed on the first pass | `make scan-shift` |
 | Flat timing | both levels, both modes, slow and fast | first pass's databases, check at 3ff436a: hold passes everywhere (+2.6 ps at func fast); setup misses by 15.5 ps at func slow on port paths into `u_outq` | `make flat-timing` |
-| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (407fb22); top 23,052 (0127814) | sign-off `size` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 23,052 (0127814) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- Partition setup misses by 22.9 ps at SS on `u_slice.operand_parity[0]` to `g_lane[0].u_lane.operand_i_data[11]`. Its ECO rerouted the nets beside its new cells to get past a router stop (`DRT-1231`), which lengthened that select net, and a second ECO round did not route.
 - The top is not yet rebuilt on the partition at its frozen outline, so its sign-off, flat timing and the engine IR map have not run on that pair.
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
 - Flat timing finds port paths into `u_outq` 15.5 ps short at func slow, whose budget reference in the flat netlist is about 76 ps later than in the top's run. The cause is not yet found.
