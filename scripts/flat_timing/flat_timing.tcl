@@ -64,21 +64,12 @@ if {[llength $partitions] != 4} {
 set boundary [get_pins -of_objects $partitions]
 puts "sce with [llength $partitions] sce_part instances, [llength [get_cells -hierarchical *]] cells, $mode mode, $corner corner"
 
-# CONSTRAINTS
-# The top's own, with the tree taken as built so that the port budgets count
-# from the mean arrival.
-set ::clock_tree_built 1
-if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
-    fail read "cannot read $::env(FLAT_SDC): $message"
-    finish
-}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
-# After the constraints, and each file once: the top's SPEF first, then the
-# partition's under each instance's path, which completes every net that
-# crosses a boundary. Reading the top's again afterwards cut those nets back
-# to their top halves, and 2,456 drivers were then timed with pin loads only.
+# Each file once: the top's SPEF first, then the partition's under each
+# instance's path, which completes every net that crosses a boundary. Reading
+# the top's again afterwards cut those nets back to their top halves, and 2,456
+# drivers were then timed with pin loads only. The wires come before the
+# constraints, so that the port budget reference is measured on them.
 if {$top_spef ne ""} {
     if {[catch {
         read_spef $top_spef
@@ -92,12 +83,124 @@ if {$top_spef ne ""} {
     puts "parasitics: none, wires are left out"
 }
 
+# PORT BUDGET REFERENCE
+# The top's own run sees each partition and each SRAM as a block, so its port
+# budgets count from the mean clock arrival of the top's own registers. In the
+# flat netlist the partitions' registers would join that mean. On the first
+# pass's databases at SS, core_clk's reference then lay at 626 ps against
+# 541 ps among the top's own registers, and the out_tready paths missed setup
+# by 15.5 ps where the top's run met it. The
+# constraints are read from a run-time copy in which each reference is picked
+# among the top's registers only, by the sign-off helper's own measurement and
+# in its order: the rising register nearest the mean at the corner.
+set reference_cells {sce_part fakeram_256x64 fakeram7_128x64}
+set partition_names [lmap part $partitions { get_full_name $part }]
+array set reference {}
+
+proc flat_top_arrival {clock} {
+    global reference partition_names reference_cells
+    set found [sta::find_clock $clock]
+    if {$found eq "NULL"} { error "flat_top_arrival: no clock $clock" }
+    foreach other [sta::all_clocks] {
+        if {![$other is_virtual] && ![$other is_propagated]} { sta::set_propagated_clock $other }
+    }
+    set all [::clock_arrival::latencies $reference_cells]
+    set top {}
+    if {[dict exists $all $clock]} {
+        dict for {pin corners} [dict get $all $clock] {
+            set owner [lindex [split [sta::get_full_name $pin] /] 0]
+            if {$owner ni $partition_names} { dict set top $pin $corners }
+        }
+    }
+    if {![dict size $top]} {
+        set reference($clock) {}
+        return [list -clock $clock]
+    }
+    set times {}
+    dict for {pin corners} $top { dict for {corner time} $corners { dict lappend times $corner $time } }
+    set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    dict for {pin corners} $top {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $clock] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        set reference($clock) {}
+        return [list -clock $clock]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set reference($clock) [list $label [dict size $top] [sta::time_sta_ui [lindex [dict values $means] 0]] \
+        [sta::time_sta_ui $off] [llength [dict keys [dict get $all $clock]]]]
+    return [list -clock $clock -reference_pin $pin]
+}
+
+# CONSTRAINTS
+# The top's own, with the tree taken as built so that the port budgets count
+# from the mean arrival.
+set ::clock_tree_built 1
+set sdc_copy [file rootname $::env(FLAT_REPORT)].sdc
+if {[catch {
+    set input [open $::env(FLAT_SDC) r]
+    set text [read $input]
+    close $input
+    set uses [regsub -all {\mat_mean_arrival\M} $text flat_top_arrival text]
+    set output [open $sdc_copy w]
+    puts -nonewline $output $text
+    close $output
+} message]} {
+    fail read "cannot copy $::env(FLAT_SDC): $message"
+    finish
+}
+if {!$uses} {
+    fail read "$::env(FLAT_SDC) takes no port budget reference from at_mean_arrival"
+    finish
+}
+# A fault script with the line '# phase: constraints' is sourced here, ahead
+# of the constraints; any other after the parasitics.
+set fault_phase parasitics
+if {$fault ne ""} {
+    if {[catch {
+        set input [open $fault r]
+        if {[regexp -line {^# phase: constraints\s*$} [read $input]]} { set fault_phase constraints }
+        close $input
+    } message]} {
+        fail read "fault script $fault: $message"
+        finish
+    }
+}
+if {$fault_phase eq "constraints"} {
+    if {[catch {source $fault} message]} {
+        fail read "fault script $fault: $message"
+        finish
+    }
+}
+if {[catch {read_sdc $sdc_copy} message]} {
+    fail read "cannot read $sdc_copy: $message"
+    finish
+}
+set_propagated_clock [all_clocks]
+if {![array size reference]} {
+    fail reference "the constraints asked for no port budget reference"
+}
+foreach clock [lsort [array names reference]] {
+    if {![llength $reference($clock)]} {
+        fail reference "$clock reaches no rising register of the top outside the partitions"
+        continue
+    }
+    lassign $reference($clock) label count mean off all
+    pass reference [format "%s from %d of %d registers (the top's own), mean %.1f ps, %s within %.1f ps of it" \
+        $clock $count $all $mean $label $off]
+}
+
 # The top's constraints derate only its own SRAM. The banks inside the
 # partitions have a typical view as well and carry the partition's 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
-if {$fault ne ""} {
+if {$fault ne "" && $fault_phase eq "parasitics"} {
     if {[catch {source $fault} message]} {
         fail read "fault script $fault: $message"
         finish
