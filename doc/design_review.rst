@@ -95,8 +95,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P2
      - Flat timing fails hold by 9.3 ps on partial sums from ``u_part3`` and a register-bus read from ``u_part0``, which the top's run on the partition's views passes.
      - high
-     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. On the first pass's databases flat hold then passes in both modes at both corners (+2.6 ps worst), and setup at func slow misses by 15.5 ps on port paths into ``u_outq``, whose budget reference lies later in the flat netlist than in the top's run; that is still open.
-     - ``make flat-timing`` and its case ``flat_timing_top_spef_again``
+     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. A third cause moved the port budgets. The top's run sees partitions and SRAMs as blocks, so its budgets count from the mean clock arrival of the top's own registers, while in the flat netlist the partitions' registers joined that mean (``core_clk`` at 626 ps against 541 ps at SS). Flat timing now reads the wires first and takes each reference among the top's registers only, with the sign-off helper's own measurement. On the first pass's databases the out_tready paths then meet setup at func slow (+3.6 ps, from -15.5), and the one hold miss left at func fast (-2.6 ps on ``live_tvalid``) is the top run's own, which P4 covers.
+     - ``make flat-timing`` and its cases ``flat_timing_top_spef_again`` and ``flat_timing_reference_no_top_register``
    * - P3
      - The partition's registers are clocked 298 to 434 ps after its pin at SS (136 ps across all flip-flops), and the top's registers sit behind many delay stages to match, so long non-common clock paths under 5% OCV cost margin at every boundary.
      - medium

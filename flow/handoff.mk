@@ -119,3 +119,21 @@ fab-latency-cases: $(HANDOFF_FLOW) $(FAB_PART_FLOW) fab-latency-libs
 		if ! grep -q "^FAIL $$expected:" $$log; then echo "$$file: failed without $$expected, see $$log"; exit 1; fi; \
 		echo "$$file: $$(grep -m1 "^FAIL $$expected:" $$log)"; \
 	done
+
+# PIN TABLE
+# The integration notes include the engine's pins as the LEF abstract has them.
+.PHONY: handoff-pins handoff-pins-cases
+handoff-pins: handoff
+	python3 scripts/handoff/pin_table.py $(HANDOFF_BUILD)/sce.lef sce doc/sce_pins.inc
+
+handoff-pins-cases:
+	@set -e; mkdir -p $(HANDOFF_BUILD)/cases; \
+	for file in tests/cases/pin_table_*; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(HANDOFF_BUILD)/cases/$$(basename $$file).log; \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		if python3 scripts/handoff/pin_table.py $$file sce $(HANDOFF_BUILD)/cases/pins.inc > $$log 2>&1; then \
+			echo "$$file: the table was written"; exit 1; fi; \
+		if ! grep -q "$$expected" $$log; then echo "$$file: failed without '$$expected', see $$log"; exit 1; fi; \
+		echo "$$file: $$(cat $$log)"; \
+	done
