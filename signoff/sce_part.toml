@@ -80,3 +80,11 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The main bench sees the partition only through the top, which never reads
+# ctl_blur_done outside a blur. This bench holds the partition's control
+# outputs to the interface note at its own ports.
+[[extra_bench]]
+top = "sce_part_tb"
+files = ["tb/sce_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
