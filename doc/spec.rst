@@ -406,8 +406,8 @@ Power virus
 The power-virus load is the testbench's ``workload`` run, and power is taken in a window inside its third replayed sub-frame, with the third live sub-frame splatting beside it (13,065 to 15,792 ns of the run).
 
 - Both streams run at full rate: the bench measures 550.06 Msample/s on the live and on the replay port in that window, one sample every two cycles each, with ``out_tready`` always high.
-- I and Q are uniformly random 16-bit values, and the coarse range is uniformly random over 12 bits against the reset thresholds (512 x k), so each of the eight bins gets an eighth of the samples on average. Flag bit 0 is set on 12% of the live samples, which are then not splatted. The bench does not count the samples of each bin in the window.
-- The frame-store bus toggles every data and control bit in every ``fab_clk`` cycle.
+- I and Q are uniformly random 16-bit values, and the coarse range is uniformly random over 12 bits against the reset thresholds (512 x k). Of the 1,500 live samples in the window, the bins get 206, 198, 190, 201, 179, 178, 178 and 170, and 177 carry flag bit 0, which keeps them out of the splat. The run fails if a bin gets under half of an even share.
+- The frame-store bus toggles every data and control bit in every ``fab_clk`` cycle, 2,727 of 2,727 cycles in the window. The run fails on any cycle without a full toggle.
 
 IR budget
 ~~~~~~~~~

@@ -4,6 +4,7 @@ module sce_fsbus_check (
   input  logic         judge,          // outputs are judged once the first reset has acted
   input  logic         toggle,         // every bit toggles each cycle instead of random words
   input  logic         bypass,         // test_mode: the reset synchroniser passes its pin straight through
+  input  logic         window,         // power window of the workload run
   output logic [255:0] in_data,
   output logic [15:0]  in_ctrl,
   input  logic [255:0] out_data,
@@ -64,6 +65,19 @@ module sce_fsbus_check (
       in_data <= random_word();
       in_ctrl <= 16'($urandom_range(1, 16'hFFFE));
     end
+  end
+
+  // POWER WINDOW
+  longint       window_cycles = 0;
+  longint       window_toggled = 0;
+  logic [271:0] last_word = 0;
+
+  always @(posedge fab_clk) begin
+    if (window) begin
+      window_cycles++;
+      if (({in_ctrl, in_data} ^ last_word) == '1) window_toggled++;
+    end
+    last_word <= {in_ctrl, in_data};
   end
 
   function automatic void fail(string message);

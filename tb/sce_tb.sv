@@ -114,6 +114,7 @@ module sce_tb;
     .judge     (fsbus_judge),
     .toggle    (fsbus_toggle),
     .bypass    (test_mode),
+    .window    (window_open),
     .in_data   (fsbus_in_data),
     .in_ctrl   (fsbus_in_ctrl),
     .out_data  (fsbus_out_data),
@@ -224,6 +225,8 @@ module sce_tb;
   longint    window_replay_first = -1;
   longint    window_replay_last = -1;
   longint    window_replay_count = 0;
+  longint    window_bin_count [8] = '{default: 0};
+  longint    window_flagged = 0;
 
   int        latency_max = 0;
   int        latency_min = 1000;
@@ -456,14 +459,16 @@ module sce_tb;
     if (live_tvalid && live_tready) begin
       if (live_queue.size() == 0) fail("live transfer with no sample presented");
       model.live_accept(live_queue[0].data, live_queue[0].user);
-      void'(live_queue.pop_front());
-      live_accepted++;
-      last_progress = core_cycle;
       if (window_open) begin
         if (window_live_first < 0) window_live_first = core_cycle;
         window_live_last = core_cycle;
         window_live_count++;
+        window_bin_count[model.cfg.bin_of(int'(live_queue[0].data[43:32]))]++;
+        if (live_queue[0].data[44]) window_flagged++;
       end
+      void'(live_queue.pop_front());
+      live_accepted++;
+      last_progress = core_cycle;
     end
 
     // Replay transfers
@@ -977,6 +982,22 @@ module sce_tb;
     end
   endtask
 
+  // The power virus spreads the live ranges over all eight bins and toggles
+  // every frame-store bit in every fab_clk cycle of the window.
+  task automatic report_window_load();
+    string counts;
+    counts = "";
+    for (int bin = 0; bin < 8; bin++) counts = {counts, $sformatf(" %0d", window_bin_count[bin])};
+    $display("power window: live samples by bin%s, %0d of %0d flagged not to splat", counts, window_flagged, window_live_count);
+    $display("power window: frame-store bus toggled every bit in %0d of %0d fab_clk cycles", u_fsbus.window_toggled, u_fsbus.window_cycles);
+    for (int bin = 0; bin < 8; bin++) begin
+      if (window_bin_count[bin] * 16 < window_live_count) begin
+        fail($sformatf("power window: bin %0d got %0d of %0d live samples, under half of an even share", bin, window_bin_count[bin], window_live_count));
+      end
+    end
+    if (u_fsbus.window_cycles < 2 || u_fsbus.window_toggled != u_fsbus.window_cycles) fail("power window: frame-store bus did not toggle every bit in every cycle");
+  endtask
+
   // RUNS
   // A replayed sub-frame that starts within a few hundred cycles of the end of the first live
   // sub-frame after a reset may or may not be corrected, so no run starts one there: the
@@ -1032,6 +1053,7 @@ module sce_tb;
     $display("FIGURE window_start_ns %0.3f", window_start_ns);
     $display("FIGURE window_end_ns %0.3f", $realtime);
     report_throughput();
+    report_window_load();
 
     wait_sent(60000);
     check_idle(16);
