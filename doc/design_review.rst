@@ -125,5 +125,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P8
      - ``make signoff`` has never run in one go.
      - medium
-     - It is to run from a clean checkout at one commit, with the README's figures taken from that run.
+     - It is to run from a clean checkout at one commit, with the README's figures taken from that run. A clean checkout at 2f8bd73 rebuilt the partition identically to the build folder, through its routed database and SPEF, at a pinned thread count, and was stopped at the top's ECO, which failed at that commit (runs/top_frozen_outline.rst).
      - open until that run exists

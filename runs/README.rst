@@ -236,3 +236,23 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 194.4 um, 51.8%, 43,885 cells
      - partition_frozen_outline.rst
+   * - partition, sign-off again with its own bench
+     - a5e15e1
+     - GDS, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +6.9 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 194.4 um, 51.8%, 43,885 cells
+     - partition_frozen_outline.rst
+   * - top on the partition at its frozen outline, routed and extracted before its ECO
+     - 2f8bd73
+     - detailed route; ECO not yet through
+     - -26.2
+     - -34.5
+     - -10.0 (flow estimate, FF)
+     - 0
+     - 0 (router)
+     - 400 x 252.99 um
+     - top_frozen_outline.rst

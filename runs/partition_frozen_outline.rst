@@ -94,3 +94,14 @@ Sign-off after the SLVT stage
     SIGNOFF PASS sce_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Setup is +5.5 ps at SS and hold +6.9 ps at FF, in both modes. The static drop is 1.35 mV on VDD and 1.31 mV on VSS (0.21%) at 65.9 mW, with every bank at 3.0 mW, against the partition's 0.5% share; it rests on the specification's estimated SRAM power and is an estimate. The die is 18,273.6 um2 against the goal of 18,274. The partition's views did not change with the swaps, so views/ holds them as they were. ``make layout-checks-sce_part`` on the final database: 51.8% utilization, 21.9% SLVT (9,615 of 43,885 cells), ``core_clk`` flip-flops from 301.5 to 393.7 ps at SS (mean 328.5, port-path spread 44.1 ps); ``make scan-shift-sce_part`` passes all 5 chains. The same four mutants survive. The run's figures are in runs/signoff.csv.
+
+Sign-off again at a5e15e1
+-------------------------
+
+The same database was signed off again at commit a5e15e1, with the partition's own bench counted for mutants and coverage and the workload run's new power-window checks::
+
+    PASS  mutants      2 of 2 items passed, 1312 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sce_part: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The mutant draw now catches 28 of 30 and 19 of 20. The partition bench catches the inverted reset value of ``ctl_blur_done``. The other three survivors were each run through all twelve bench runs and compared with an unmutated run at every partition output, cycle by cycle, and none of those outputs differed where the specification defines them.

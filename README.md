@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has not yet been rebuilt on that partition. Its last routed database is the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition through detailed routing (die 400 x 252.99 um), but its ECO has not yet given a routed database: it stopped on a resizer fault, a pin without access and router violations against the rails, each now handled in the ECO script (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
 ## Outlines
 
@@ -17,7 +17,7 @@ The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four p
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf; the top's are from the first pass (commit 0127814) and are to be taken again once the top is rebuilt.
+Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The top's figures are from the first pass (commit 0127814) and are to be taken again once the top's ECO gives a routed database.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -35,15 +35,15 @@ Each figure names its run. Runs on the partition at its frozen outline are at co
 | Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 11.33 mV VDD, 10.14 mV VSS on the first pass's sign-off runs (banks at 1.875 mW), estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
 | Scan shift | every chain | 5 partition chains pass (5b1cfaf); 25 top chains passed on the first pass | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | first pass's databases, check at 3ff436a: hold passes everywhere (+2.6 ps at func fast); setup misses by 15.5 ps at func slow on port paths into `u_outq` | `make flat-timing` |
+| Flat timing | both levels, both modes, slow and fast | first pass's databases, check at 2f8bd73: setup passes everywhere (+3.6 ps at func slow); hold misses by 2.6 ps at func fast on `live_tvalid`, the top's own miss | `make flat-timing` |
 | Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 23,052 (0127814) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
 - The top is not yet rebuilt on the partition at its frozen outline, so its sign-off, flat timing and the engine IR map have not run on that pair.
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
-- Flat timing finds port paths into `u_outq` 15.5 ps short at func slow, whose budget reference in the flat netlist is about 76 ps later than in the top's run. The cause is not yet found.
-- The partition's mutant draw passes with four survivors that need better tests (runs/partition_frozen_outline.rst).
+- Flat timing now takes the port budget reference from the top's own registers, as the top's run does, and on the first pass's databases misses only the top's own 2.6 ps of hold at FF. The levels at the frozen outline have not been timed flat.
+- The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
 - `make signoff` has not yet run to the end in one go, and release 1.0 is not tagged.
 
 ## Layout
@@ -68,9 +68,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 17 minutes on a clean clone of commit 048ecfc with an empty HOME.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone of commit a5e15e1 with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database, and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go; its steps have been run one by one.
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically and stopped at the top's ECO (runs/top_frozen_outline.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
