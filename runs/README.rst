@@ -248,10 +248,20 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - partition_frozen_outline.rst
    * - top on the partition at its frozen outline, routed and extracted before its ECO
      - 2f8bd73
-     - detailed route; ECO not yet through
+     - detailed route, before the ECO
      - -26.2
      - -34.5
      - -10.0 (flow estimate, FF)
+     - 0
+     - 0 (router)
+     - 400 x 252.99 um
+     - top_frozen_outline.rst
+   * - top on the partition at its frozen outline, ECO that reroutes every net
+     - this commit's ECO script
+     - ECO and GDS; timing missed
+     - -4.6
+     - -4.6
+     - -8.3 (flow extraction, FF)
      - 0
      - 0 (router)
      - 400 x 252.99 um

@@ -26,15 +26,40 @@ The 3,225 nets include those of 1,888 cells beside changed ones. Detailed routin
 
     [ERROR DRT-1231] Pin g_spine\[2\].u_spine.cbus_wdata\[20\]$_DFF_P_/SI does not have access point
 
-The ECO now catches that error, reads the pin from the router's output, takes the wires off the nets of every cell within a row and 5 um of it (51 nets here), and routes again, up to four times. Each attempt costs a full incremental route of about 25 minutes on this top.
-
-The second attempt passed the stuck pin but stopped with 384 violations, the same number from its third pass to its 64th::
+We first let the ECO catch that error, take the wires off the nets of every cell within a row and 5 um of the pin, and route again. The second attempt passed the pin but stopped with 384 violations, the same number from its third pass to its 64th::
 
     [ERROR FLW-0994] 384 routing violations left, see 5_4_eco_drc.rpt
 
-Of those, 253 were spacing faults and shorts between a rail (VDD or VSS, mostly on M1 and M2) and a net of the clock tree, 69 of them on the root net of one ``u_outq`` entry's gated clock. The rule that reroutes the nets of cells beside changed ones had taken the wires off clock nets too, and the tree's nets, rerouted with their wider rule among wires that stay, could not be placed clear of the rails. Clock nets now keep their wires in both that rule and the retry. The next run still ended with 512 violations, 372 of them against the rails and again mostly on clock root nets (``u_outq``, ``u_correct`` and spine gated clocks). Those nets had been rerouted because the ECO swaps the clock buffers and gates of late port registers to their SLVT twins, and every net on a cell whose master changed lost its wires. A swap to another Vt of the same cell keeps its footprint and pins, so such cells now keep their place and their nets keep their wires.
+Of those, 253 were spacing faults and shorts between a rail (VDD or VSS, mostly on M1 and M2) and a clock root net with the tree's wider rule (``CTS_NDR_20``), 69 of them on the root of one ``u_outq`` entry's gated clock. Two more runs kept clock nets out of the neighbour reroute and treated a swap to another Vt (the ECO swaps the clock buffers and gates of late port registers to SLVT) as no change, and both stalled the same way, at 512 and 510 violations with the same rails and clock roots. We did not find why the router left them, since the same nets routed clean in the route stage.
 
-With Vt swaps kept, the next run rerouted 2,837 nets (94 cells added, 101 reconnected, 17 swapped to another Vt, and the nets of 1,756 cells beside them). Its first routing attempt stopped at the same scan input, and the second had 1,072 violations left after its second pass when this record was written. The top has no ECO database on the partition at its frozen outline yet, so its sign-off, flat timing, the engine IR map and the hand-off views still come from the first pass.
+The route stage had routed the same top clean from its guides in 40 minutes, so the ECO now takes the wires off every signal net and routes the whole top again from its guides, changed nets on their new ones. The DRT-1231 retry and the neighbour rule went with that change, since no wire is left to block a pin. The ECO's repair is unchanged, and 375 changed nets among 24,680 were routed.
+
+That ECO took 33 minutes and routed clean (5,640 violations after the router's first pass, 24 after its fourth, none at the end), but the wires that every net got anew moved the slack by more than the repair margins::
+
+    after the ECO, slow: setup WNS -4.6 ps, TNS -4.6 ps; hold WNS 13.6 ps, TNS 0.0 ps
+    after the ECO, fast: setup WNS 227.9 ps, TNS 0.0 ps; hold WNS -8.3 ps, TNS -11.6 ps
+    after the ECO: 0 slew, 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack (ps)
+   * - setup, SS
+     - ``u_live.u_ebuf.read_slot[1]`` to the address of ``g_ram[3]``
+     - -4.6
+   * - hold, FF
+     - ``u_live.input_data[6]`` to the data input of ``g_ram[0]``
+     - -8.3
+   * - hold, FF
+     - ``u_live.input_data[29]`` to ``g_ram[0]``
+     - -3.0
+   * - hold, FF
+     - ``u_live.input_data[2]`` to ``g_ram[0]``
+     - -0.3
+
+Every miss is at an elastic-buffer SRAM's pins, whose nets the new wires lengthened or shortened. Repair estimated them at +6.6 ps of setup and +6.0 ps of hold, so the full reroute cost up to 14 ps on these nets. A second ECO on the routed database, which changes only these few nets and reroutes them alone, is the next step; it has not been written yet.
 
 Clean checkout
 --------------
@@ -44,5 +69,5 @@ A clean clone at commit 2f8bd73, with an empty build folder and an empty HOME, r
 Unchecked
 ---------
 
-- Sign-off, flat timing, scan shift, the layout checks, the engine IR map and the ``fab_clk`` latency of the rebuilt top.
-- Whether the retry on DRT-1231 settles on the first extra reroute in every case. Here the same pin stopped the first attempt of every run.
+- Sign-off, scan shift, the engine IR map, the ``fab_clk`` latency and the hand-off views of the rebuilt top, whose database still misses setup and hold.
+- Why the incremental routes stalled beside the clock roots.

@@ -176,10 +176,8 @@ foreach net [sta::find_all_clk_nets] {
         lappend held [$driver getInst]
     }
 }
-set clock_nets [dict create]
 foreach object $held {
     $object setDoNotTouch 1
-    if {[string match *dbNet* $object]} { dict set clock_nets [$object getName] 1 }
 }
 utl::info FLW 991 "[llength $held] clock nets and buffers held"
 
@@ -216,17 +214,13 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} { utl::error FLW 992 "placement is not legal: $message" }
 
 # CHANGED NETS
-# Every net on a new, resized, moved or reconnected instance loses its wires,
-# and so does every net left on a removed one. A swap to another Vt of the
-# same cell keeps its place, pins and wires. Rerouted after such swaps of clock
-# buffers and gates, the tree's nets with their wider rule left over 380
-# spacing faults against the rails that 64 router passes did not clear.
+# The nets on new, resized, moved or reconnected instances, and those left on
+# removed ones. A swap to another Vt of the same cell keeps its place and pins.
 set after [sce_eco::layout_state]
 set added 0
 set resized 0
 set reconnected 0
 set swapped_vt 0
-set vt_swaps [dict create]
 set touched [dict create]
 dict for {name state} $after {
     if {[dict exists $before $name]} {
@@ -234,7 +228,6 @@ dict for {name state} $after {
         if {$old eq $state} continue
         if {[regsub {_(L|R|SL)$} [lindex $old 0] {}] eq [regsub {_(L|R|SL)$} [lindex $state 0] {}] && [lrange $old 1 end] eq [lrange $state 1 end]} {
             incr swapped_vt
-            dict set vt_swaps $name 1
             continue
         }
         if {[lindex $old 0] ne [lindex $state 0]} { incr resized } else { incr reconnected }
@@ -250,102 +243,27 @@ dict for {name state} $before {
     incr removed
     foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
 }
-# NEIGHBOURS
-# A new or moved cell can take the last access point of a pin on the cell
-# beside it, and the router then stops with DRT-1231 on a net that kept its
-# wires (u_slice.operand_weight[30] SE, on the partition at its frozen
-# outline). The nets of every cell within a row and 2 um of a changed cell
-# lose their wires too, clock nets aside.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [ord::microns_to_dbu 2.0]
-set near [dict create]
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    if {[dict exists $vt_swaps $name]} continue
-    set box [[$block findInst $name] getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set x [expr {([$box xMin] - $reach) / $reach}]} {$x <= ([$box xMax] + $reach) / $reach} {incr x} {
-        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] { dict set near "$neighbour_row $x" 1 }
-    }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set hit 0
-    for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
-        if {[dict exists $near "$row $x"]} {
-            set hit 1
-            break
-        }
-    }
-    if {!$hit} continue
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
-        dict set touched [$net getName] 1
-    }
-}
-utl::info FLW 1000 "$neighbours cells beside changed ones have their nets rerouted too"
 
+# REROUTE
+# Rerouting only the changed nets and their neighbours stalled three times
+# at 384 to 512 violations between the rails and clock root nets with their
+# wider rule, after 64 router passes. The route stage routes the same top
+# clean from its guides, so every signal net loses its wires here and is
+# routed again from its guide, changed or not.
 set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-lappend lines "cells added $added, resized $resized, reconnected $reconnected, removed $removed, swapped to another Vt $swapped_vt; $rerouted nets rerouted"
+lappend lines "cells added $added, resized $resized, reconnected $reconnected, removed $removed, swapped to another Vt $swapped_vt; [dict size $touched] nets changed, $rerouted nets rerouted"
 utl::info FLW 993 [lindex $lines end]
 
 # ROUTING
 # With nothing changed the routed wires stand, and the router is not run.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-# The router can still stop with DRT-1231 on a pin whose access points the
-# wires of untouched neighbours cover (g_spine[2].u_spine.cbus_wdata[20] SI on
-# the top at the frozen outline). The nets of every cell within a row and
-# 5 um of that pin then lose their wires as well, and the router runs again.
-proc sce_eco::unroute_near {inst reach clock_nets} {
-    set block [ord::get_db_block]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach [ord::microns_to_dbu $reach]
-    set center [$inst getBBox]
-    set row [expr {[$center yMin] / $row_height}]
-    set count 0
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock]} continue
-        set box [$other getBBox]
-        if {abs([$box yMin] / $row_height - $row) > 1} continue
-        if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            if {[dict exists $clock_nets [$net getName]]} continue
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
-if {$rerouted > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$attempt >= 4 || ![llength $pins]} { error $message }
-        foreach {match pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} { utl::error FLW 1002 "no instance for pin $pin" }
-            set count [sce_eco::unroute_near $inst 5.0 $clock_nets]
-            lappend lines "routing attempt $attempt stopped at $pin; $count nets around it rerouted"
-            utl::info FLW 1001 [lindex $lines end]
-        }
-    }
+if {[dict size $touched] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
     if {[drt::detailed_route_num_drvs] > 0} {
         utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see 5_4_eco_drc.rpt"
     }

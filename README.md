@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition through detailed routing (die 400 x 252.99 um), but its ECO has not yet given a routed database: it stopped on a resizer fault, a pin without access and router violations against the rails, each now handled in the ECO script (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its database still misses setup by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins by the flow's own extraction, so it has not been signed off, and a second ECO on the routed database is the next step (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
 ## Outlines
 
@@ -17,7 +17,7 @@ The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four p
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The top's figures are from the first pass (commit 0127814) and are to be taken again once the top's ECO gives a routed database.
+Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The top's figures are from the first pass (commit 0127814) and are to be taken again once the rebuilt top meets timing.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
