@@ -257,7 +257,7 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 400 x 252.99 um
      - top_frozen_outline.rst
    * - top on the partition at its frozen outline, ECO that reroutes every net
-     - this commit's ECO script
+     - b1d3e62
      - ECO and GDS; timing missed
      - -4.6
      - -4.6
