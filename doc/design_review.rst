@@ -95,18 +95,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P2
      - Flat timing fails hold by 9.3 ps on partial sums from ``u_part3`` and a register-bus read from ``u_part0``, which the top's run on the partition's views passes.
      - high
-     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. A third cause moved the port budgets. The top's run sees partitions and SRAMs as blocks, so its budgets count from the mean clock arrival of the top's own registers, while in the flat netlist the partitions' registers joined that mean (``core_clk`` at 626 ps against 541 ps at SS). Flat timing now reads the wires first and takes each reference among the top's registers only, with the sign-off helper's own measurement. On the first pass's databases the out_tready paths then meet setup at func slow (+3.6 ps, from -15.5), and the one hold miss left at func fast (-2.6 ps on ``live_tvalid``) is the top run's own, which P4 covers.
+     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. A third cause moved the port budgets. The top's run sees partitions and SRAMs as blocks, so its budgets count from the mean clock arrival of the top's own registers, while in the flat netlist the partitions' registers joined that mean (``core_clk`` at 626 ps against 541 ps at SS). Flat timing now reads the wires first and takes each reference among the top's registers only, with the sign-off helper's own measurement. On the first pass's databases the out_tready paths then meet setup at func slow (+3.6 ps, from -15.5), and the one hold miss left at func fast (-2.6 ps on ``live_tvalid``) is the top run's own, which P4 covers. On the top rebuilt at the frozen outline, flat setup equals the top's own, but flat hold finds spine-to-``u_part0`` paths up to 6.4 ps short at FF that the top's run on the views passes, so the views still read hold better than flat timing where the partition is clocked late (P3). That is open.
      - ``make flat-timing`` and its cases ``flat_timing_top_spef_again`` and ``flat_timing_reference_no_top_register``
    * - P3
      - The partition's registers are clocked 298 to 434 ps after its pin at SS (136 ps across all flip-flops), and the top's registers sit behind many delay stages to match, so long non-common clock paths under 5% OCV cost margin at every boundary.
      - medium
-     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps); the top has not yet been rebuilt on the new partition.
+     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps). The top rebuilt on the new partition misses it for ``u_part0`` (+72.5 ps) and ``u_part1`` (+52.4 ps), since the delay at its root balances the mean of all spine groups and the groups spread over 35 ps; each group is still to be balanced against its own partition (runs/top_frozen_outline.rst).
      - ``make layout-checks`` (clock tree figures)
    * - P4
      - Top hold -2.6 ps at FF on ``live_tvalid`` to ``u_live.input_valid``, left by the ECO's clock-pin buffer.
      - medium
-     - The ECO's hold margin is 6 ps, above the 3.8 ps by which its estimates read better than sign-off, at both levels. The partition's ECO at the frozen outline then read +5.2 ps of hold at FF after extraction.
-     - sign-off ``slack``; for the top, its next routed run
+     - The ECO's hold margin is 6 ps, above the 3.8 ps by which its estimates read better than sign-off, at both levels. The partition's ECO at the frozen outline then read +5.2 ps of hold at FF after extraction. The top rebuilt on that partition had to reroute every net in its ECO, which moved the elastic-buffer SRAMs' pin nets by up to 14 ps, beyond that margin, and it misses hold by 8.3 ps at FF at ``g_ram[0]``'s data inputs by the flow's extraction (runs/top_frozen_outline.rst). A second ECO on its routed database is still to be written.
+     - sign-off ``slack``; for the top, still open
    * - P5
      - No map shows the engine's drop at 1.25 times power-virus power: each level has its own map at 1x, and the top lumps each partition at its centre.
      - high

@@ -61,6 +61,30 @@ That ECO took 33 minutes and routed clean (5,640 violations after the router's f
 
 Every miss is at an elastic-buffer SRAM's pins, whose nets the new wires lengthened or shortened. Repair estimated them at +6.6 ps of setup and +6.0 ps of hold, so the full reroute cost up to 14 ps on these nets. A second ECO on the routed database, which changes only these few nets and reroutes them alone, is the next step; it has not been written yet.
 
+Checks on the rebuilt top
+-------------------------
+
+``make flat-timing`` on the final databases of both levels (10 minutes)::
+
+    FAIL setup: func slow: WNS -4.6 ps, TNS -4.6 ps
+    PASS hold: func slow: WNS 13.6 ps, TNS 0.0 ps
+    PASS setup: func fast: WNS 226.3 ps, TNS 0.0 ps
+    FAIL hold: func fast: WNS -8.3 ps, TNS -78.4 ps
+    PASS setup: shift slow: WNS 513.9 ps, TNS 0.0 ps
+    FAIL hold: shift fast: WNS -8.3 ps, TNS -78.4 ps
+
+Setup agrees with the top's own figures, so the port budget reference now matches. Hold does not. Besides the SRAM pins, flat timing finds spine-to-partition paths into ``u_part0`` short by up to 6.4 ps at FF (``g_spine[0].u_spine.splat_weight[3]`` to ``u_part0/u_splat.request_weight[12]``), which the top's run on the partition's views passes. Every other path across a boundary has at least 40 ps of hold and 169 ps of setup at those corners.
+
+``make layout-checks-sce`` shows why ``u_part0`` is exposed. Its registers are clocked 72.5 ps after the spine registers that feed it at SS, against the review's target of 40 ps, and ``u_part1``'s 52.4 ps after theirs::
+
+      slow, ps               clock     clock pin partition  port regs  top regs  offset
+      u_part0                core_clk      246.8     331.4      578.2     505.7   +72.5
+      u_part1                core_clk      242.2     331.4      573.6     521.3   +52.4
+      u_part2                core_clk      238.1     331.4      569.5     541.2   +28.3
+      u_part3                core_clk      235.8     331.4      567.2     532.4   +34.8
+
+The top's delay at its root balances the mean of all four spine groups against the partitions, but the spine groups themselves spread over 35 ps, and ``g_spine[0]`` is the earliest. The strip is 25.5% full (cells 3,052 um2, macros 2,809 um2), SLVT is 8.3% and the channels are 6 um.
+
 Clean checkout
 --------------
 
@@ -69,5 +93,6 @@ A clean clone at commit 2f8bd73, with an empty build folder and an empty HOME, r
 Unchecked
 ---------
 
-- Sign-off, scan shift, the engine IR map, the ``fab_clk`` latency and the hand-off views of the rebuilt top, whose database still misses setup and hold.
+- Scan shift, the engine IR map, the ``fab_clk`` latency and the hand-off views of the rebuilt top, whose database still misses setup and hold.
+- Balancing each spine group against its own partition, which the offsets above call for.
 - Why the incremental routes stalled beside the clock roots.

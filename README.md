@@ -26,8 +26,8 @@ Each figure names its run. Runs on the partition at its frozen outline are at co
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
 | Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top +5.9 ps (0127814) | sign-off `slack` |
 | Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top -2.6 ps on one endpoint at FF (0127814) | sign-off `slack` |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.6% (0127814) | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 7.6% (0127814) | same |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.5% (b1d3e62) | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 8.3% (b1d3e62) | same |
 | Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 104,649 um2 (0127814) | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
 | Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (5b1cfaf) | `make layout-checks-sce_part` |
@@ -35,14 +35,14 @@ Each figure names its run. Runs on the partition at its frozen outline are at co
 | Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 11.33 mV VDD, 10.14 mV VSS on the first pass's sign-off runs (banks at 1.875 mW), estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
 | Scan shift | every chain | 5 partition chains pass (5b1cfaf); 25 top chains passed on the first pass | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | first pass's databases, check at 2f8bd73: setup passes everywhere (+3.6 ps at func slow); hold misses by 2.6 ps at func fast on `live_tvalid`, the top's own miss | `make flat-timing` |
+| Flat timing | both levels, both modes, slow and fast | rebuilt top (b1d3e62) with the partition at its frozen outline: setup -4.6 ps at func slow at an elastic-buffer SRAM, as in the top's own run; hold -8.3 ps at FF at the SRAM and -6.4 ps on spine-to-`u_part0` paths that the top's run on views passes | `make flat-timing` |
 | Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 23,052 (0127814) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
 - The top is not yet rebuilt on the partition at its frozen outline, so its sign-off, flat timing and the engine IR map have not run on that pair.
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
-- Flat timing now takes the port budget reference from the top's own registers, as the top's run does, and on the first pass's databases misses only the top's own 2.6 ps of hold at FF. The levels at the frozen outline have not been timed flat.
+- Flat timing now takes the port budget reference from the top's own registers, as the top's run does, and agrees with the top's setup. On the rebuilt top it still finds spine-to-`u_part0` hold paths 6.4 ps short at FF that the top's run on the partition's views passes, where `u_part0`'s registers are clocked 72.5 ps after the spine registers that feed it against a target of 40 ps.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
 - `make signoff` has not yet run to the end in one go, and release 1.0 is not tagged.
 
