@@ -110,7 +110,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P5
      - No map shows the engine's drop at 1.25 times power-virus power: each level has its own map at 1x, and the top lumps each partition at its centre.
      - high
-     - ``make ir-engine`` adds the partition's own drop to the top's drop at each instance's supply pins and scales both by 1.25, and draws one map per rail with its worst point against 19 mV.
+     - ``make ir-engine`` adds the partition's own drop to the top's drop at each instance's supply pins and scales both by 1.25, and draws one map per rail with its worst point against 19 mV. On the rebuilt top's and the partition's sign-off runs the worst points are 13.65 mV on VDD (in ``u_part0``) and 12.21 mV on VSS, estimates resting on the specification's SRAM power, so no hot spot needed clearing.
      - ``make ir-engine`` and ``make ir-engine-cases``
    * - P6
      - The plan's cell sizes (24,000 and 12,000) are half of what four MAC lanes synthesize to.

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off, and the top has not yet been rebuilt on it (runs/). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and they are to be delivered from the rebuilt one.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on it and routed, and still misses setup and hold by a few ps at two elastic-buffer SRAMs (runs/top_frozen_outline.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and they are to be delivered from the rebuilt one.
 
 Outline and pins
 ----------------
 
-- The block will be 400 x 252.99 um: the four partitions fill the south 194.4 um on a 100 um pitch, and the top's strip of 58.32 um runs along the north edge. The first pass, on partitions of 203.04 um, was 400 x 261.63 um. The specification's die-area goal of 89,400 um2 is not met (runs/top_floorplan_attempts.rst).
+- The block is 400 x 252.99 um: the four partitions fill the south 194.4 um on a 100 um pitch, and the top's strip of 58.32 um runs along the north edge. The first pass, on partitions of 203.04 um, was 400 x 261.63 um. The specification's die-area goal of 89,400 um2 is not met (runs/top_floorplan_attempts.rst).
 - Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
 - Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
 
@@ -21,7 +21,7 @@ Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
-- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the first pass's sign-off runs that gave 11.33 mV on VDD and 10.14 mV on VSS against 19 mV, with the banks still at 1.875 mW (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). Both figures are estimates and are to be taken again on the rebuilt top.
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of the top rebuilt on the partition at its frozen outline (commit b1d3e62, whose database still misses setup and hold by a few ps at two SRAMs) and of the partition (a5e15e1), with every bank at 3.0 mW, that gives 13.65 mV on VDD and 12.21 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 11.96 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
 - SRAM power is the specification's estimate: 3.0 mW for each of the 32 banks, the rate of a slice bank for a whole sub-frame, and 1.125 mW for each elastic-buffer macro under the power virus.
 
 Timing budgets

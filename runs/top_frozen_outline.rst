@@ -47,7 +47,7 @@ That ECO took 33 minutes and routed clean (5,640 violations after the router's f
      - Path
      - Slack (ps)
    * - setup, SS
-     - ``u_live.u_ebuf.read_slot[1]`` to the address of ``g_ram[3]``
+     - ``u_live.u_ebuf.read_slot[1]`` to ``g_ram[3]``'s write data input ``wd_in[5]``
      - -4.6
    * - hold, FF
      - ``u_live.input_data[6]`` to the data input of ``g_ram[0]``
@@ -85,6 +85,22 @@ Setup agrees with the top's own figures, so the port budget reference now matche
 
 The top's delay at its root balances the mean of all four spine groups against the partitions, but the spine groups themselves spread over 35 ps, and ``g_spine[0]`` is the earliest. The strip is 25.5% full (cells 3,052 um2, macros 2,809 um2), SLVT is 8.3% and the channels are 6 um.
 
+Sign-off
+--------
+
+``make signoff-sce`` on that database at b1d3e62 (38 minutes, most of it DRC)::
+
+    FAIL  slack        39 of 42 items passed, 49 s
+            fail setup/func/SS: -0.004575 ns (at least 0), u_live.u_ebuf.read_slot[1]$_SDFFE_PP0P_/QN to u_live.u_ebuf.g_ram[3].u_ram.u_ram/wd_in[5]; 1 of 8547 endpoints miss
+            fail hold/func/FF: -0.008273 ns (at least 0), u_live.input_data[6]$_DFF_P_/QN to u_live.u_ebuf.g_ram[0].u_ram.u_ram/wd_in[6]; 4 of 8542 endpoints miss
+    FAIL  clocks       20 of 22 items passed, 324 s
+            fail slew/func/TT: 60.214 ps (at most 60), u_live.product_i[5]$_DFF_P_/CLK; 4 of 3236 pins over
+    PASS  drc          3 of 3 items passed, 1598 s
+    FAIL  record       17 of 20 items passed, 0 s
+    SIGNOFF FAIL sce (not signed off): 26 passed; failed: slack, clocks, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+DRC, LVS, routing, the grid, IR, power, equivalence, gate simulation, crossings, the bench, coverage and mutants passed. Sign-off agrees with the flow's extraction on the four hold endpoints and the one setup endpoint. The full reroute also lengthened the leaf wires of four ``u_live`` registers past the 60 ps clock slew limit at TT. ``record`` fails because runs/signoff.csv still holds the first pass's area and power: the die is now 101,196 um2 and the power 286.7 mW with every bank at the specification's 3.0 mW (an estimate). Each miss is in signoff/pending.
+
 Clean checkout
 --------------
 
@@ -93,6 +109,6 @@ A clean clone at commit 2f8bd73, with an empty build folder and an empty HOME, r
 Unchecked
 ---------
 
-- Scan shift, the engine IR map, the ``fab_clk`` latency and the hand-off views of the rebuilt top, whose database still misses setup and hold.
+- Scan shift, the engine IR map, the ``fab_clk`` latency and the hand-off views of the rebuilt top, whose database still misses setup, hold and clock slew.
 - Balancing each spine group against its own partition, which the offsets above call for.
 - Why the incremental routes stalled beside the clock roots.

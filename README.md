@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its database still misses setup by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins by the flow's own extraction, so it has not been signed off, and a second ECO on the routed database is the next step (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its `signoff run` at commit b1d3e62 gives SIGNOFF FAIL: DRC, LVS, IR and 23 other checks pass, but setup misses by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins, four clock pins reach 60.2 ps of slew at TT against 60, and the recorded figures are still the first pass's. A second ECO on the routed database is the next step (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
 ## Outlines
 
@@ -17,26 +17,26 @@ The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four p
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The top's figures are from the first pass (commit 0127814) and are to be taken again once the rebuilt top meets timing.
+Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The rebuilt top's figures are from its ECO at commit b1d3e62; those of the first pass (commit 0127814) are named as such.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top +5.9 ps (0127814) | sign-off `slack` |
-| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top -2.6 ps on one endpoint at FF (0127814) | sign-off `slack` |
+| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top -4.6 ps on one endpoint (b1d3e62) | sign-off `slack` |
+| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top -8.3 ps on four endpoints at FF (b1d3e62) | sign-off `slack` |
 | Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.5% (b1d3e62) | `make layout-checks-sce_part`, `make layout-checks-sce` |
 | SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 8.3% (b1d3e62) | same |
-| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 104,649 um2 (0127814) | sign-off `goals` |
+| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 101,196 um2 (b1d3e62) | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
 | Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (5b1cfaf) | `make layout-checks-sce_part` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.26% (7.96 mV) at 250.3 mW (0127814, banks at 1.875 mW), estimates | sign-off `ir` |
-| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 11.33 mV VDD, 10.14 mV VSS on the first pass's sign-off runs (banks at 1.875 mW), estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.52% (9.57 mV) at 286.7 mW (b1d3e62, banks at 3.0 mW), estimates | sign-off `ir` |
+| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of the rebuilt top (b1d3e62) and the partition (a5e15e1), banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
 | Scan shift | every chain | 5 partition chains pass (5b1cfaf); 25 top chains passed on the first pass | `make scan-shift` |
 | Flat timing | both levels, both modes, slow and fast | rebuilt top (b1d3e62) with the partition at its frozen outline: setup -4.6 ps at func slow at an elastic-buffer SRAM, as in the top's own run; hold -8.3 ps at FF at the SRAM and -6.4 ps on spine-to-`u_part0` paths that the top's run on views passes | `make flat-timing` |
-| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 23,052 (0127814) | sign-off `size` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 15,918 logic cells, buffers and ties aside (b1d3e62) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
