@@ -56,7 +56,7 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
 
 The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The clock tree places them 60 ps after the mean arrival at the partitions' registers at the slow corner. Balanced to the partitions instead, the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. The bus outputs have over 90 ps of hold slack and can spare the 60 ps. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
 
-The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the first pass's routed databases (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
+The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the rebuilt top (commit b1d3e62) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -71,47 +71,47 @@ The registers that really capture and launch the bus are the first pass-through 
    * - SS
      - ``u_part0`` capture (``fsbus_in_*``)
      - 272
-     - 316.9
-     - 350.1
-     - 395.1
-     - -19.0
+     - 334.1
+     - 370.0
+     - 406.0
+     - -17.6
    * - SS
      - ``u_part3`` launch (``fsbus_out_*``)
      - 272
-     - 317.9
-     - 351.0
-     - 396.1
-     - -18.1
+     - 337.0
+     - 373.0
+     - 409.1
+     - -14.7
    * - SS
      - top reference registers
      - 6
-     - 302.7
-     - 369.1
-     - 442.9
+     - 321.6
+     - 387.6
+     - 454.1
      - 0
    * - FF
      - ``u_part0`` capture
      - 272
-     - 188.3
-     - 211.0
-     - 236.1
-     - -0.8
+     - 202.0
+     - 229.8
+     - 256.8
+     - +5.9
    * - FF
      - ``u_part3`` launch
      - 272
-     - 188.9
-     - 211.7
-     - 236.7
-     - -0.1
+     - 205.1
+     - 233.1
+     - 260.3
+     - +9.2
    * - FF
      - top reference registers
      - 6
-     - 172.9
-     - 211.8
-     - 256.9
+     - 184.0
+     - 223.9
+     - 264.2
      - 0
 
-The mean is midway between the early and late arrival, as the constraints count it. At SS the bus registers are clocked about 19 ps before the reference, so an SoC that times the bus against its own view of the capture registers sees that much less setup margin on the inputs and that much more on the outputs. These figures are to be taken again on the levels at the frozen outline.
+The mean is midway between the early and late arrival, as the constraints count it. At SS the bus registers are clocked about 15 to 18 ps before the reference, so an SoC that times the bus against its own view of the capture registers sees that much less setup margin on the inputs and that much more on the outputs. At FF they are clocked 6 to 9 ps after it, which costs the inputs that much hold margin against the 0 ps minimum input delay. Flat timing leaves the bus inputs 0.5 ps of hold at FF, against 13.8 ps in the top's own run on the partition's views, so this margin is thin until the views and flat timing agree (review entry P2).
 
 In ``shift`` the reset pins are bounded only at the registers that they reach. Through the synchroniser bypass they also reach ``live_tready``, ``replay_tready`` and ``reg_ack`` through gates, and these outputs are not observed during scan shift.
 

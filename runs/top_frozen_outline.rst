@@ -73,7 +73,7 @@ Checks on the rebuilt top
     PASS setup: shift slow: WNS 513.9 ps, TNS 0.0 ps
     FAIL hold: shift fast: WNS -8.3 ps, TNS -78.4 ps
 
-Setup agrees with the top's own figures, so the port budget reference now matches. Hold does not. Besides the SRAM pins, flat timing finds spine-to-partition paths into ``u_part0`` short by up to 6.4 ps at FF (``g_spine[0].u_spine.splat_weight[3]`` to ``u_part0/u_splat.request_weight[12]``), which the top's run on the partition's views passes. Every other path across a boundary has at least 40 ps of hold and 169 ps of setup at those corners.
+Setup agrees with the top's own figures, so the port budget reference now matches. Hold does not. Besides the SRAM pins, flat timing finds spine-to-partition paths into ``u_part0`` short by up to 6.4 ps at FF (``g_spine[0].u_spine.splat_weight[3]`` to ``u_part0/u_splat.request_weight[12]``), which the top's run on the partition's views passes. The frame-store inputs into ``u_part0`` keep only 0.5 ps of hold at FF in flat timing, against 13.8 ps in the top's own run, so ``u_part0``'s view reads hold about 13 ps better than flat timing there. Every path across a boundary has at least 169 ps of setup.
 
 ``make layout-checks-sce`` shows why ``u_part0`` is exposed. Its registers are clocked 72.5 ps after the spine registers that feed it at SS, against the review's target of 40 ps, and ``u_part1``'s 52.4 ps after theirs::
 
