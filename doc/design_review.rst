@@ -120,7 +120,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P7
      - The frame-store budgets count from the top's ``fab_clk`` registers, clocked 60 ps after the partitions', but the integrator needs the latency at the registers that capture and launch the bus.
      - medium
-     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset.
+     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset. On the rebuilt top their mean lies 17.6 and 14.7 ps before the reference at SS and 5.9 and 9.2 ps after it at FF.
      - ``make fab-latency`` and its case
    * - P8
      - ``make signoff`` has never run in one go.

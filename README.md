@@ -4,7 +4,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 <img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed top of the first pass (400 x 261.63 um, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition at its frozen outline of 94 x 194.4 um is in runs/sce_part_routed.png.
+The routed top on the partition at its frozen outline (400 x 252.99 um, ECO at commit b1d3e62, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
 **Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its `signoff run` at commit b1d3e62 gives SIGNOFF FAIL: DRC, LVS, IR and 23 other checks pass, but setup misses by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins, four clock pins reach 60.2 ps of slew at TT against 60, and the recorded figures are still the first pass's. A second ECO on the routed database is the next step (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
