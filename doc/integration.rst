@@ -10,6 +10,10 @@ Outline and pins
 - Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
 - Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
 
+The pins as the LEF abstract of the rebuilt top has them (commit b1d3e62), grouped by port:
+
+.. include:: sce_pins.inc
+
 Clocks and resets
 -----------------
 

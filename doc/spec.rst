@@ -119,7 +119,7 @@ Each field wraps modulo its width. A sample with flag 0 set is counted for its p
 Blur
 ~~~~
 
-Each bin b has coefficients c0 to c3 (12 bits, unsigned) and a shift s (0 to 15). The kernel is (c3, c2, c1, c0, c1, c2, c3). The horizontal pass replaces each row of the I and Q fields, and then the vertical pass each column:
+Each bin b has coefficients c0 to c3 (12 bits, unsigned) and a shift s (0 to 15). The kernel is (c3, c2, c1, c0, c1, c2, c3). The horizontal pass replaces each row of the I and Q fields, and then the vertical pass each column::
 
     out[k] = sat24((sum over t = -3 to 3 of c[|t|] * in[k + t]) >>> s)
 

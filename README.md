@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top on the partition at its frozen outline (400 x 252.99 um, ECO at commit b1d3e62, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its `signoff run` at commit b1d3e62 gives SIGNOFF FAIL: DRC, LVS, IR and 23 other checks pass, but setup misses by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins, four clock pins reach 60.2 ps of slew at TT against 60, and the recorded figures are still the first pass's. A second ECO on the routed database is the next step (runs/top_frozen_outline.rst). The top's last routed database is still the first pass's, on partitions of 94 x 203.04 um, whose `signoff run` at commit 0127814 passed 28 checks and missed hold by 2.6 ps on one endpoint (runs/top_route_second.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its `signoff run` at commit b1d3e62 gives SIGNOFF FAIL: DRC, LVS, IR and 23 other checks pass, but setup misses by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins, four clock pins reach 60.2 ps of slew at TT against 60, and the recorded figures are still the first pass's. A second ECO on the routed database is the next step (runs/top_frozen_outline.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
 
 ## Outlines
 
@@ -40,11 +40,11 @@ Each figure names its run. Runs on the partition at its frozen outline are at co
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- The top is not yet rebuilt on the partition at its frozen outline, so its sign-off, flat timing and the engine IR map have not run on that pair.
+- The rebuilt top misses setup by 4.6 ps and hold by 8.3 ps at two elastic-buffer SRAMs, and four clock pins in `u_live` by 0.2 ps of slew at TT, after an ECO that had to reroute every net. A second ECO on the routed database, which reroutes only the nets that it changes, is not yet written. Its hand-off views are not yet kept in `views/`.
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
 - Flat timing now takes the port budget reference from the top's own registers, as the top's run does, and agrees with the top's setup. On the rebuilt top it still finds spine-to-`u_part0` hold paths 6.4 ps short at FF that the top's run on the partition's views passes, where `u_part0`'s registers are clocked 72.5 ps after the spine registers that feed it against a target of 40 ps.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- `make signoff` has not yet run to the end in one go, and release 1.0 is not tagged.
+- `make signoff` has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically at 8 threads and stopped at the top's ECO, which failed at that commit. Release 1.0 is not tagged.
 
 ## Layout
 
@@ -71,6 +71,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 - `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone of commit a5e15e1 with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database, and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes.
-- `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
+- `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
 - `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically and stopped at the top's ECO (runs/top_frozen_outline.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
