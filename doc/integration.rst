@@ -122,4 +122,32 @@ In ``shift`` the reset pins are bounded only at the registers that they reach. T
 Scan
 ----
 
-There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The interface note gives the port bits. The scan flip-flops output the inverse of the bit they hold.
+There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The scan flip-flops output the inverse of the bit they hold, so a chain with an odd number of flip-flops inverts. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be high. The lengths are those that ``make scan-shift`` traced and shifted through on the rebuilt top (commit b1d3e62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Level
+     - Clock
+     - Flip-flops per chain
+   * - 4k to 4k + 3, for partition k
+     - ``u_part0`` to ``u_part3``
+     - ``core_clk``
+     - 1,071, 1,071, 1,071 and 1,069
+   * - 16 to 19
+     - ``u_part0`` to ``u_part3``
+     - ``fab_clk``
+     - 273
+   * - 20 to 22
+     - top
+     - ``core_clk``
+     - 1,075, 1,075 and 1,074
+   * - 23
+     - top
+     - ``fab_clk``
+     - 4
+   * - 24
+     - top
+     - ``cfg_clk``
+     - 2

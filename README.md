@@ -34,7 +34,7 @@ Each figure names its run. Runs on the partition at its frozen outline are at co
 | Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.52% (9.57 mV) at 286.7 mW (b1d3e62, banks at 3.0 mW), estimates | sign-off `ir` |
 | Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of the rebuilt top (b1d3e62) and the partition (a5e15e1), banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains pass (5b1cfaf); 25 top chains passed on the first pass | `make scan-shift` |
+| Scan shift | every chain | 5 partition chains pass (5b1cfaf); all 25 chains of the rebuilt top pass (b1d3e62) | `make scan-shift` |
 | Flat timing | both levels, both modes, slow and fast | rebuilt top (b1d3e62) with the partition at its frozen outline: setup -4.6 ps at func slow at an elastic-buffer SRAM, as in the top's own run; hold -8.3 ps at FF at the SRAM and -6.4 ps on spine-to-`u_part0` paths that the top's run on views passes | `make flat-timing` |
 | Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 15,918 logic cells, buffers and ties aside (b1d3e62) | sign-off `size` |
 
