@@ -21,10 +21,33 @@ Clocks and resets
 - The three resets are asynchronous at the pins and are synchronised inside. Their minimum low times are in the interface note.
 - ``test_mode`` must be tied low in functional operation. In scan shift all three clocks run at 10 ns from their own pins.
 
+Each port budget counts from the mean clock arrival at the top's own registers of its clock, which the block's trees put this long after the clock pin. An SoC that balances its own tree against the block allows for these latencies. They come from ``make flat-timing`` on the rebuilt top (commit b1d3e62), midway between early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 3,226
+     - 513.7
+     - 291.9
+   * - ``fab_clk``
+     - 6
+     - 387.6
+     - 223.9
+   * - ``cfg_clk``
+     - 4
+     - 53.9
+     - 31.2
+
 Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
+- At power-virus power the sign-off run of the rebuilt top (commit b1d3e62) reads 286.7 mW for the whole engine, 65.9 mW of it in each partition, so each rail carries about 455 mA at 0.63 V. This rests on the specification's SRAM power and is an estimate.
 - The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of the top rebuilt on the partition at its frozen outline (commit b1d3e62, whose database still misses setup and hold by a few ps at two SRAMs) and of the partition (a5e15e1), with every bank at 3.0 mW, that gives 13.65 mV on VDD and 12.21 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 11.96 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
 - SRAM power is the specification's estimate: 3.0 mW for each of the 32 banks, the rate of a slice bank for a whole sub-frame, and 1.125 mW for each elastic-buffer macro under the power virus.
 
