@@ -68,7 +68,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone of commit a5e15e1 with an empty HOME.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone of commit a76c24e with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database, and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
