@@ -16,7 +16,7 @@ The ECO stage failed twice before it repaired anything::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_live.input_data\[36\]$_DFF_P_/QN' and net '_02541_' at grid (57855, 249375): found route to 1 pins, expected 2
 
-The net runs from a front-end register through a hold buffer to a scan input in ``g_spine[0]``. ``repair_design`` builds the buffer tree of each net that it looks at from the net's global route, and the guides read back from the routed database placed the hold buffer's input in the gcell above the one the route reached. Routing every net globally again in the ECO's session moved the failure to another net (``_18796_/Y``), so the fault lies in that tree builder and not in stale guides. The ECO now estimates the nets that repair changes from placement, and the incremental global route only gives them their guides. Every other net keeps its extracted parasitics, as before. Repair then read::
+The net runs from a front-end register through a hold buffer to a scan input in ``g_spine[0]``. ``repair_design`` builds the buffer tree of each net that it looks at from the net's global route, and the net's guides end one gcell short of the hold buffer's input. Routing every net globally again in the ECO's session moved the failure to another net (``_18796_/Y``), so stale guides are not the whole cause. We did not find the rest. The ECO now estimates the nets that repair changes from placement, and the incremental global route only gives them their guides. Every other net keeps its extracted parasitics, as before. Repair then read::
 
     repaired, estimated, slow: setup WNS 6.6 ps, TNS 0.0 ps; hold WNS 16.2 ps, TNS 0.0 ps
     repaired, estimated, fast: setup WNS 226.5 ps, TNS 0.0 ps; hold WNS 6.0 ps, TNS 0.0 ps
@@ -30,7 +30,7 @@ We first let the ECO catch that error, take the wires off the nets of every cell
 
     [ERROR FLW-0994] 384 routing violations left, see 5_4_eco_drc.rpt
 
-Of those, 253 were spacing faults and shorts between a rail (VDD or VSS, mostly on M1 and M2) and a clock root net with the tree's wider rule (``CTS_NDR_20``), 69 of them on the root of one ``u_outq`` entry's gated clock. Two more runs kept clock nets out of the neighbour reroute and treated a swap to another Vt (the ECO swaps the clock buffers and gates of late port registers to SLVT) as no change, and both stalled the same way, at 512 and 510 violations with the same rails and clock roots. We did not find why the router left them, since the same nets routed clean in the route stage.
+Of those, 253 were spacing faults and shorts between a rail (VDD or VSS, mostly on M1 and M2) and a clock root net with the tree's wider rule (``CTS_NDR_20``), 69 of them on the gated-clock roots of ``u_outq``'s entries. Two more runs kept clock nets out of the neighbour reroute and treated a swap to another Vt (the ECO swaps the clock buffers and gates of late port registers to SLVT) as no change, and both stalled the same way, at 512 and 510 violations with the same rails and clock roots. We did not find why the router left them, since the same nets routed clean in the route stage.
 
 The route stage had routed the same top clean from its guides in 40 minutes, so the ECO now takes the wires off every signal net and routes the whole top again from its guides, changed nets on their new ones. The DRT-1231 retry and the neighbour rule went with that change, since no wire is left to block a pin. The ECO's repair is unchanged, and 375 changed nets among 24,680 were routed.
 
