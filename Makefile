@@ -94,7 +94,7 @@ lanes3-synth: $(SCE_PART_LIB)
 # at the end if any step failed.
 SIGNOFF_STEPS = signoff-sce_part signoff-sce scan-shift reset-x layout-checks flat-timing ir-maps ir-engine \
 	fab-latency scan-shift-cases reset-x-cases layout-checks-cases sce-check-cts-cases ir-engine-cases fab-latency-cases \
-	handoff-pins-cases
+	handoff-pins-cases view-arcs-cases
 
 .PHONY: signoff signoff-sce_part signoff-sce
 signoff:

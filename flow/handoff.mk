@@ -15,8 +15,9 @@ HANDOFF_COMMITTED := sce.lef sce_slow.lib sce_typ.lib sce_fast.lib
 HANDOFF_PART_COMMITTED := sce_part.lef sce_part_slow.lib sce_part_typ.lib sce_part_fast.lib
 HANDOFF_VIEWS_DIR := views
 
-# Each corner's timing model in a session of its own, with the partitions
-# timed by their own views at that corner. The flow's configuration has no
+# Each corner's timing model in a session of its own, after one that
+# measures its derated setup and hold arcs, with the partitions timed by their
+# own views at that corner. The flow's configuration has no
 # typical corner, so its files are named here.
 HANDOFF_VIEW_RUN = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce/config.mk \
@@ -46,9 +47,9 @@ handoff: $(HANDOFF_FLOW)
 	rm -rf $(addprefix $(HANDOFF_BUILD)/,logs objects lib views.sdc sce.* sce_*) && mkdir -p $(HANDOFF_BUILD)/lib; \
 	tclsh flow/scripts/strip_liberty_power.tcl $(SCE_EBUF_KIT_LIB) $(HANDOFF_EBUF_LIB); \
 	grep -v set_driving_cell constraints/sce_func.sdc > $(HANDOFF_BUILD)/views.sdc; \
-	for corner in slow typ fast; do \
-		$(HANDOFF_VIEW_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=$$corner > /dev/null || \
-			{ echo "handoff: $$corner views failed, see $(HANDOFF_BUILD)/logs/$$corner.log"; exit 1; }; \
+	for corner in slow typ fast; do for step in checks model; do \
+		$(HANDOFF_VIEW_RUN) CORNERS=$$corner SCE_VIEW_STEP=$$step RUN_LOG_NAME_STEM=$${corner}_$$step > /dev/null || \
+			{ echo "handoff: $$corner views failed in the $$step step, see $(HANDOFF_BUILD)/logs/$${corner}_$$step.log"; exit 1; }; done; \
 		[ -s $(HANDOFF_BUILD)/sce_$$corner.lib ] || { echo "handoff: no sce_$$corner.lib"; exit 1; }; \
 	done; \
 	[ -s $(HANDOFF_BUILD)/sce.lef ] || { echo "handoff: no sce.lef"; exit 1; }; \
@@ -136,4 +137,22 @@ handoff-pins-cases:
 			echo "$$file: the table was written"; exit 1; fi; \
 		if ! grep -q "$$expected" $$log; then echo "$$file: failed without '$$expected', see $$log"; exit 1; fi; \
 		echo "$$file: $$(cat $$log)"; \
+	done
+
+# VIEW CHECK ARCS
+# Each case writes a small view and its measured arcs, and the patch has to
+# stop with the error named in the case.
+.PHONY: view-arcs-cases
+view-arcs-cases:
+	@set -e; mkdir -p $(HANDOFF_BUILD)/cases/view_arcs; \
+	for file in tests/cases/view_arcs_*; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(HANDOFF_BUILD)/cases/$$(basename $$file).log; \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		printf 'source flow/scripts/view_check_arcs.tcl\nset case_dir %s\nsource %s\n' \
+			$(HANDOFF_BUILD)/cases/view_arcs $$file > $(HANDOFF_BUILD)/cases/view_arcs/run.tcl; \
+		if openroad -no_init -no_splash -exit $(HANDOFF_BUILD)/cases/view_arcs/run.tcl > $$log 2>&1; then \
+			echo "$$file: the view was patched"; exit 1; fi; \
+		if ! grep -q "^\[ERROR $$expected\]" $$log; then echo "$$file: failed without '$$expected', see $$log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "^\[ERROR $$expected\]" $$log)"; \
 	done

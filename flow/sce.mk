@@ -62,7 +62,8 @@ endef
 .PHONY: sce-part-abstract sce-synth sce-floorplan sce-place
 
 # Each corner's timing view in a session of its own, from the partition's
-# routed database and configuration.
+# routed database and configuration, after a session that measures its
+# derated setup and hold arcs.
 SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce_part/config.mk \
 	RESULTS_DIR=$(CURDIR)/$(dir $(SCE_PART_VIEW_DB)) \
@@ -79,11 +80,12 @@ SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefi
 
 sce-part-abstract: $(if $(findstring 3_place,$(SCE_PART_VIEW_DB)),sce_part-place,sce_part-final)
 	$(call sce_stage,abstract,,$(SCE_PART_VIEW_DB) $(basename $(SCE_PART_VIEW_DB)).spef constraints/sce_part_func.sdc flow/sce_part/config.mk \
-		flow/scripts/sce_part_abstract.tcl,$(SCE_PART_ABSTRACT)/sce_part_fast.lib,\
+		flow/scripts/sce_part_abstract.tcl flow/scripts/view_check_arcs.tcl,$(SCE_PART_ABSTRACT)/sce_part_fast.lib,\
 		rm -rf $(SCE_PART_ABSTRACT) && mkdir -p $(SCE_PART_ABSTRACT) && \
 		grep -v set_driving_cell constraints/sce_part_func.sdc > $(SCE_PART_ABSTRACT)/views.sdc && \
-		for corner in slow typ fast; do \
-			$(SCE_PART_ABSTRACT_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=$$corner || exit 1; done,synth floorplan place)
+		for corner in slow typ fast; do for step in checks model; do \
+			$(SCE_PART_ABSTRACT_RUN) CORNERS=$$corner SCE_VIEW_STEP=$$step RUN_LOG_NAME_STEM=$${corner}_$$step || exit 1; \
+		done; done,synth floorplan place)
 
 sce-synth: $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),sce-part-abstract) $(SCE_EBUF_LIB)
 	$(call sce_stage,synth,$(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),abstract),$(SCE_SYNTH_INPUTS),\

@@ -6,6 +6,39 @@ source_env_var_if_exists PLATFORM_TCL
 set view_corner $::env(CORNERS)
 if {[llength $view_corner] != 1} { utl::error FLW 901 "views are written one corner a session, got: $view_corner" }
 set views $::env(SCE_VIEWS_DIR)
+set step $::env(SCE_VIEW_STEP)
+set checks_file $views/checks_$view_corner.tcl
+if {$step ni {checks model}} { utl::error FLW 904 "SCE_VIEW_STEP is $step, not checks or model" }
+
+# CHECK ARCS
+# The first session measures the derated setup and hold arcs on the kit's
+# own Liberty. A placed partition has no tree and no extracted wires, and its
+# views serve only the top's synthesis, so their arcs stay as the model
+# writes them.
+source [file join [file dirname [info script]] view_check_arcs.tcl]
+set derated [file exists [file rootname $::env(SCE_PART_ODB)].spef]
+if {$step eq "checks" && !$derated} {
+    utl::warn FLW 912 "no SPEF beside $::env(SCE_PART_ODB), so the check arcs keep the model's nominal values"
+    exit 0
+}
+if {$step eq "checks"} {
+    define_corners $view_corner
+    foreach source $::env([string toupper $view_corner]_LIB_FILES) { read_liberty -corner $view_corner $source }
+    read_db $::env(SCE_PART_ODB)
+    set ::clock_tree_built 1
+    read_sdc [view_check_arcs::constraints $::env(SCE_VIEWS_SDC) $views/checks_$view_corner.sdc]
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    set spef [file rootname $::env(SCE_PART_ODB)].spef
+    if {[file exists $spef]} {
+        read_spef $spef
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
+    view_check_arcs::measure $checks_file
+    exit 0
+}
 
 # EARLY PIN CAPACITANCE
 # write_timing_model builds each clock-to-output arc from the late arrival,
@@ -51,7 +84,12 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
-write_timing_model -scene $view_corner -library_name sce_part_$view_corner -cell_name sce_part $views/sce_part_$view_corner.lib
+set view $views/sce_part_$view_corner.lib
+write_timing_model -scene $view_corner -library_name sce_part_$view_corner -cell_name sce_part $view
+
+if {$derated} {
+    view_check_arcs::patch $view $checks_file
+}
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sce_part.lef
 }
