@@ -91,17 +91,17 @@ sce-synth: $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),sce-part-abstra
 	$(call sce_stage,synth,$(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),abstract),$(SCE_SYNTH_INPUTS),\
 		$(SCE_BUILD)/results/1_synth.odb,\
 		$(SCE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
-		$(call sce_check_modes,1_synth,SCE_CHECK_MATCH_ONLY=1),floorplan place cts grt route eco final)
+		$(call sce_check_modes,1_synth,SCE_CHECK_MATCH_ONLY=1),floorplan place cts grt route eco eco2 final)
 
 sce-floorplan: sce-synth
 	$(call sce_stage,floorplan,synth,$(SCE_FLOORPLAN_INPUTS),$(SCE_BUILD)/results/2_floorplan.odb,\
-		$(SCE_ORFS) do-floorplan,place cts grt route eco final)
+		$(SCE_ORFS) do-floorplan,place cts grt route eco eco2 final)
 
 sce-place: sce-floorplan
 	$(call sce_stage,place,floorplan,$(SCE_PLACE_INPUTS),$(SCE_PLACED),\
 		$(SCE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 		$(call sce_check_modes,3_3_place_gp) && \
-		$(SCE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,cts grt route eco final)
+		$(SCE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,cts grt route eco eco2 final)
 
 # The copy is small and always rebuilt, so it needs no hash of its own.
 .PHONY: $(SCE_EBUF_LIB)
@@ -177,16 +177,16 @@ SCE_FINAL_INPUTS = flow/scripts/sce_final_rc.tcl flow/scripts/sce_final_report.t
 # constraint that matches nothing.
 sce_sdc_matched = ! grep -H -E '\[WARNING STA-[0-9]+\] .* not found\.$$' $(SCE_BUILD)/logs/$(1)
 
-.PHONY: sce-cts sce-grt sce-route sce-eco sce-final
+.PHONY: sce-cts sce-grt sce-route sce-eco sce-eco2 sce-final
 
 sce-cts: sce-place
 	$(call sce_stage,cts,place,$(SCE_CTS_INPUTS),$(SCE_BUILD)/results/4_cts.odb,\
-		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route eco final)
+		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route eco eco2 final)
 
 # Global routing stops on any overflow.
 sce-grt: sce-cts
 	$(call sce_stage,grt,cts,$(SCE_GRT_INPUTS),$(SCE_BUILD)/results/5_1_grt.odb,\
-		$(SCE_ORFS) do-grt,route eco final)
+		$(SCE_ORFS) do-grt,route eco eco2 final)
 
 sce-route: sce-grt
 	$(call sce_stage,route,grt,$(SCE_ROUTE_INPUTS),$(SCE_BUILD)/results/5_route.odb,\
@@ -197,17 +197,24 @@ sce-route: sce-grt
 sce-eco: sce-route
 	$(call sce_stage,eco,route,$(SCE_ECO_INPUTS),$(SCE_BUILD)/results/5_4_eco.odb,\
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx && \
-		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		$(call sce_sdc_matched,5_4_eco.log),final)
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_ROUND=1 && \
+		$(call sce_sdc_matched,5_4_eco.log),eco2 final)
+
+# A second round on the first's database and extracted wires, for the few
+# misses that the first round's full reroute leaves.
+sce-eco2: sce-eco
+	$(call sce_stage,eco2,eco,flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl,$(SCE_BUILD)/results/5_5_eco.odb,\
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_5_eco SCE_ECO_ROUND=2 && \
+		$(call sce_sdc_matched,5_5_eco.log),final)
 
 # The partitions' GDS is merged into the top's. The SRAMs have none in the kit.
 # ORFS's own fill step only copies 5_route.odb on this platform, so the ECO
 # database is copied here.
-sce-final: sce-eco
-	$(call sce_stage,final,eco,$(SCE_FINAL_INPUTS),$(SCE_BUILD)/results/6_final.gds,\
+sce-final: sce-eco2
+	$(call sce_stage,final,eco2,$(SCE_FINAL_INPUTS),$(SCE_BUILD)/results/6_final.gds,\
 		{ [ -z "$(SCE_PART_GDS)" ] || [ -f $(SCE_PART_GDS) ] || { echo "no partition GDS $(SCE_PART_GDS)"; exit 1; }; } && \
 		rm -f $(SCE_BUILD)/results/6_final.gds $(SCE_BUILD)/results/6_1_merged.gds && \
-		cp $(SCE_BUILD)/results/5_4_eco.odb $(SCE_BUILD)/results/6_1_fill.odb && \
+		cp $(SCE_BUILD)/results/5_5_eco.odb $(SCE_BUILD)/results/6_1_fill.odb && \
 		$(SCE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed && \
 		$(SCE_ORFS) ADDITIONAL_GDS=$(abspath $(SCE_PART_GDS)) do-gds,)
 

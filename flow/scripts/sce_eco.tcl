@@ -2,9 +2,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCE_SCRIPTS)/sce_cts_checks.tcl
 namespace eval sce_eco {}
 
-load_design 5_route.odb 5_route.sdc
+# The first round repairs the routed database, the second the first round's.
+set round $::env(SCE_ECO_ROUND)
+switch $round {
+    1 { set input 5_route; set routed_spef 5_4_eco_routed.spef; set stem 5_4_eco }
+    2 { set input 5_4_eco; set routed_spef 5_4_eco.spef; set stem 5_5_eco }
+    default { utl::error FLW 980 "SCE_ECO_ROUND is $round, not 1 or 2" }
+}
+load_design $input.odb 5_route.sdc
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set report $::env(REPORTS_DIR)/$stem.rpt
 set lines {}
 
 # CONSTRAINTS
@@ -46,7 +53,7 @@ proc sce_eco::layout_state {} {
 # Extraction rewrites the wires of the database that it runs on, so the
 # routed database is extracted in a session of its own (eco_rcx.tcl).
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$routed_spef
 }
 lappend lines {*}[sce_eco::figures "routed"]
 report_check_types -max_slew -max_capacitance -violators
@@ -68,16 +75,17 @@ set before [sce_eco::layout_state]
 
 # CLOCK PINS
 # A register far from its leaf buffer can exceed sign-off's 60 ps of clock
-# slew at the typical corner, which reads about 15% under the slow corner.
-# Every register clock pin over 66 ps at the slow corner gets a tree buffer
-# of its own beside it. SRAM clock pins are left alone, since a later SRAM
-# clock would cost hold at every SRAM input.
+# slew at the typical corner. On the routed top the slew of a leaf wire read
+# only 5% less there than at the slow corner (60.2 against 63.4 ps at
+# u_live.product_i[5]), so every register clock pin over 60 ps at the slow
+# corner gets a tree buffer of its own beside it. SRAM clock pins are left
+# alone, since a later SRAM clock would cost hold at every SRAM input.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     if {![string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set slew [get_property $pin slew_max_rise]
-    if {$slew > 66.0} { lappend far_pins $pin $slew }
+    if {$slew > 60.0} { lappend far_pins $pin $slew }
 }
 set index 0
 foreach {pin slew} $far_pins {
@@ -153,7 +161,7 @@ foreach pin $port_pins {
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|ICG)} $master]} break
         set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
-        if {$twin ne "NULL" && ![dict exists $swapped [$inst getName]]} {
+        if {$twin ne "NULL" && [$twin getName] ne $master && ![dict exists $swapped [$inst getName]]} {
             $inst swapMaster $twin
             dict set swapped [$inst getName] $master
         }
@@ -186,9 +194,21 @@ utl::info FLW 991 "[llength $held] clock nets and buffers held"
 # margins cover the step from global-route estimates on the changed nets to
 # their extracted wires. On the second routed top, hold read 3.8 ps better
 # here than at sign-off, so a 2 ps margin left -2.6 ps; 6 ps covers that step.
+#
+# At the write data inputs of elastic-buffer SRAM g_ram[0], the estimates
+# read hold 14.3 ps better than the extracted wires after the first round on
+# the top rebuilt at the frozen outline, and 14.5 ps better after a trial of
+# the second round on it. While repair runs, the clock pins of these SRAMs
+# carry 16 ps of hold uncertainty on top of the constraints' 8 ps. An
+# uncertainty on a pin replaces the clock's, so its setup part is given too.
+set ebuf_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+if {[llength $ebuf_clock_pins] != 4} { utl::error FLW 981 "[llength $ebuf_clock_pins] elastic-buffer SRAM clock pins, not 4" }
+set_clock_uncertainty -setup 27.3 $ebuf_clock_pins
+set_clock_uncertainty -hold 24.0 $ebuf_clock_pins
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 6 -verbose
+unset_clock_uncertainty -setup -hold $ebuf_clock_pins
 lappend lines {*}[sce_eco::figures "repaired, estimated"]
 foreach object $held {
     $object setDoNotTouch 0
@@ -245,27 +265,59 @@ dict for {name state} $before {
 }
 
 # REROUTE
-# Rerouting only the changed nets and their neighbours stalled three times
-# at 384 to 512 violations between the rails and clock root nets with their
-# wider rule, after 64 router passes. The route stage routes the same top
-# clean from its guides, so every signal net loses its wires here and is
-# routed again from its guide, changed or not.
+# In the first round, rerouting only the changed nets and their neighbours
+# stalled three times at 384 to 512 violations between the rails and clock
+# root nets with their wider rule, after 64 router passes. The route stage
+# routes the same top clean from its guides, so every signal net loses its
+# wires there and is routed again from its guide, changed or not. The second
+# round changes a few nets and reroutes only those, so that the rest keep
+# the wires that its repair was timed on. The clock nets keep their wires.
+# Their wider rule is taken off first, because the faults at which the first
+# round's partial reroutes stalled lay between those wires and the rails.
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+if {$round == 1} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+} else {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
 }
 lappend lines "cells added $added, resized $resized, reconnected $reconnected, removed $removed, swapped to another Vt $swapped_vt; [dict size $touched] nets changed, $rerouted nets rerouted"
 utl::info FLW 993 [lindex $lines end]
 
 # ROUTING
 # With nothing changed the routed wires stand, and the router is not run.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-if {[dict size $touched] > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+if {[dict size $touched] > 0 && $round == 2} {
+    # Should the partial reroute stop or stall, every signal net is routed
+    # again from its guide, as in the first round.
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    if {$failed || [drt::detailed_route_num_drvs] > 0} {
+        set cause [expr {$failed ? $message : "[drt::detailed_route_num_drvs] violations left"}]
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+        lappend lines "the partial reroute ended with $cause, so $rerouted nets were routed again"
+        utl::warn FLW 979 [lindex $lines end]
+    }
+}
+if {[dict size $touched] > 0 && ($round == 1 || [info exists cause])} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
     if {[drt::detailed_route_num_drvs] > 0} {
-        utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see 5_4_eco_drc.rpt"
+        utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
     }
 }
 if {![design_is_routed -verbose]} { utl::error FLW 995 "nets left unrouted" }
@@ -274,15 +326,15 @@ if {![design_is_routed -verbose]} { utl::error FLW 995 "nets left unrouted" }
 filler_placement $::env(FILL_CELLS)
 if {[catch {check_placement -verbose} message]} { utl::error FLW 996 "placement is not legal: $message" }
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$stem.odb
 
 # PARASITICS OF THE ECO
 # Only now, with the database written, may this session extract.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/$stem.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
 }
 lappend lines {*}[sce_eco::figures "after the ECO"]
 
