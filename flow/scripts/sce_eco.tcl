@@ -81,28 +81,34 @@ set before [sce_eco::layout_state]
 # corner gets a tree buffer of its own beside it. SRAM clock pins are left
 # alone, since a later SRAM clock would cost hold at every SRAM input.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set far_pins {}
-foreach pin [all_registers -clock_pins] {
-    if {![string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set slew [get_property $pin slew_max_rise]
-    if {$slew > 60.0} { lappend far_pins $pin $slew }
-}
-set index 0
-foreach {pin slew} $far_pins {
+set buffer_prefix [expr {$round == 1 ? "sce_eco" : "sce_eco2"}]
+set buffered 0
+proc sce_eco::own_clock_buffer {pin why} {
+    upvar block block clock_buffer clock_buffer buffer_prefix prefix buffered index
     set iterm [sta::sta_to_db_pin $pin]
     set leaf [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set net [odb::dbNet_create $block sce_eco_clock_leaf$index]
+    set net [odb::dbNet_create $block ${prefix}_clock_leaf$index]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $clock_buffer sce_eco_clock_leaf${index}_buffer]
+    set buffer [odb::dbInst_create $block $clock_buffer ${prefix}_clock_leaf${index}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $iterm disconnect
     [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    utl::info FLW 997 [format "clock pin %s (%.1f ps) gets %s" [get_full_name $pin] $slew [$buffer getName]]
+    utl::info FLW 997 "clock pin [get_full_name $pin] ($why) gets [$buffer getName]"
     incr index
+}
+
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > 60.0} { lappend far_pins $pin $slew }
+}
+foreach {pin slew} $far_pins {
+    sce_eco::own_clock_buffer $pin [format "%.1f ps of slew" $slew]
 }
 
 # PORT REGISTER SKEW
@@ -171,6 +177,24 @@ foreach pin $port_pins {
 }
 dict for {name master} $swapped {
     utl::info FLW 999 "$name swapped from $master to its SLVT twin"
+}
+
+# Port registers clocked early get a tree buffer of their own beside the
+# clock pin, which delays them by about one buffer. On the top rebuilt on
+# derated partition views, sign-off found six output registers of u_outq
+# clocked up to 46.9 ps before the mean of its own set of port registers,
+# against its limit of 45.5 ps. This script's set also holds the scan ports'
+# registers, and from its mean on the first round's database those six were
+# only 26.4 to 27.8 ps early, so every port register over 25 ps early is
+# buffered.
+# The first round reroutes the clock nets as well, so this is done in the
+# second only.
+if {$round == 2} {
+    foreach pin $port_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival >= $mean - 25.0} continue
+        sce_eco::own_clock_buffer $pin [format "%.1f ps before the mean" [expr {$mean - $arrival}]]
+    }
 }
 
 # CLOCK TREE HELD
