@@ -4,19 +4,19 @@ sce,bench_replay_latency_cycles,16
 sce,bench_replay_msps,550.06
 sce,bench_window_end_ns,15792
 sce,bench_window_start_ns,13065
-sce,cell_area_um2,3120.15
-sce,core_area_um2,104430
-sce,die_area_um2,104652
+sce,cell_area_um2,3080.52
+sce,core_area_um2,100974
+sce,die_area_um2,101196
 sce,excepted_endpoints,384
 sce,exceptions,23
-sce,hold_slack_ns,-0.002606
+sce,hold_slack_ns,0.00599
 sce,max_delays_ns,0.9
 sce,period_ns,0.909
-sce,power_mw,250.253
-sce,setup_slack_ns,0.005853
+sce,power_mw,286.814
+sce,setup_slack_ns,0.009066
 sce,synth_cells,17052
 sce,timed_endpoints,21136
-sce,wire_length_um,293303
+sce,wire_length_um,295576
 sce_part,bench_live_msps,550.06
 sce_part,bench_replay_latency_cycles,16
 sce_part,bench_replay_msps,550.06

@@ -70,6 +70,23 @@ lef = "build/sce_part/abstract/sce_part.lef"
 gds = "build/sce_part/results/6_final.gds"
 lib = { slow = "build/sce_part/abstract/sce_part_slow.lib", typical = "build/sce_part/abstract/sce_part_typ.lib", fast = "build/sce_part/abstract/sce_part_fast.lib" }
 
+# The engine's views for chip integration, written by make handoff
+[[rebuilt]]
+committed = "views/sce.lef"
+built = "build/handoff/sce.lef"
+
+[[rebuilt]]
+committed = "views/sce_slow.lib"
+built = "build/handoff/sce_slow.lib"
+
+[[rebuilt]]
+committed = "views/sce_typ.lib"
+built = "build/handoff/sce_typ.lib"
+
+[[rebuilt]]
+committed = "views/sce_fast.lib"
+built = "build/handoff/sce_fast.lib"
+
 # Shift mode keeps the functional budgets on the functional ports
 [[timing.port]]
 name = "live_*"
