@@ -95,18 +95,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P2
      - Flat timing fails hold by 9.3 ps on partial sums from ``u_part3`` and a register-bus read from ``u_part0``, which the top's run on the partition's views passes.
      - high
-     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. A third cause moved the port budgets. The top's run sees partitions and SRAMs as blocks, so its budgets count from the mean clock arrival of the top's own registers, while in the flat netlist the partitions' registers joined that mean (``core_clk`` at 626 ps against 541 ps at SS). Flat timing now reads the wires first and takes each reference among the top's registers only, with the sign-off helper's own measurement. On the first pass's databases the out_tready paths then meet setup at func slow (+3.6 ps, from -15.5), and the one hold miss left at func fast (-2.6 ps on ``live_tvalid``) is the top run's own, which P4 covers. On the top rebuilt at the frozen outline, flat setup equals the top's own, but flat hold finds spine-to-``u_part0`` paths up to 6.4 ps short at FF that the top's run on the views passes, so the views still read hold better than flat timing where the partition is clocked late (P3). That is open.
-     - ``make flat-timing`` and its cases ``flat_timing_top_spef_again`` and ``flat_timing_reference_no_top_register``
+     - Two causes. The flat check read the top's SPEF again after the partitions', which cut 2,456 boundary nets back to their top halves; each SPEF is now read once and the check fails on any partially annotated net. The views' clock-to-output arcs were built from the late side (the upper end of each pin's capacitance range) and read hold about 7 ps better than flat timing; the views are now written with the ranges closed to their lower end. A third cause moved the port budgets. The top's run sees partitions and SRAMs as blocks, so its budgets count from the mean clock arrival of the top's own registers, while in the flat netlist the partitions' registers joined that mean (``core_clk`` at 626 ps against 541 ps at SS). Flat timing now reads the wires first and takes each reference among the top's registers only, with the sign-off helper's own measurement. On the first pass's databases the out_tready paths then meet setup at func slow (+3.6 ps, from -15.5), and the one hold miss left at func fast (-2.6 ps on ``live_tvalid``) is the top run's own, which P4 covers. On the top rebuilt at the frozen outline, flat hold still found spine-to-``u_part0`` paths up to 6.4 ps short at FF that the top's run on the views passed. The last cause was in the views: ``write_timing_model`` ignores the derates, so each setup and hold arc at a partition input held nominal clock and data delays, while flat timing derates the partition's own clock and data paths (hold arc of ``splat_weight[3]`` 121.7 ps at FF, against 141.8 ps for the partition alone with its derates). Each view is now written in two sessions a corner, the first measuring every input's setup and hold constraint with the derates and the second writing those values into the model's arcs. The top rebuilt on these views sees the boundary misses itself and repairs them, and flat timing passes setup and hold in both modes at both corners (runs/top_views_derated.rst).
+     - ``make flat-timing`` and its cases ``flat_timing_top_spef_again`` and ``flat_timing_reference_no_top_register``; ``make view-arcs-cases``
    * - P3
      - The partition's registers are clocked 298 to 434 ps after its pin at SS (136 ps across all flip-flops), and the top's registers sit behind many delay stages to match, so long non-common clock paths under 5% OCV cost margin at every boundary.
      - medium
-     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps). The top rebuilt on the new partition misses it for ``u_part0`` (+72.5 ps) and ``u_part1`` (+52.4 ps), since the delay at its root balances the mean of all spine groups and the groups spread over 35 ps; each group is still to be balanced against its own partition (runs/top_frozen_outline.rst).
+     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps). The top rebuilt on the new partition misses it (+72.5 ps at ``u_part0`` on its first build, +48.0 to +66.3 ps on all four after its rebuild on the derated views), since the delay at its root balances the mean of all spine groups and the groups spread over 35 ps; each group is still to be balanced against its own partition (runs/top_frozen_outline.rst, runs/top_views_derated.rst). The hold that these offsets cost at the boundaries is now repaired by the top itself, since its views carry the partition's derated clock paths (P2).
      - ``make layout-checks`` (clock tree figures)
    * - P4
      - Top hold -2.6 ps at FF on ``live_tvalid`` to ``u_live.input_valid``, left by the ECO's clock-pin buffer.
      - medium
-     - The ECO's hold margin is 6 ps, above the 3.8 ps by which its estimates read better than sign-off, at both levels. The partition's ECO at the frozen outline then read +5.2 ps of hold at FF after extraction. The top rebuilt on that partition had to reroute every net in its ECO, which moved the elastic-buffer SRAMs' pin nets by up to 14 ps, beyond that margin, and it misses hold by 8.3 ps at FF at ``g_ram[0]``'s data inputs by the flow's extraction (runs/top_frozen_outline.rst). A second ECO on its routed database is still to be written.
-     - sign-off ``slack``; for the top, still open
+     - The ECO's hold margin is 6 ps, above the 3.8 ps by which its estimates read better than sign-off, at both levels. The partition's ECO at the frozen outline then read +5.2 ps of hold at FF after extraction. The top rebuilt on that partition had to reroute every net in its ECO, which moved the elastic-buffer SRAMs' pin nets by up to 14 ps, beyond that margin (runs/top_frozen_outline.rst). A second ECO round now repairs the first round's extracted database and reroutes only the nets that it changes, with 16 ps more hold margin at those SRAMs' inputs, where the estimates read 14.3 to 14.5 ps better than extraction. The top rebuilt on the derated views then passes setup and hold in sign-off (runs/top_views_derated.rst).
+     - sign-off ``slack`` at both levels
    * - P5
      - No map shows the engine's drop at 1.25 times power-virus power: each level has its own map at 1x, and the top lumps each partition at its centre.
      - high
@@ -125,5 +125,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P8
      - ``make signoff`` has never run in one go.
      - medium
-     - It is to run from a clean checkout at one commit, with the README's figures taken from that run. A clean checkout at 2f8bd73 rebuilt the partition identically to the build folder, through its routed database and SPEF, at a pinned thread count, and was stopped at the top's ECO, which failed at that commit (runs/top_frozen_outline.rst).
+     - It is to run from a clean checkout at one commit, with the README's figures taken from that run. A clean checkout at 2f8bd73 rebuilt the partition identically to the build folder, through its routed database and SPEF, at a pinned thread count, and was stopped at the top's ECO, which failed at that commit (runs/top_frozen_outline.rst). A second one at f08d45e lost its partition ECO twice, once to a stop meant for another run and once to the out-of-memory killer with three routing runs on the machine, and was stopped (runs/top_views_derated.rst).
      - open until that run exists

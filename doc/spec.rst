@@ -51,7 +51,7 @@ Clocks and resets
      - 150 ps
      - register port handshake
 
-Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other.
+Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other. Every level is timed with 5% on-chip variation on cells and wires. The top times each partition through its timing views, whose setup and hold arcs are measured on the partition with that derate, so that the top sees the partition's own clock and data paths as a flat run does.
 
 The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 338 ps after ``core_clk`` and 150 ps after ``fab_clk``. The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers matches the partition's pins plus that latency. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the top's four registers are put 60 ps after the partitions' registers instead. They only set the reference of the frame-store budgets, and the later reference gives the bus inputs their hold time at ``u_part0`` without hold buffers in the 3 um west margin. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
 

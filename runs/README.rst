@@ -266,3 +266,23 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router)
      - 400 x 252.99 um
      - top_frozen_outline.rst
+   * - top on the derated partition views, first ECO round (every net rerouted)
+     - 345750a
+     - ECO round 1; timing missed
+     - -3.9
+     - -3.9
+     - -2.9 (flow extraction, FF)
+     - 0
+     - 0 (router)
+     - 400 x 252.99 um
+     - top_views_derated.rst
+   * - top on the derated partition views, second ECO round (changed nets rerouted), full sign-off
+     - ace723b
+     - GDS, SIGNOFF OPEN (die-area goal)
+     - +9.1
+     - 0
+     - +6.0 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 400 x 252.99 um, strip 25.4%
+     - top_views_derated.rst

@@ -4,9 +4,9 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 <img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed top on the partition at its frozen outline (400 x 252.99 um, ECO at commit b1d3e62, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
+The routed top on the partition at its frozen outline (400 x 252.99 um, built at commit ace723b, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). The top `sce` has been rebuilt on that partition (die 400 x 252.99 um) through its ECO, which now routes the whole top again from its guides after incremental reroutes stalled, and routes clean. Its `signoff run` at commit b1d3e62 gives SIGNOFF FAIL: DRC, LVS, IR and 23 other checks pass, but setup misses by 4.6 ps and hold by 8.3 ps at the elastic-buffer SRAMs' pins, four clock pins reach 60.2 ps of slew at TT against 60, and the recorded figures are still the first pass's. A second ECO on the routed database is the next step (runs/top_frozen_outline.rst). Turned elastic-buffer SRAMs now route on one macro with pin access designed in a hook, but neither four turned SRAMs nor upright ones without the routing band cleared global routing in the full top (runs/top_floorplan_attempts.rst). Every open item is in `signoff/pending`.
+**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). Its timing views now carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` has been rebuilt on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. Its `signoff run` at commit ace723b passes every check but the die-area goal, which stays open: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst, runs/top_views_derated.rst). Flat timing across both levels passes setup and hold in both modes at both corners. `make signoff` has not yet run to the end in one go from a clean checkout, so release 1.0 is not tagged.
 
 ## Outlines
 
@@ -17,34 +17,33 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, ECO at c
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The rebuilt top's figures are from its ECO at commit b1d3e62; those of the first pass (commit 0127814) are named as such.
+Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below) was at commit a5e15e1. The top's figures are from its build at commit ace723b on the derated partition views; its stages after routing were run by their make recipes' commands rather than by make, as runs/top_views_derated.rst explains.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top -4.6 ps on one endpoint (b1d3e62) | sign-off `slack` |
-| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top -8.3 ps on four endpoints at FF (b1d3e62) | sign-off `slack` |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.5% (b1d3e62) | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 8.3% (b1d3e62) | same |
-| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 101,196 um2 (b1d3e62) | sign-off `goals` |
+| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top +9.1 ps (ace723b) | sign-off `slack` |
+| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top +6.0 ps at FF (ace723b) | sign-off `slack` |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.4% (ace723b) | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 7.7% (ace723b) | same |
+| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 101,196 um2 (ace723b) | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
 | Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (5b1cfaf) | `make layout-checks-sce_part` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.52% (9.57 mV) at 286.7 mW (b1d3e62, banks at 3.0 mW), estimates | sign-off `ir` |
-| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of the rebuilt top (b1d3e62) and the partition (a5e15e1), banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.52% (9.57 mV) at 286.8 mW (ace723b, banks at 3.0 mW), estimates | sign-off `ir` |
+| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of the rebuilt top (ace723b) and the partition (a5e15e1), banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains pass (5b1cfaf); all 25 chains of the rebuilt top pass (b1d3e62) | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | rebuilt top (b1d3e62) with the partition at its frozen outline: setup -4.6 ps at func slow at an elastic-buffer SRAM, as in the top's own run; hold -8.3 ps at FF at the SRAM and -6.4 ps on spine-to-`u_part0` paths that the top's run on views passes | `make flat-timing` |
-| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 15,918 logic cells, buffers and ties aside (b1d3e62) | sign-off `size` |
+| Scan shift | every chain | 5 partition chains pass (5b1cfaf); all 25 chains of the rebuilt top pass (ace723b) | `make scan-shift` |
+| Flat timing | both levels, both modes, slow and fast | top (ace723b) with the partition at its frozen outline: setup +9.1 ps and hold +6.5 ps in `func`, +520.9 and +6.5 ps in `shift`, worst of SS and FF | `make flat-timing` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 15,918 logic cells, buffers and ties aside, 22,758 placed (ace723b) | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- The rebuilt top misses setup by 4.6 ps and hold by 8.3 ps at two elastic-buffer SRAMs, and four clock pins in `u_live` by 0.2 ps of slew at TT, after an ECO that had to reroute every net. A second ECO on the routed database, which reroutes only the nets that it changes, is not yet written. Its hand-off views are not yet kept in `views/`.
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
-- Flat timing now takes the port budget reference from the top's own registers, as the top's run does, and agrees with the top's setup. On the rebuilt top it still finds spine-to-`u_part0` hold paths 6.4 ps short at FF that the top's run on the partition's views passes, where `u_part0`'s registers are clocked 72.5 ps after the spine registers that feed it against a target of 40 ps.
+- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top now repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- `make signoff` has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically at 8 threads and stopped at the top's ECO, which failed at that commit. Release 1.0 is not tagged.
+- `make signoff` has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically at 8 threads and stopped at the top's ECO, which failed at that commit; one at f08d45e was stopped after its partition ECO was lost twice, once to a stop meant for another run and once to the out-of-memory killer. Release 1.0 is not tagged.
 
 ## Layout
 
@@ -57,7 +56,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 | `flow/` | OpenROAD-flow-scripts configurations, make fragments and hook scripts |
 | `scripts/` | CI driver, the floorplan check, and the scan shift, reset, layout-figure, flat-timing and IR-map scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `views/` | the partition's LEF and Liberty that the top is built with, held to the build by sign-off |
+| `views/` | the partition's LEF and Liberty that the top is built with, and the engine's, each written by make and held to the build by sign-off |
 | `doc/` | specification, interface note, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs of the project's own checks |
@@ -70,7 +69,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 - `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes on a clean clone of commit a76c24e with an empty HOME.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
-- `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through an ECO stage on its routed database (`sce_part-eco`, `sce-eco`); `make sce-part-abstract` writes the partition's LEF and Liberty (one session a corner) from its routed database, and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes.
-- `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. The engine's views are not yet kept in `views/`, since the top is to be rebuilt.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically and stopped at the top's ECO (runs/top_frozen_outline.rst).
+- `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
+- `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go (runs/top_views_derated.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
