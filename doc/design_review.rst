@@ -120,10 +120,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P7
      - The frame-store budgets count from the top's ``fab_clk`` registers, clocked 60 ps after the partitions', but the integrator needs the latency at the registers that capture and launch the bus.
      - medium
-     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset. On the rebuilt top their mean lies 17.6 and 14.7 ps before the reference at SS and 5.9 and 9.2 ps after it at FF.
+     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset. In the clean run at d23f64c their mean lies 15.8 and 9.1 ps before the reference at SS and 8.6 and 13.9 ps after it at FF.
      - ``make fab-latency`` and its case
    * - P8
      - ``make signoff`` has never run in one go.
      - medium
-     - It is to run from a clean checkout at one commit, with the README's figures taken from that run. A clean checkout at 2f8bd73 rebuilt the partition identically to the build folder, through its routed database and SPEF, at a pinned thread count, and was stopped at the top's ECO, which failed at that commit (runs/top_frozen_outline.rst). A second one at f08d45e lost its partition ECO twice, once to a stop meant for another run and once to the out-of-memory killer with three routing runs on the machine, and was stopped (runs/top_views_derated.rst).
-     - open until that run exists
+     - It runs from a clean checkout at one commit, and the README's figures are taken from that run. Two earlier attempts were stopped, at 2f8bd73 when the top's ECO failed at that commit and at f08d45e after its partition ECO was lost to a stop meant for another run and to the out-of-memory killer with three routing runs on the machine. A clean checkout at d23f64c then ran ``make signoff`` to the end in 5 h 13 min at 8 threads. Both levels came out byte-identical to the build folder, the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on its die-area goal, and the only failing step was the strip utilization, which the pending list holds (runs/clean_checkout_signoff.rst).
+     - ``make signoff`` at d23f64c

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from the build at commit ace723b unless another commit is named.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b.
 
 Outline and pins
 ----------------
@@ -10,7 +10,7 @@ Outline and pins
 - Stream and register ports are on the north edge. ``fsbus_in_*`` enters on the west edge and ``fsbus_out_*`` leaves on the east edge, at the height of the partitions' pass-through, in matching order.
 - Signals route on M2 to M7. M8 and M9 carry only power, so the SoC's signal routing may cross the block on M8 and above only where its own power plan allows.
 
-The pins as the LEF abstract of the rebuilt top has them (commit ace723b), grouped by port:
+The pins as the LEF abstract of the rebuilt top has them (commit d23f64c), grouped by port:
 
 .. include:: sce_pins.inc
 
@@ -21,7 +21,7 @@ Clocks and resets
 - The three resets are asynchronous at the pins and are synchronised inside. Their minimum low times are in the interface note.
 - ``test_mode`` must be tied low in functional operation. In scan shift all three clocks run at 10 ns from their own pins.
 
-Each port budget counts from the mean clock arrival at the top's own registers of its clock, which the block's trees put this long after the clock pin. An SoC that balances its own tree against the block allows for these latencies. They come from ``make flat-timing`` on the rebuilt top (commit ace723b), midway between early and late arrival.
+Each port budget counts from the mean clock arrival at the top's own registers of its clock, which the block's trees put this long after the clock pin. An SoC that balances its own tree against the block allows for these latencies. They come from ``make flat-timing`` on the rebuilt top (commit d23f64c), midway between early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,8 @@ Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
-- At power-virus power the sign-off run of the rebuilt top (commit ace723b) reads 286.8 mW for the whole engine, 65.9 mW of it in each partition, so each rail carries about 455 mA at 0.63 V. This rests on the specification's SRAM power and is an estimate.
-- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of the top rebuilt on the partition's derated views (commit ace723b) and of the partition (a5e15e1), with every bank at 3.0 mW, that gives 13.65 mV on VDD and 12.21 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 11.96 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
+- At power-virus power the sign-off run of the rebuilt top (commit d23f64c) reads 286.8 mW for the whole engine, 65.9 mW of it in each partition, so each rail carries about 455 mA at 0.63 V. This rests on the specification's SRAM power and is an estimate.
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of both levels in the clean run at commit d23f64c, with every bank at 3.0 mW, that gives 13.65 mV on VDD and 12.21 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 11.96 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
 - SRAM power is the specification's estimate: 3.0 mW for each of the 32 banks, the rate of a slice bank for a whole sub-frame, and 1.125 mW for each elastic-buffer macro under the power virus.
 
 Timing budgets
@@ -83,7 +83,7 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
 
 The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The clock tree places them 60 ps after the mean arrival at the partitions' registers at the slow corner. Balanced to the partitions instead, the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. The bus outputs have over 90 ps of hold slack and can spare the 60 ps. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
 
-The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the rebuilt top (commit ace723b) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
+The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the rebuilt top (commit d23f64c) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ In ``shift`` the reset pins are bounded only at the registers that they reach. T
 Scan
 ----
 
-There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The scan flip-flops output the inverse of the bit they hold, so a chain with an odd number of flip-flops inverts. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be high. The lengths are those that ``make scan-shift`` traced and shifted through on the rebuilt top (commit ace723b).
+There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The scan flip-flops output the inverse of the bit they hold, so a chain with an odd number of flip-flops inverts. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be high. The lengths are those that ``make scan-shift`` traced and shifted through on the rebuilt top (commit d23f64c).
 
 .. list-table::
    :header-rows: 1
@@ -181,4 +181,4 @@ Open items
 - The top's strip is 25.4% full against the specification's 54%, and the die is 101,196 um2 against its goal of 89,400 um2. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the design review's target of 40 ps. The top repairs the hold that this costs, and each spine group is still to be balanced against its own partition.
 - SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the specification's estimates, so the power and IR figures are estimates.
-- ``make signoff`` has not yet run to the end in one go from a clean checkout, and release 1.0 is not tagged.
+- Release 1.0 is not yet tagged. ``make signoff`` ran to the end from a clean checkout of d23f64c, and the release commit needs a clean run of its own.

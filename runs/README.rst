@@ -286,3 +286,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 400 x 252.99 um, strip 25.4%
      - top_views_derated.rst
+   * - ``make signoff`` from a clean checkout, both levels from RTL, sign-off and own checks
+     - d23f64c
+     - GDS of both levels; partition SIGNOFF PASS, top SIGNOFF OPEN (die-area goal), ``layout-checks`` fails on the strip
+     - +5.5 partition, +9.1 top
+     - 0
+     - +6.9 partition, +6.0 top (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 194.4 um at 51.8%; 400 x 252.99 um, strip 25.4%
+     - clean_checkout_signoff.rst

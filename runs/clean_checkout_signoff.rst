@@ -1,0 +1,122 @@
+Clean-checkout sign-off at d23f64c
+==================================
+
+We cloned commit d23f64c into an empty folder and ran ``make signoff THREADS=8`` there, with an empty HOME and only PATH, LANG, FLOW_HOME and PYTHON_EXE in the environment. It ran to the end in 5 h 13 min (03:27 to 08:40). Every step passed except ``layout-checks``, which fails on the top's strip utilization, a miss that ``signoff/pending`` lists::
+
+    FAIL utilization: 25.4% of the strip (cells 3034.2, taps 79.7, macros 2809.0 um2; fill and decap 16985.0 um2 not counted), target 54% within 2 points
+    make signoff: failed: layout-checks
+
+For part of the run, a rebuild of the top at the same commit ran beside it in the working build folder at 8 threads (from 04:40 to 06:31), as did the partition's release and record runs at 4 cores. Two routing runs at a time stayed within the 48 GB, and no step was lost.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition (s)
+     - Top (s)
+   * - synthesis
+     - 108
+     - 69
+   * - floorplan
+     - 98
+     - 164
+   * - placement
+     - 402
+     - 283
+   * - clock tree
+     - 124
+     - 183
+   * - global route
+     - 337
+     - 207
+   * - detailed route
+     - 3,225
+     - 2,078
+   * - ECO (both rounds)
+     - 2,593
+     - 2,829
+   * - SLVT stage
+     - 48
+     -
+   * - final report and GDS
+     - 186
+     - 275
+   * - partition views for the top
+     -
+     - 420
+   * - ``signoff run``
+     - about 1,100
+     - about 2,100
+   * - own checks and their bad cases
+     -
+     - about 1,900
+
+Both levels came out exactly as the working build folder had them. The partition's databases from detailed route to ``6_final.odb`` are byte-identical to the ones that its earlier sign-off runs judged, and its GDS has the same geometry (KLayout's layout comparison); only the write time in the stream differs. The top's databases from ``5_route.odb`` to ``6_final.odb`` are byte-identical to the rebuild beside it, and both ECO rounds printed the same figures as the build at ace723b, which ran them by their recipes' commands at 6 threads::
+
+    after the ECO, slow: setup WNS 13.1 ps, TNS 0.0 ps; hold WNS 14.3 ps, TNS 0.0 ps
+    after the ECO, fast: setup WNS 235.3 ps, TNS 0.0 ps; hold WNS 6.0 ps, TNS 0.0 ps
+    after the ECO: 0 slew, 0 capacitance violations
+
+The views that the run wrote from the partition's database matched the committed ones (sign-off's ``rebuilt`` check).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - ``signoff run``
+     - SIGNOFF PASS, 29 checks (the clone had no lock folder beside it, so ``lock`` had nothing to compare)
+     - SIGNOFF OPEN, 30 checks passed, ``goals`` open on the die area (101,196 um2 against 89,400)
+   * - setup at SS, hold at FF
+     - +5.5 ps, +6.9 ps
+     - +9.1 ps, +6.0 ps
+   * - power at the power virus, static IR
+     - 65.86 mW, 1.35 mV (0.21%)
+     - 286.81 mW, 9.57 mV (1.52%)
+   * - ``record``
+     - passed
+     - passed
+   * - scan shift
+     - 5 chains pass
+     - 25 chains pass
+   * - four-state reset
+     - passes
+     - passes
+   * - utilization, SLVT
+     - 51.8%, 21.9%
+     - strip 25.4% (fails, listed), 7.7%
+   * - channels
+     -
+     - 3.02, 5.98, 5.98, 6.03 and 2.98 um
+   * - flat timing, worst of SS and FF
+     -
+     - ``func`` setup +9.1 ps, hold +6.5 ps; ``shift`` +520.9 ps, +6.5 ps
+   * - engine IR at 1.25 times, VDD / VSS
+     -
+     - 13.65 mV in ``u_part0`` / 12.21 mV in ``u_part1``, against 19 mV
+
+The boundary offsets at SS are still +66.3, +48.0, +52.3 and +59.0 ps on ``core_clk`` for ``u_part0`` to ``u_part3``, against the review's 40 ps. Every own bad case failed as it should (scan shift, reset, layout figures, tree checks, engine IR, ``fab_clk`` latency, pin table and view arcs).
+
+Record and release runs
+-----------------------
+
+On the clean run's build, from a second clone of the same commit with the lock folder beside it:
+
+- ``signoff run signoff/sce_part.toml --record`` wrote ``runs/signoff.csv`` unchanged, since every recorded figure equals the committed one. The top's 18 figures in the clean run's report also equal the committed ones at the file's precision (setup 0.009066 ns, hold 0.00599 ns, 286.814 mW, 17,052 synthesized cells), so the file stands as the clean run's record. The top was not run again with ``--record``.
+- ``signoff run signoff/sce_part.toml --release`` gave SIGNOFF PASS with 30 checks, ``lock`` included.
+- ``signoff run signoff/sce.toml --release`` gave SIGNOFF FAIL with 30 checks passed and ``goals`` failed, since the release bars let no item stay open::
+
+      fail die_area_um2: 1.012e+05 (at most 89400) [open: the rebuilt top's die is 400 x 252.99 um (101,196 um2) with upright SRAMs at the partition's frozen outline, against 89,400 um2, for the reason in utilization_sce]
+
+Unchecked
+---------
+
+- No clean run has been made on a commit after d23f64c. The later commits change only documents and run records, which no build stage reads.
+- Release 1.0 is not tagged, since its commit needs a clean run of its own.

@@ -4,9 +4,9 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 <img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed top on the partition at its frozen outline (400 x 252.99 um, built at commit ace723b, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
+The routed top on the partition at its frozen outline (400 x 252.99 um, commit d23f64c, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** The partition `sce_part` has been rebuilt at its frozen outline (94 x 194.4 um) with every bank at the specification's 3.0 mW, through its ECO and an SLVT stage that meets the last setup paths without new wires, and `signoff run` on it gives SIGNOFF PASS (commit 5b1cfaf, runs/partition_frozen_outline.rst). Its timing views now carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` has been rebuilt on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. Its `signoff run` at commit ace723b passes every check but the die-area goal, which stays open: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst, runs/top_views_derated.rst). Flat timing across both levels passes setup and hold in both modes at both corners. `make signoff` has not yet run to the end in one go from a clean checkout, so release 1.0 is not tagged.
+**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. Release 1.0 is not yet tagged, because its commit needs a clean run of its own. Later commits than d23f64c change only documents and run records.
 
 ## Outlines
 
@@ -17,33 +17,33 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, built at
 
 ## Targets and results
 
-Each figure names its run. Runs on the partition at its frozen outline are at commit 5b1cfaf, whose flow and databases are unchanged since; its latest `signoff run` (SIGNOFF PASS, 30 checks, with the partition bench below and its views with derated arcs) was at commit 40885a4. The top's figures are from its build at commit ace723b on the derated partition views; its stages after routing were run by their make recipes' commands rather than by make, as runs/top_views_derated.rst explains.
+Every figure is from `make signoff` on a clean checkout of commit d23f64c, which rebuilt both levels from their RTL. Its partition databases are byte-identical to those of the earlier runs at 5b1cfaf, and its top's ECO figures equal those of the build at ace723b.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition +5.5 ps (5b1cfaf); top +9.1 ps (ace723b) | sign-off `slack` |
-| Hold slack | 0 | partition +6.9 ps at FF (5b1cfaf); top +6.0 ps at FF (ace723b) | sign-off `slack` |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8% (5b1cfaf); top strip 25.4% (ace723b) | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9% (5b1cfaf); top 7.7% (ace723b) | same |
-| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2 (5b1cfaf); top 101,196 um2 (ace723b) | sign-off `goals` |
+| Setup slack, slow corner | 0 | partition +5.5 ps; top +9.1 ps | sign-off `slack` |
+| Hold slack | 0 | partition +6.9 ps at FF; top +6.0 ps at FF | sign-off `slack` |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8%; top strip 25.4% | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9%; top 7.7% | same |
+| Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2; top 101,196 um2 | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
-| Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps (5b1cfaf) | `make layout-checks-sce_part` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW (5b1cfaf); top 1.52% (9.57 mV) at 286.8 mW (ace723b, banks at 3.0 mW), estimates | sign-off `ir` |
-| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of the rebuilt top (ace723b) and the partition (a5e15e1), banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
+| Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps | `make layout-checks-sce_part` |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW; top 1.52% (9.57 mV) at 286.8 mW (banks at 3.0 mW), estimates | sign-off `ir` |
+| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of both levels, banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains pass (5b1cfaf); all 25 chains of the rebuilt top pass (ace723b) | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | top (ace723b) with the partition at its frozen outline: setup +9.1 ps and hold +6.5 ps in `func`, +520.9 and +6.5 ps in `shift`, worst of SS and FF | `make flat-timing` |
-| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885 (5b1cfaf); top 15,918 logic cells, buffers and ties aside, 22,758 placed (ace723b) | sign-off `size` |
+| Scan shift | every chain | 5 partition chains and all 25 chains of the top pass | `make scan-shift` |
+| Flat timing | both levels, both modes, slow and fast | setup +9.1 ps and hold +6.5 ps in `func`, +520.9 and +6.5 ps in `shift`, worst of SS and FF | `make flat-timing` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885; top 15,918 logic cells, buffers and ties aside, 22,758 placed | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top now repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- `make signoff` has not yet run to the end in one go. A clean checkout at 2f8bd73 rebuilt the partition identically at 8 threads and stopped at the top's ECO, which failed at that commit; one at f08d45e was stopped after its partition ECO was lost twice, once to a stop meant for another run and once to the out-of-memory killer. Release 1.0 is not tagged.
+- Release 1.0 is not yet tagged. It goes on a commit after `make signoff` has run from a clean checkout of that commit itself, and its tag message lists the items still open.
 
 ## Layout
 
@@ -71,5 +71,5 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It has not yet run to the end in one go (runs/top_views_derated.rst).
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It ran to the end from a clean checkout of d23f64c in 5 h 13 min; the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds (runs/clean_checkout_signoff.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
