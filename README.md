@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top on the partition at its frozen outline (400 x 252.99 um, commit d23f64c, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. Release 1.0 is not yet tagged, because its commit needs a clean run of its own. Later commits than d23f64c change only documents and run records.
+**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. Release 1.0 is not yet tagged, because its commit needs a clean run of its own. The commits after d23f64c change only documents and run records.
 
 ## Outlines
 
