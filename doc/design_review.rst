@@ -125,5 +125,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P8
      - ``make signoff`` has never run in one go.
      - medium
-     - It runs from a clean checkout at one commit, and the README's figures are taken from that run. Two earlier attempts were stopped, at 2f8bd73 when the top's ECO failed at that commit and at f08d45e after its partition ECO was lost to a stop meant for another run and to the out-of-memory killer with three routing runs on the machine. A clean checkout at d23f64c then ran ``make signoff`` to the end in 5 h 13 min at 8 threads. Both levels came out byte-identical to the build folder, the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on its die-area goal, and the only failing step was the strip utilization, which the pending list holds (runs/clean_checkout_signoff.rst).
-     - ``make signoff`` at d23f64c
+     - It runs from a clean checkout at one commit, and the README's figures are taken from that run. Two earlier attempts were stopped, at 2f8bd73 when the top's ECO failed at that commit and at f08d45e after its partition ECO was lost to a stop meant for another run and to the out-of-memory killer with three routing runs on the machine. A clean checkout at d23f64c then ran ``make signoff`` to the end in 5 h 13 min at 8 threads. Both levels came out byte-identical to the build folder, the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on its die-area goal, and the only failing step was the strip utilization, which the pending list holds (runs/clean_checkout_signoff.rst). A second clean run at 5603ad7, the release commit, gave the same databases and figures.
+     - ``make signoff`` at d23f64c and at 5603ad7

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures.
 
 Outline and pins
 ----------------
@@ -181,4 +181,4 @@ Open items
 - The top's strip is 25.4% full against the specification's 54%, and the die is 101,196 um2 against its goal of 89,400 um2. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the design review's target of 40 ps. The top repairs the hold that this costs, and each spine group is still to be balanced against its own partition.
 - SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the specification's estimates, so the power and IR figures are estimates.
-- Release 1.0 is not yet tagged. ``make signoff`` ran to the end from a clean checkout of d23f64c, and the release commit needs a clean run of its own.
+- Release 1.0 (tag ``v1.0``, commit 5603ad7) carries these items open. ``signoff run --release`` passes on the partition and fails on the top on its die-area goal alone.

@@ -296,3 +296,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 194.4 um at 51.8%; 400 x 252.99 um, strip 25.4%
      - clean_checkout_signoff.rst
+   * - ``make signoff`` from a clean checkout of the release commit, and ``--release`` on both levels
+     - 5603ad7
+     - the same databases and figures; ``--release`` PASS on the partition, FAIL on the top's die-area goal; tag ``v1.0``
+     - +5.5 partition, +9.1 top
+     - 0
+     - +6.9 partition, +6.0 top (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 94 x 194.4 um at 51.8%; 400 x 252.99 um, strip 25.4%
+     - clean_checkout_signoff.rst

@@ -1,5 +1,5 @@
-Clean-checkout sign-off at d23f64c
-==================================
+Clean-checkout sign-off at d23f64c and 5603ad7
+==============================================
 
 We cloned commit d23f64c into an empty folder and ran ``make signoff THREADS=8`` there, with an empty HOME and only PATH, LANG, FLOW_HOME and PYTHON_EXE in the environment. It ran to the end in 5 h 13 min (03:27 to 08:40). Every step passed except ``layout-checks``, which fails on the top's strip utilization, a miss that ``signoff/pending`` lists::
 
@@ -115,8 +115,56 @@ On the clean run's build, from a second clone of the same commit with the lock f
 
       fail die_area_um2: 1.012e+05 (at most 89400) [open: the rebuilt top's die is 400 x 252.99 um (101,196 um2) with upright SRAMs at the partition's frozen outline, against 89,400 um2, for the reason in utilization_sce]
 
+Release run at 5603ad7
+----------------------
+
+Commits 8aa3883 and 5603ad7 change only documents and run records, so the release goes on 5603ad7 after a clean run of its own. We cloned it into an empty folder with the lock folder beside it and ran ``make signoff THREADS=8`` as before. It ran to the end in 5 h 10 min (09:30 to 14:40), and again the only failing step was ``layout-checks`` on the strip's 25.4%.
+
+- The partition's databases from detailed route to ``6_final.odb`` and its netlist are byte-identical to the working build, whose partition is the one that the d23f64c run produced. Its SPEF differs only in the date line. The top's databases from ``5_route.odb`` to ``6_final.odb`` and its netlist are byte-identical to the rebuild at d23f64c, and both ECO rounds printed the same figures as above.
+- ``signoff run`` gave SIGNOFF PASS on the partition with 30 checks, ``lock`` included this time, and SIGNOFF OPEN on the top with 30 passed and ``goals`` open on the die area. Every figure in both reports equals ``runs/signoff.csv`` (17 of the partition, 18 of the top).
+- The own checks gave the same figures: scan shift through 5 and 25 chains, the reset simulation, flat timing at +9.1 / +6.5 ps in ``func`` and +520.9 / +6.5 ps in ``shift``, the engine's IR at 13.65 mV on VDD and 12.21 mV on VSS, the boundary offsets of +66.3, +48.0, +52.3 and +59.0 ps, and the ``fab_clk`` latencies (-15.8 and -9.1 ps at SS, +8.6 and +13.9 ps at FF). Every bad case failed as it should.
+- From a second clone of 5603ad7 on that run's build, ``signoff run --release`` gave SIGNOFF PASS on the partition with 30 checks and SIGNOFF FAIL on the top, with 30 checks passed and ``goals`` failed on the die area alone.
+
+The tag ``v1.0`` is on 5603ad7, and its message lists the open items of the README with their reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition (s)
+     - Top (s)
+   * - synthesis
+     - 118
+     - 80
+   * - floorplan
+     - 98
+     - 193
+   * - placement
+     - 449
+     - 252
+   * - clock tree
+     - 153
+     - 187
+   * - global route
+     - 340
+     - 194
+   * - detailed route
+     - 3,195
+     - 2,091
+   * - ECO (both rounds)
+     - 2,466
+     - 2,963
+   * - final report and GDS
+     - 187 (and 42 for the SLVT stage)
+     - 221
+   * - partition views for the top
+     -
+     - 449
+
+The partition's release run at 4 cores and the top's at 6 ran beside the clean run, the first while the top was being built and the second beside the top's own checks.
+
 Unchecked
 ---------
 
-- No clean run has been made on a commit after d23f64c. The later commits change only documents and run records, which no build stage reads.
-- Release 1.0 is not tagged, since its commit needs a clean run of its own.
+- No clean run has been made on a commit after 5603ad7. The later commits change only documents and run records, which no build stage reads.
+- The top was not run again with ``--record``; its figures in both clean runs equal the committed ones.
