@@ -181,4 +181,4 @@ Open items
 - The top's strip is 25.4% full against the specification's 54%, and the die is 101,196 um2 against its goal of 89,400 um2. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the design review's target of 40 ps. The top repairs the hold that this costs, and each spine group is still to be balanced against its own partition.
 - SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the specification's estimates, so the power and IR figures are estimates.
-- Release 1.0 (tag ``v1.0``, commit 5603ad7) carries these items open. ``signoff run --release`` passes on the partition and fails on the top on its die-area goal alone.
+- Release 1.0 (commit 5603ad7) carries these items open, as the release notes record. ``signoff run --release`` passes on the partition and fails on the top on its die-area goal alone.

@@ -298,7 +298,7 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - clean_checkout_signoff.rst
    * - ``make signoff`` from a clean checkout of the release commit, and ``--release`` on both levels
      - 5603ad7
-     - the same databases and figures; ``--release`` PASS on the partition, FAIL on the top's die-area goal; tag ``v1.0``
+     - the same databases and figures; ``--release`` PASS on the partition, FAIL on the top's die-area goal; release 1.0 (doc/release_notes.rst)
      - +5.5 partition, +9.1 top
      - 0
      - +6.9 partition, +6.0 top (sign-off FF)

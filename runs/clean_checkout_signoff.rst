@@ -125,7 +125,7 @@ Commits 8aa3883 and 5603ad7 change only documents and run records, so the releas
 - The own checks gave the same figures: scan shift through 5 and 25 chains, the reset simulation, flat timing at +9.1 / +6.5 ps in ``func`` and +520.9 / +6.5 ps in ``shift``, the engine's IR at 13.65 mV on VDD and 12.21 mV on VSS, the boundary offsets of +66.3, +48.0, +52.3 and +59.0 ps, and the ``fab_clk`` latencies (-15.8 and -9.1 ps at SS, +8.6 and +13.9 ps at FF). Every bad case failed as it should.
 - From a second clone of 5603ad7 on that run's build, ``signoff run --release`` gave SIGNOFF PASS on the partition with 30 checks and SIGNOFF FAIL on the top, with 30 checks passed and ``goals`` failed on the die area alone.
 
-The tag ``v1.0`` is on 5603ad7, and its message lists the open items of the README with their reasons.
+Release 1.0 is 5603ad7. A clone of main carries no tags, so the release notes in doc/ record it, with the open items of the README and their reasons.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,65 @@
+Release notes
+=============
+
+Each release names the commit that it was built from, what that commit's clean run signed off, and what stays open. A release is made only on a commit whose ``make signoff`` ran to the end from a clean checkout, and every figure below comes from that run. The repository carries no tags, so this document is the record of the releases.
+
+Release 1.0
+-----------
+
+.. list-table::
+   :widths: 30 70
+
+   * - Commit
+     - 5603ad7
+   * - Date
+     - 2026-12-26
+   * - Clean run
+     - ``make signoff THREADS=8`` from a clean checkout of 5603ad7, with an empty HOME and the locked limits beside it, in 5 h 10 min (runs/clean_checkout_signoff.rst, section "Release run at 5603ad7")
+   * - ``sce_part``
+     - SIGNOFF PASS, 30 checks with the lock. ``signoff run --release`` gives SIGNOFF PASS.
+   * - ``sce``
+     - SIGNOFF OPEN: 30 checks pass and the die-area goal is open (101,196 um2 against 89,400). ``signoff run --release`` gives SIGNOFF FAIL on that goal alone.
+   * - Own checks
+     - scan shift through the partition's 5 chains and the top's 25, the four-state reset simulation, flat timing across both levels, the engine's IR map at 1.25 times power-virus power and the ``fab_clk`` latencies pass. ``layout-checks`` fails on the top's strip utilization alone.
+
+The databases of that run are byte-identical to those of the earlier clean run at d23f64c. The commits between d23f64c and 5603ad7 change only documents and run records.
+
+Figures of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Release 1.0
+   * - Setup slack at SS
+     - 0
+     - partition +5.5 ps, top +9.1 ps
+   * - Hold slack at FF
+     - 0
+     - partition +6.9 ps, top +6.0 ps
+   * - Flat timing, worst of SS and FF
+     - 0
+     - ``func`` setup +9.1 ps, hold +6.5 ps; ``shift`` +520.9 ps, +6.5 ps
+   * - Utilization
+     - partition 52%, top 54%, within 2 points
+     - partition 51.8%, top strip 25.4%
+   * - Die area
+     - partition 18,274 um2, top 89,400 um2
+     - partition 18,273.6 um2 (94 x 194.4 um), top 101,196 um2 (400 x 252.99 um)
+   * - Static IR of the engine at 1.25 times power-virus power, estimate
+     - 19 mV a rail
+     - 13.65 mV VDD, 12.21 mV VSS
+   * - Replay-to-output latency
+     - at most 18 cycles
+     - 16 cycles, 17 at three lanes
+   * - Throughput, live and replay
+     - 550 Msample/s
+     - 550.06 Msample/s each
+
+Open items of release 1.0:
+
+- The top's strip is 25.4% full against 54%, and the die misses its 89,400 um2 goal. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst). Both items are in ``signoff/pending``.
+- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the 40 ps of the design review's P3. The top repairs the hold that this costs, but each spine group is not yet balanced against its own partition.
+- The partition's mutant draws pass at 28 of 30 and 19 of 20. The partition's own bench kills one survivor (the inverted reset value of ``ctl_blur_done``), and the other three change no partition output that the specification defines. Sign-off counts that bench for mutants and coverage, but not at a release.
+- SRAM timing rests on typical-only views with a 10% derate and SRAM power on the specification's estimates, so every power and IR figure is an estimate.

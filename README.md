@@ -6,7 +6,7 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 The routed top on the partition at its frozen outline (400 x 252.99 um, commit d23f64c, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is tagged `v1.0` on that commit. The commits after d23f64c change only documents and run records.
+**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). The commits after d23f64c change only documents and run records.
 
 ## Outlines
 
@@ -43,7 +43,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top now repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- Release 1.0 (tag `v1.0`, commit 5603ad7) carries these items open, and its tag message lists them. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
+- Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
 
@@ -57,7 +57,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 | `scripts/` | CI driver, the floorplan check, and the scan shift, reset, layout-figure, flat-timing and IR-map scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `views/` | the partition's LEF and Liberty that the top is built with, and the engine's, each written by make and held to the build by sign-off |
-| `doc/` | specification, interface note, design review, integration notes |
+| `doc/` | specification, interface note, design review, integration notes, release notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs of the project's own checks |
 
