@@ -306,3 +306,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 194.4 um at 51.8%; 400 x 252.99 um, strip 25.4%
      - clean_checkout_signoff.rst
+   * - strip demand: run 4's turned floorplan placed again, and release 1.0 placed
+     - 827ba6e with the patch; 355dde7
+     - placement
+     -
+     -
+     -
+     - 531 nets against about 547 usable tracks under run 4's SRAMs
+     -
+     - strips of 112 and 216 rows
+     - top_strip_demand.rst
