@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, and a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8. Each row gives the fix now in the specification and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8, and the reviews of the strip plan after release 1.0 added T1 to T10. Each row gives the fix now in the specification and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,68 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - It runs from a clean checkout at one commit, and the README's figures are taken from that run. Two earlier attempts were stopped, at 2f8bd73 when the top's ECO failed at that commit and at f08d45e after its partition ECO was lost to a stop meant for another run and to the out-of-memory killer with three routing runs on the machine. A clean checkout at d23f64c then ran ``make signoff`` to the end in 5 h 13 min at 8 threads. Both levels came out byte-identical to the build folder, the partition gave SIGNOFF PASS and the top SIGNOFF OPEN on its die-area goal, and the only failing step was the strip utilization, which the pending list holds (runs/clean_checkout_signoff.rst). A second clean run at 5603ad7, the release commit, gave the same databases and figures.
      - ``make signoff`` at d23f64c and at 5603ad7
+
+Review of the strip plan after release 1.0
+------------------------------------------
+
+The plan for the top's strip after release 1.0 was reviewed twice before its RTL was written. A first reviewer read the plan with the requirements and the landed design and found T1 to T5. The specification's floorplan, top and test sections were then changed, and a second reviewer, given only the requirements and the changed specification, found T6 to T9. T10 came up when the RTL change was planned against the testbench. Each row gives the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Read a bank word of ``u_part0`` (0x0000_00F0), then a weight total of ``u_part1`` (0x0000_0F00). An OR of the spine groups' read registers returns 0x0000_0FF0, because each register is clock-gated, unreset and keeps its last value. The same happens after a core reset and in an elastic-buffer read chain from the second sample on.
+     - high
+     - A contributor to an OR drives zeros unless its own registered valid is set, and its register is reset. This holds for the register read data and for the elastic buffer's read data registers.
+     - extra bench ``tb/sce_strip_tb.sv``: reads of every ordered pair of partitions with disjoint patterns, reads after each reset; bench runs ``workload`` and ``elastic`` at full live rate against the model
+   * - T2
+     - The live front end counts a read three cycles after it starts and guards the end of a sub-frame on one read in flight. One more stage in the read chain makes the guard read the previous sample's ``tlast``, so the first sample of sub-frame n+1 is splatted into sub-frame n, and a guard that waits instead halves the live rate.
+     - high
+     - The chain keeps the read timing: the macro's own read data register takes the place of the central one, and the ORed data reaches the front end three cycles after the read starts.
+     - extra bench runs across sub-frame boundaries at full live rate against the model; the bench's 550 Msample/s figure
+   * - T3
+     - Two carry-propagate adds in series with about 173 um of wire, a path of the kind that missed by 34.9 ps in the fourth turned floorplan. Pair adds at the ``u_part0``/``u_part1`` boundary would also send ``u_part1``'s sums west and back.
+     - medium
+     - The pair adds sit in ``g_spine[1]`` and ``g_spine[2]``, and ``sce_correct`` between them. The two adds share the cycle of the former four-way add (T10), whose budget is stated in the specification.
+     - timing of the top's candidates at placement and after the tree; bit-exact sums in every bench run against the model
+   * - T4
+     - Three lanes take 17 cycles today, so a narrowed broadcast (one cycle) and a combine stage (one more) would give 19 against 18.
+     - medium
+     - No cycle is added at all (T10).
+     - bench run ``latency`` and ``make lanes3``
+   * - T5
+     - Splat and slice sharing one bus on alternate cycles: at three lanes a slice every 3 cycles changes phase, so slices could issue only every 4 cycles (275 Msample/s against 295), and at four lanes a stall can move the replay slot onto the splat phase.
+     - medium
+     - The broadcast is not narrowed.
+     - nothing to test, the candidate was dropped
+   * - T6
+     - At release 1.0's 5,923 um2 the strip reads 51.7% at 106 rows, outside 54% within 2 points, and the specification gave 106 rows as the size.
+     - medium
+     - The die goal sets a ceiling of 106 rows (one empty row under the north edge makes the die 223.29 um). The row count is taken from the changed top's own area, which for release 1.0's area is 98 to 105 rows.
+     - ``make layout-checks-sce`` (strip utilization) and sign-off ``goals`` on the new top
+   * - T7
+     - Counting only the entries in the SRAMs and write registers leaves out the live input register. From 1,022 entries held with nothing read, three transfers are accepted before ``live_tready`` falls, and the 1,025th overwrites entry 0 before it is read.
+     - medium
+     - The count rises with every transfer accepted at the port and falls when a read starts. A freed place is reused no earlier than two cycles after its read reached the macro.
+     - extra bench run that fills the buffer at one sample a cycle and checks that exactly 1,024 are accepted; bench run ``elastic``
+   * - T8
+     - The pair-add cycle has no budget, and balancing a spine group up to 40 ps after a partition whose port registers lie 66 ps after it would start its launch registers up to 106 ps late, leaving about 739 ps for two adds and 150 um of wire.
+     - medium
+     - The budget is stated (about 840 ps of nominal delay). Only a group's broadcast registers are moved to their partition. Its return registers and the total register stay on the common tree.
+     - timing after the tree and at global route on the top's candidates; sign-off ``slack``
+   * - T9
+     - The test section still listed the removed staging queue among the gated groups. A read data register gated on its own read keeps its word, so reading macro 0 (A) and then macro 1 (B) gives A OR B at the front end.
+     - low
+     - Each write register is gated on its own macro select, and a read data register that must return to zero is loaded every cycle or kept open in the cycle after its read.
+     - full-rate live traffic against the model in the bench and the extra bench
+   * - T10
+     - The plan allowed one added cycle of latency for a register after the pair adds, but the testbench holds the design to the 16 and 17 cycles of the latency table.
+     - medium
+     - The pair adds and the two-way add stay in one cycle, and a register after them is not used. Pairs in carry-save form would be as wide as the two sums they carry, so they gain nothing in the demand table.
+     - bench run ``latency`` and ``make lanes3``
