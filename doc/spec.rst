@@ -255,7 +255,7 @@ Returns along the strip
 
 Each spine group registers its own partition's returns as in release 1.0. The returns are then combined on the way to their users, so that one bundle, not two to four, crosses each stretch of the strip.
 
-- Partial sums. ``g_spine[1]`` adds the registered sums of ``u_part0`` to those of ``u_part1``, and ``g_spine[2]`` adds those of ``u_part3`` to those of ``u_part2``, each a 29-bit pair. The two pairs travel to ``sce_correct``, which adds them (30 bits) and registers the total, in the cycle that held the four-way add. That cycle now holds two carry-propagate adds in series with the wire between them, so ``sce_correct`` stands between ``g_spine[1]`` and ``g_spine[2]`` and each pair travels about 50 um. A register after the pair adds would cost a cycle of latency, and pairs in carry-save form are as wide as the two sums that they carry. The cycle's budget at the slow corner is 909 ps less 27.3 ps of uncertainty, about 840 ps of nominal delay under the 5% derate. It must hold the clock-to-output of a spine register, up to 150 um of wire from ``g_spine[0]`` or ``g_spine[3]``, two carry-propagate adds of 29 and 30 bits, the byte shift and the setup of the total register. The return registers of the spine groups and the total register are clocked from the top's common tree, so the balancing of each group against its partition (see Clocks and resets) takes nothing from this cycle. All four partitions return a slice's sums in the same cycle, so the pair adds need no qualification. The total is bit-exact with the four-way add of the model.
+- Partial sums. ``g_spine[1]`` adds the registered sums of ``u_part0`` to those of ``u_part1``, and ``g_spine[2]`` adds those of ``u_part3`` to those of ``u_part2``, each a 29-bit pair. The two pairs travel to ``sce_correct``, which adds them (30 bits) and registers the total, in the cycle that held the four-way add. That cycle now holds two carry-propagate adds in series with the wire between them, so ``sce_correct`` stands between ``g_spine[1]`` and ``g_spine[2]`` and each pair travels about 50 um. A register after the pair adds would cost a cycle of latency, and pairs in carry-save form are as wide as the two sums that they carry. The cycle's budget at the slow corner is 909 ps less 27.3 ps of uncertainty, about 840 ps of nominal delay under the 5% derate. It must hold the clock-to-output of a spine register, up to 150 um of wire from ``g_spine[0]`` or ``g_spine[3]``, two carry-propagate adds of 29 and 30 bits, the byte shift and the setup of the total register. The return registers of the spine groups and the total register are clocked from the top's common tree, so the balancing of each group against its partition (see Clocks and resets) takes nothing from this cycle. All four partitions return a slice's sums in the same cycle, so the pair adds need no qualification, and each pair's valid is the AND of both groups' valids. The total is bit-exact with the four-way add of the model.
 - Register read data. Each spine group's read data register is reset and holds zero unless that group's own registered read valid is set. The read data and read valid of ``g_spine[0]`` are ORed into those of ``g_spine[1]``, those of ``g_spine[3]`` into ``g_spine[2]``, and the register port ORs the two. Without the reset and the zero, a read register that keeps its last value would merge an old read into a new one.
 - Flags (blur done, clear done, idle) stay one wire a partition. They are 12 nets, and the sequencer records each partition's done pulse on its own.
 
