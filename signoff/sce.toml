@@ -226,3 +226,21 @@ sources.VSS = [
     ["M9", 379.000, 119.000], ["M9", 379.000, 125.000], ["M9", 379.000, 131.000], ["M9", 367.000, 219.000], ["M9", 367.000, 225.000], ["M9", 367.000, 231.000],
     ["M9", 373.000, 219.000], ["M9", 373.000, 225.000], ["M9", 373.000, 231.000], ["M9", 379.000, 219.000], ["M9", 379.000, 225.000], ["M9", 379.000, 231.000],
 ]
+
+# Register reads back to back across the four partitions, a read as the first
+# access after each reset, and both streams over sub-frame boundaries with the
+# elastic buffer full, checked against the model and timed
+[[extra_bench]]
+top = "sce_strip_tb"
+files = ["model/sce_model_pkg.sv", "tb/sce_strip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=pairs +seed=1",
+    "+test=pairs +seed=2",
+    "+test=first_read +seed=3",
+    "+test=first_read +seed=4",
+    "+test=boundaries +seed=5",
+    "+test=boundaries +seed=6 +out_ready=85",
+    "+test=burst +seed=7",
+    "+test=rate +seed=8",
+]
