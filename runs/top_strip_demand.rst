@@ -384,6 +384,193 @@ The same count on the released floorplan, placed from release 1.0's RTL and view
 
 Beside an upright SRAM only M6 and the band's rows cross (1,154 free tracks), and the load there reaches 610 at x = 200 um, so the band of release 1.0 is what lets this floorplan route.
 
+Release 1.0, routed
+-------------------
+
+The routed database of the same rebuild (``5_route.odb``, before the ECO rounds, which change a few hundred cells) adds the tree and the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 20
+     - 90
+     - 140
+     - 200
+     - 260
+     - 300
+     - 340
+   * - broadcast
+     - 0
+     - 173
+     - 182
+     - 178
+     - 198
+     - 186
+     - 69
+   * - returns of u_part0
+     - 0
+     - 33
+     - 32
+     - 4
+     - 0
+     - 0
+     - 0
+   * - returns of u_part1
+     - 0
+     - 0
+     - 6
+     - 2
+     - 0
+     - 0
+     - 0
+   * - returns of u_part2
+     - 0
+     - 0
+     - 0
+     - 40
+     - 5
+     - 6
+     - 1
+   * - returns of u_part3
+     - 0
+     - 0
+     - 0
+     - 36
+     - 0
+     - 22
+     - 47
+   * - four-way add, correct and output
+     - 0
+     - 0
+     - 75
+     - 84
+     - 2
+     - 0
+     - 0
+   * - elastic buffer
+     - 70
+     - 140
+     - 191
+     - 177
+     - 122
+     - 108
+     - 0
+   * - live front end
+     - 0
+     - 3
+     - 0
+     - 3
+     - 111
+     - 14
+     - 0
+   * - replay front end
+     - 0
+     - 0
+     - 0
+     - 0
+     - 60
+     - 21
+     - 0
+   * - register port, file and sequencer
+     - 0
+     - 0
+     - 1
+     - 35
+     - 61
+     - 78
+     - 3
+   * - partition pins to their spine group
+     - 0
+     - 65
+     - 92
+     - 30
+     - 68
+     - 63
+     - 40
+   * - scan
+     - 0
+     - 8
+     - 20
+     - 8
+     - 22
+     - 8
+     - 15
+   * - resets
+     - 0
+     - 0
+     - 4
+     - 1
+     - 5
+     - 4
+     - 1
+   * - hold buffers
+     - 36
+     - 113
+     - 38
+     - 19
+     - 55
+     - 4
+     - 10
+   * - other
+     - 0
+     - 0
+     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+   * - signal nets in all
+     - 106
+     - 535
+     - 646
+     - 617
+     - 709
+     - 514
+     - 186
+   * - free M2 tracks
+     - 217
+     - 62
+     - 217
+     - 62
+     - 217
+     - 62
+     - 217
+   * - free M4 tracks
+     - 1221
+     - 345
+     - 1221
+     - 345
+     - 1221
+     - 345
+     - 1221
+   * - free M6 tracks
+     - 747
+     - 747
+     - 747
+     - 747
+     - 747
+     - 747
+     - 747
+   * - free tracks in all
+     - 2185
+     - 1154
+     - 2185
+     - 1154
+     - 2185
+     - 1154
+     - 2185
+   * - usable at the router's 25% reserve
+     - 1638
+     - 865
+     - 1638
+     - 865
+     - 1638
+     - 865
+     - 1638
+
+The routed top holds 22,396 standard cells of 3,053 um2, taps, fill and decap aside. Of them 2,924 are hold buffers (213 um2): 2,588 after the tree and 336 more from the repair at global route. Their nets cross the strip mostly at x = 40 to 140 um (113 at x = 90 um). Followed to the registers that they protect, the chains end at the output queue's entries (376 sink pins), the spine groups' registers (377, most of them ``rdata_q``, ``psum_*_q`` and ``splat_x``), ``u_correct`` (184), the SRAMs' data inputs (74) and logic (294). None ends at a partition pin. The elastic buffer's bundle falls from 231 placed to 191 routed, since repair moved some of its logic, and the broadcast stays at about 200 over the middle of the die.
+
 What the table asks for
 -----------------------
 
@@ -391,7 +578,8 @@ What the table asks for
 - Returns (rows "returns of" and "four-way add"). In run 4 the sums of ``u_part0`` and ``u_part1`` both cross x = 210 to 240 um (up to 117 nets) to reach a four-way add east of them, and in release 1.0 those of ``u_part2`` and ``u_part3`` cross x = 190 to 220 um (up to 102 at x = 210 um). Pair adds in ``g_spine[1]`` and ``g_spine[2]`` with the two-way add between them leave one bundle of about 60 on each stretch, and the ORed read data leaves one 33-bit bus.
 - Spine pins (row "partition pins to their spine group"). Up to 141 nets join each partition's spine pins to its group. In run 4 these ran under the SRAMs for ``u_part0`` and ``u_part1``, where only 13.5 um of rows were left. Spine pins packed into the east part of each partition's north edge leave 57 um at the die's west end and 64 um above each channel clear of every spine, so each SRAM stands where no spine net has to pass under it.
 - Broadcast (row "broadcast"). About 180 to 210 nets cross every stretch, one per bit for all four groups. It is not narrowed, for the reason in the design review (T5).
-- Scan (26 at most), resets (7) and clocks (25) are small, and the placed databases have no hold buffers yet.
+- Hold buffers (row "hold buffers"). The routed release holds 2,924, and up to 113 of their nets cross one stretch. A fifth of them protect the spine groups' registers, which sit 48 to 66 ps before the partitions' port registers, and each group is balanced against its own partition (design review P3). The count is taken again on the new top, before and after that balance.
+- Scan (28 at most), resets (7) and clocks (79 routed) are small.
 
 Not checked
 -----------
