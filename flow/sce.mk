@@ -177,11 +177,18 @@ sce-strip-demand:
 # stage before, so a changed input reruns from its own stage onward.
 SCE_PART_GDS ?= build/sce_part/results/6_final.gds
 SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl flow/scripts/sce_cts_checks.tcl
-SCE_GRT_INPUTS = flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+SCE_GRT_INPUTS = flow/scripts/sce_pre_grt.tcl flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl \
+	$(FLOW_HOME)/platforms/asap7/fastroute.tcl flow/scripts/sce_ebuf_access.py
 SCE_ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl $(FLOW_HOME)/scripts/fillcell.tcl
-SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl \
+SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_eco_route.tcl \
+	flow/scripts/sce_ebuf_access.py flow/scripts/sce_cts_checks.tcl \
 	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_FINAL_INPUTS = flow/scripts/sce_final_rc.tcl flow/scripts/sce_final_report.tcl $(SCE_PART_GDS)
+
+# Access points of the turned SRAM pins on a database of the stage, $(1) in,
+# $(2) out, $(3) the log
+sce_access = $(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_access.py RUN_LOG_NAME_STEM=$(3) \
+	SCE_ACCESS_INPUT=$(CURDIR)/$(SCE_BUILD)/results/$(1).odb SCE_ACCESS_OUTPUT=$(CURDIR)/$(SCE_BUILD)/results/$(2).odb
 
 # The tree's hook reads the constraints again, so its log must show no
 # constraint that matches nothing.
@@ -193,10 +200,15 @@ sce-cts: sce-place
 	$(call sce_stage,cts,place,$(SCE_CTS_INPUTS),$(SCE_BUILD)/results/4_cts.odb,\
 		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route eco eco2 final)
 
-# Global routing stops on any overflow.
+# Global routing stops on any overflow. Placement is final after it, so the
+# access points of the turned SRAMs are made here, on the database that the
+# detailed router reads.
 sce-grt: sce-cts
 	$(call sce_stage,grt,cts,$(SCE_GRT_INPUTS),$(SCE_BUILD)/results/5_1_grt.odb,\
-		$(SCE_ORFS) do-grt,route eco eco2 final)
+		rm -f $(SCE_BUILD)/results/5_1_grt_routes.odb && \
+		$(SCE_ORFS) do-grt && \
+		mv $(SCE_BUILD)/results/5_1_grt.odb $(SCE_BUILD)/results/5_1_grt_routes.odb && \
+		$(call sce_access,5_1_grt_routes,5_1_grt,5_1_grt_access),route eco eco2 final)
 
 sce-route: sce-grt
 	$(call sce_stage,route,grt,$(SCE_ROUTE_INPUTS),$(SCE_BUILD)/results/5_route.odb,\
@@ -204,18 +216,25 @@ sce-route: sce-grt
 
 # Timing and slew ECO on the routed database, as in the partition. Extraction
 # has a session of its own, because it rewrites the wires of its database.
+# The repaired database gets the SRAM access points again before the changed
+# nets are routed.
 sce-eco: sce-route
 	$(call sce_stage,eco,route,$(SCE_ECO_INPUTS),$(SCE_BUILD)/results/5_4_eco.odb,\
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx && \
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_ROUND=1 && \
-		$(call sce_sdc_matched,5_4_eco.log),eco2 final)
+		$(call sce_access,5_4_eco_grt,5_4_eco_access,5_4_eco_access) && \
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route SCE_ECO_ROUND=1 && \
+		$(call sce_sdc_matched,5_4_eco.log) && $(call sce_sdc_matched,5_4_eco_route.log),eco2 final)
 
 # A second round on the first's database and extracted wires, for the few
 # misses that the first round's full reroute leaves.
 sce-eco2: sce-eco
-	$(call sce_stage,eco2,eco,flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl,$(SCE_BUILD)/results/5_5_eco.odb,\
+	$(call sce_stage,eco2,eco,flow/scripts/sce_eco.tcl flow/scripts/sce_eco_route.tcl flow/scripts/sce_ebuf_access.py \
+		flow/scripts/sce_cts_checks.tcl,$(SCE_BUILD)/results/5_5_eco.odb,\
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_5_eco SCE_ECO_ROUND=2 && \
-		$(call sce_sdc_matched,5_5_eco.log),final)
+		$(call sce_access,5_5_eco_grt,5_5_eco_access,5_5_eco_access) && \
+		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route SCE_ECO_ROUND=2 && \
+		$(call sce_sdc_matched,5_5_eco.log) && $(call sce_sdc_matched,5_5_eco_route.log),final)
 
 # The partitions' GDS is merged into the top's. The SRAMs have none in the kit.
 # ORFS's own fill step only copies 5_route.odb on this platform, so the ECO

@@ -82,9 +82,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 
 # GLOBAL ROUTE
-# The hook repairs on global routes and routes the design again in full.
+# The first hook keeps the turned SRAM pins out of the flow's pin access. The
+# second repairs on global routes and routes the design again in full.
+export PRE_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_grt_repair.tcl
+
+# DETAILED ROUTE
+# The router finds no access point on a turned SRAM pin, so the grt stage
+# ends with the access hook, which gives every pin its access point, and the
+# router runs on those points alone. These arguments replace the flow's own,
+# which are repeated here.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -no_pin_access
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the flow's drop
