@@ -1,4 +1,5 @@
-SCE_BUILD := build/sce
+# A candidate floorplan may be built beside the main one with SCE_BUILD.
+SCE_BUILD ?= build/sce
 SCE_RTL ?= $(shell python3 flow/scripts/sce_rtl_files.py sce sce_part)
 SCE_SYNTH := $(SCE_BUILD)/results/1_2_yosys.v
 SCE_PLACED := $(SCE_BUILD)/results/3_place.odb
@@ -146,6 +147,23 @@ sce-ebuf-access-cases:
 		if ! grep -q "^\[ERROR $$expected\]" $$log; then \
 			echo "$$file: failed without '$$expected', see $$log"; exit 1; fi; \
 		echo "$$file: $$(grep -m1 "^\[ERROR $$expected\]" $$log)"; \
+	done
+
+# MACRO CHECK CASES
+# Each case plants a fault in the floorplan, and the macro check has to stop
+# on it with the error named in the case.
+.PHONY: sce-macro-check-cases
+sce-macro-check-cases: sce-floorplan
+	@set -e; mkdir -p $(SCE_BUILD)/cases; \
+	for file in tests/cases/sce_macro_*.tcl; do \
+		expected=$$(sed -n 's/^# fails: //p' $$file); \
+		log=$(SCE_BUILD)/cases/$$(basename $$file .tcl); \
+		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
+		if $(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_macro_case.tcl LOG_DIR=$(CURDIR)/$(SCE_BUILD)/cases \
+			RUN_LOG_NAME_STEM=$$(basename $$file .tcl) SCE_CASE=$(CURDIR)/$$file > /dev/null 2>&1; then \
+			echo "$$file: the check passed it"; exit 1; fi; \
+		if ! grep -q "ERROR $$expected" $$log.log; then echo "$$file: failed without $$expected, see $$log.log"; exit 1; fi; \
+		echo "$$file: $$(grep -m1 "ERROR $$expected" $$log.log)"; \
 	done
 
 # EARLY DROP
