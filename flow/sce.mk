@@ -195,7 +195,7 @@ sce-strip-demand:
 # stage before, so a changed input reruns from its own stage onward.
 SCE_PART_GDS ?= build/sce_part/results/6_final.gds
 SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl flow/scripts/sce_cts_checks.tcl
-SCE_GRT_INPUTS = flow/scripts/sce_pre_grt.tcl flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl \
+SCE_GRT_INPUTS = flow/scripts/sce_pre_grt.tcl flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl flow/scripts/sce_cts_checks.tcl \
 	$(FLOW_HOME)/platforms/asap7/fastroute.tcl flow/scripts/sce_ebuf_access.py
 SCE_ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl $(FLOW_HOME)/scripts/fillcell.tcl
 SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_eco_route.tcl \

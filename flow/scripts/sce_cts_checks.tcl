@@ -53,3 +53,24 @@ proc sce_cts::latency_in_view {clock latency} {
     }
     utl::info FLW 943 "partition $clock latency $latency ps within its view's $low to $high ps"
 }
+
+# Standard cells, taps aside, and the hold buffers among them, which repair
+# names hold<n>
+proc sce_cts::census {} {
+    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
+    set cells 0
+    set area 0.0
+    set hold 0
+    set hold_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+        incr cells
+        set area [expr {$area + [$master getArea] / $unit}]
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            incr hold
+            set hold_area [expr {$hold_area + [$master getArea] / $unit}]
+        }
+    }
+    return [format "standard cells %d, %.1f um2; hold buffers %d, %.1f um2" $cells $area $hold $hold_area]
+}

@@ -5,7 +5,8 @@ if {[catch {check_placement -verbose} message]} { utl::error FLW 940 "placement 
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-set lines [list [format "cells %d" [llength [[ord::get_db_block] getInsts]]]]
+source $::env(SCE_SCRIPTS)/sce_cts_checks.tcl
+set lines [list [format "cells %d" [llength [[ord::get_db_block] getInsts]]] [sce_cts::census]]
 foreach corner {slow fast} {
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (global routes)" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \

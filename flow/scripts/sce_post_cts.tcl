@@ -246,7 +246,7 @@ foreach inst [$block getInsts] {
     if {[string match clkload* [$inst getName]]} { incr dummy_loads }
 }
 set lines [list "clock tree buffers $tree_buffers, dummy loads $dummy_loads" \
-    "cells added by setup repair [expr {$after_setup - $before}], hold buffers $hold_buffers"]
+    "cells added by setup repair [expr {$after_setup - $before}], by hold repair $hold_buffers" [sce_cts::census]]
 foreach corner {slow fast} {
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (propagated clocks)" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
