@@ -42,10 +42,33 @@ proc sce_region {name boxes members} {
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns [lindex $boxes end 2]]]
 }
 
+# The unit of the register that drives or takes a net, through an inverter
+# or buffer at most, or empty
+proc sce_register_units {net} {
+    set units {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            lappend units [sce_unit [$inst getName]]
+        } elseif {[regexp {^(INV|BUF)} $master] && [$iterm isOutputSignal]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL"} continue
+            foreach driver [$input getITerms] {
+                if {[$driver isOutputSignal] && [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]]} {
+                    lappend units [sce_unit [[$driver getInst] getName]]
+                }
+            }
+        }
+    }
+    return $units
+}
+
 # SPINE GROUPS
 # Each spine group stands in full-height rows directly above its own
-# partition's spine pins. The group is the unit whose registers sit on most
-# of the partition's north-edge nets.
+# partition's spine pins. The group is the unit whose registers drive or take
+# most of the partition's north-edge nets. Clock, scan enable and the other
+# nets with more than a few pins are left out of that count.
 set strip_bottom [[[lindex $partitions 0] getBBox] yMax]
 set strip_top [$core yMax]
 set spines {}
@@ -58,10 +81,9 @@ foreach part $partitions {
         set rect [$iterm getBBox]
         if {[$rect yMax] < $top} continue
         lappend xs [$rect xMin] [$rect xMax]
-        foreach other [[$iterm getNet] getITerms] {
-            set inst [$other getInst]
-            if {$inst eq $part || [[$inst getMaster] isBlock]} continue
-            dict incr units [sce_unit [$inst getName]]
+        if {[llength [[$iterm getNet] getITerms]] > 4} continue
+        foreach unit [sce_register_units [$iterm getNet]] {
+            dict incr units $unit
         }
     }
     if {![dict size $units]} { utl::error FLW 875 "no spine register on the north edge of [$part getName]" }
@@ -79,11 +101,9 @@ foreach part $partitions {
 # ELASTIC-BUFFER SRAMS
 # The cells of an SRAM's own generate block (its write and read data
 # registers) follow their pins under it, so they join no other group.
-set srams {}
 set ::sce_sram_units {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    lappend srams $inst
     set parts [split [$inst getName] .]
     for {set index [expr {[llength $parts] - 1}]} {$index >= 0} {incr index -1} {
         if {[regexp {^g_\w+\\\[\d+\\\]$} [lindex $parts $index]]} {
@@ -98,21 +118,19 @@ proc sce_in_sram_unit {name} {
     }
     return 0
 }
-set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
-set halo [ord::microns_to_dbu [lindex $::env(SCE_MACRO_HALO) 0]]
 
 # LIVE FRONT END
-# Beside the west SRAM, between its halo and the first spine, so that the
-# live samples enter the chain at its west end and leave for the spines
-# without crossing an SRAM.
+# Beside and under the west SRAM, west of the first spine, so that the live
+# samples enter the chain at its west end and leave for the spines without
+# crossing an SRAM. Its registers alone fill 59% of the rows beside the SRAM,
+# so the rows under it are part of the region.
 set members {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[sce_unit $name] ne "u_live" || [[$inst getMaster] isBlock] || [sce_in_sram_unit $name]} continue
     lappend members $inst
 }
-set west [expr {[[[lindex $srams 0] getBBox] xMax] + $halo}]
-sce_region live [list [list $west $strip_bottom [lindex $spines 0 0] $strip_top]] $members
+sce_region live [list [list [$core xMin] $strip_bottom [lindex $spines 0 0] $strip_top]] $members
 
 # TWO-WAY ADD AND REGISTER PORT
 # Between the second and third spine groups, which combine the returns of
