@@ -2,44 +2,48 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# CHANNELS
-# The channels between partitions hold only repeaters. Soft blockages keep
-# global placement out of them and leave them to the legaliser and later
-# buffering.
+# Global placement takes every region as a fence, and counts the area of
+# every placement blockage as fixed area inside each region. With soft
+# blockages over the channels the regions read -3.5% utilization and the
+# placer diverged (GPL-0305), so the channels are left open. Only repeaters
+# and port buffers have reason to go there.
+
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sce_part"} { lappend partitions $inst }
 }
 set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
-foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-    set west_box [$west getBBox]
-    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [[$east getBBox] xMin] [$west_box yMax]]
-    $blockage setSoft
-}
-utl::info FLW 873 "[expr {[llength $partitions] - 1}] channels under soft blockage"
+set strip_bottom [[[lindex $partitions 0] getBBox] yMax]
+set strip_top [$core yMax]
 
 # The first part of an instance name, up to the first hierarchy divider
 proc sce_unit {name} {
     return [lindex [split $name .] 0]
 }
 
-# Regions are INCLUSIVE: the group's cells must stand inside, and other
-# cells may join them. A fence would keep the rest of the strip out of a
-# spine's full 36 um and crowd it into the stretches around the SRAMs.
-proc sce_region {name boxes members} {
+# A group's registers fill half of its region, which is as wide as the span
+# it is given and as many rows tall as that needs, from the strip's bottom
+# or from the top of the span given. Since the region is a fence to the
+# placer, the group's logic and later buffers stand around it.
+proc sce_region {name west east bottom top members} {
     set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set area 0.0
+    foreach inst $members {
+        set area [expr {$area + [[$inst getMaster] getArea]}]
+    }
+    set rows [expr {int(ceil($area / 0.5 / ($east - $west) / $row_height))}]
+    set rows [expr {min($rows, ($top - $bottom) / $row_height)}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        odb::dbBox_create $region {*}$box
-    }
+    odb::dbBox_create $region $west $bottom $east [expr {$bottom + $rows * $row_height}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
     }
-    lassign [lindex $boxes 0] x0 y0 x1 y1
-    utl::info FLW 874 [format "%s: %d cells in x %.2f to %.2f um" $name [llength $members] \
-        [ord::dbu_to_microns $x0] [ord::dbu_to_microns [lindex $boxes end 2]]]
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 874 [format "%s: %d cells, %.1f um2, in x %.2f to %.2f um, %d rows from y %.2f um" $name [llength $members] \
+        [expr {$area / $dbu / $dbu}] [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] $rows [ord::dbu_to_microns $bottom]]
 }
 
 # The unit of the register that drives or takes a net, through an inverter
@@ -65,12 +69,10 @@ proc sce_register_units {net} {
 }
 
 # SPINE GROUPS
-# Each spine group stands in full-height rows directly above its own
-# partition's spine pins. The group is the unit whose registers drive or take
-# most of the partition's north-edge nets. Clock, scan enable and the other
-# nets with more than a few pins are left out of that count.
-set strip_bottom [[[lindex $partitions 0] getBBox] yMax]
-set strip_top [$core yMax]
+# Each spine group stands in rows directly above its own partition's spine
+# pins, across their span. The group is the unit whose registers drive or
+# take most of the partition's north-edge nets. Clock, scan enable and the
+# other nets with more than a few pins are left out of that count.
 set spines {}
 foreach part $partitions {
     set top [[$part getBBox] yMax]
@@ -94,16 +96,18 @@ foreach part $partitions {
     foreach inst [$block getInsts] {
         if {[sce_unit [$inst getName]] eq $unit} { lappend members $inst }
     }
-    sce_region [string map {\\ {} [ _ ] {}} $unit] [list [list $west $strip_bottom $east $strip_top]] $members
+    sce_region [string map {\\ {} [ _ ] {}} $unit] $west $east $strip_bottom $strip_top $members
     lappend spines [list $west $east]
 }
 
 # ELASTIC-BUFFER SRAMS
 # The cells of an SRAM's own generate block (its write and read data
 # registers) follow their pins under it, so they join no other group.
+set srams {}
 set ::sce_sram_units {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    lappend srams [$inst getBBox]
     set parts [split [$inst getName] .]
     for {set index [expr {[llength $parts] - 1}]} {$index >= 0} {incr index -1} {
         if {[regexp {^g_\w+\\\[\d+\\\]$} [lindex $parts $index]]} {
@@ -112,6 +116,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set srams [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
+set halo [ord::microns_to_dbu [lindex $::env(SCE_MACRO_HALO) 0]]
 proc sce_in_sram_unit {name} {
     foreach prefix $::sce_sram_units {
         if {[string first $prefix $name] == 0} { return 1 }
@@ -120,25 +126,30 @@ proc sce_in_sram_unit {name} {
 }
 
 # LIVE FRONT END
-# Beside and under the west SRAM, west of the first spine, so that the live
-# samples enter the chain at its west end and leave for the spines without
-# crossing an SRAM. Its registers alone fill 59% of the rows beside the SRAM,
-# so the rows under it are part of the region.
+# Beside the west SRAM, between its halo and the first spine, so that the
+# live samples enter the chain at its west end and leave for the spines
+# without crossing an SRAM.
 set members {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[sce_unit $name] ne "u_live" || [[$inst getMaster] isBlock] || [sce_in_sram_unit $name]} continue
     lappend members $inst
 }
-sce_region live [list [list [$core xMin] $strip_bottom [lindex $spines 0 0] $strip_top]] $members
+sce_region live [expr {[[lindex $srams 0] xMax] + $halo}] [lindex $spines 0 0] $strip_bottom $strip_top $members
 
 # TWO-WAY ADD AND REGISTER PORT
-# Between the second and third spine groups, which combine the returns of
-# the two western and the two eastern partitions, so that each pair travels
-# about half the distance between them.
+# Under the SRAM between the second and third spine groups, which combine
+# the returns of the two western and the two eastern partitions, so that
+# each pair travels about half the distance between them.
 set members {}
 foreach inst [$block getInsts] {
     if {[sce_unit [$inst getName]] in {u_correct u_regport}} { lappend members $inst }
 }
 if {![llength $members]} { utl::error FLW 876 "no cell of u_correct or u_regport" }
-sce_region centre [list [list [lindex $spines 1 1] $strip_bottom [lindex $spines 2 0] $strip_top]] $members
+set centre {}
+foreach box $srams {
+    if {[$box xMin] > [lindex $spines 1 1] && [$box xMax] < [lindex $spines 2 0]} { set centre $box }
+}
+if {$centre eq ""} { utl::error FLW 877 "no SRAM between the second and third spines" }
+sce_region centre [expr {[$centre xMin] - $halo}] [expr {[$centre xMax] + $halo}] $strip_bottom \
+    [expr {[$centre yMin] - $halo}] $members
