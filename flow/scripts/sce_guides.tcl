@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
 
 # Global placement takes every region as a fence, and counts the area of
 # every placement blockage as fixed area inside each region. With soft
@@ -21,29 +23,41 @@ proc sce_unit {name} {
     return [lindex [split $name .] 0]
 }
 
-# A group's registers fill half of its region, which is as wide as the span
-# it is given and as many rows tall as that needs, from the strip's bottom
-# or from the top of the span given. Since the region is a fence to the
-# placer, the group's logic and later buffers stand around it.
-proc sce_region {name west east bottom top members} {
+proc sce_is_sequential {inst} {
+    return [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [[$inst getMaster] getName]]}]
+}
+
+# x on whole sites, inward, or the legaliser finds cells at a region's edge
+# outside it
+proc sce_site_x {x direction} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set origin [[[ord::get_db_block] getCoreArea] xMin]
+    set steps [expr {double($x - $origin) / [$site getWidth]}]
+    set steps [expr {$direction eq "east" ? int(ceil($steps)) : int(floor($steps))}]
+    return [expr {$origin + $steps * [$site getWidth]}]
+}
+
+proc sce_region {name boxes members} {
     set block [ord::get_db_block]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set area 0.0
-    foreach inst $members {
-        set area [expr {$area + [[$inst getMaster] getArea]}]
-    }
-    set rows [expr {int(ceil($area / 0.5 / ($east - $west) / $row_height))}]
-    set rows [expr {min($rows, ($top - $bottom) / $row_height)}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $west $bottom $east [expr {$bottom + $rows * $row_height}]
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [sce_site_x $x0 east]
+        set x1 [sce_site_x $x1 west]
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set room [expr {$room + double($x1 - $x0) * ($y1 - $y0)}]
+    }
     set group [odb::dbGroup_create $region $name]
+    set area 0.0
     foreach inst $members {
         $group addInst $inst
+        set area [expr {$area + [[$inst getMaster] getArea]}]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    utl::info FLW 874 [format "%s: %d cells, %.1f um2, in x %.2f to %.2f um, %d rows from y %.2f um" $name [llength $members] \
-        [expr {$area / $dbu / $dbu}] [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] $rows [ord::dbu_to_microns $bottom]]
+    utl::info FLW 874 [format "%s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $members] \
+        [expr {$area / [$block getDbUnitsPerMicron] ** 2}] [expr {$room / [$block getDbUnitsPerMicron] ** 2}] \
+        [expr {100.0 * $area / $room}]]
 }
 
 # The unit of the register that drives or takes a net, through an inverter
@@ -70,10 +84,12 @@ proc sce_register_units {net} {
 
 # SPINE GROUPS
 # Each spine group stands in rows directly above its own partition's spine
-# pins, across their span. The group is the unit whose registers drive or
-# take most of the partition's north-edge nets. Clock, scan enable and the
-# other nets with more than a few pins are left out of that count.
+# pins, across their span, with its registers at half density. The group is
+# the unit whose registers drive or take most of the partition's north-edge
+# nets. Clock, scan enable and the other nets with more than a few pins are
+# left out of that count.
 set spines {}
+set spine_units {}
 foreach part $partitions {
     set top [[$part getBBox] yMax]
     set xs {}
@@ -92,64 +108,124 @@ foreach part $partitions {
     set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
-    set members {}
+    set area 0.0
     foreach inst [$block getInsts] {
-        if {[sce_unit [$inst getName]] eq $unit} { lappend members $inst }
+        if {[sce_unit [$inst getName]] eq $unit} { set area [expr {$area + [[$inst getMaster] getArea]}] }
     }
-    sce_region [string map {\\ {} [ _ ] {}} $unit] $west $east $strip_bottom $strip_top $members
-    lappend spines [list $west $east]
+    set rows [expr {min(int(ceil($area / 0.5 / ($east - $west) / $row_height)), ($strip_top - $strip_bottom) / $row_height)}]
+    lappend spines [list $west $east [expr {$strip_bottom + $rows * $row_height}]]
+    lappend spine_units $unit
 }
 
 # ELASTIC-BUFFER SRAMS
 # The cells of an SRAM's own generate block (its write and read data
-# registers) follow their pins under it, so they join no other group.
+# registers) follow their pins under it, so they join the group of a region
+# around it and no other.
 set srams {}
-set ::sce_sram_units {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    lappend srams [$inst getBBox]
     set parts [split [$inst getName] .]
+    set prefix ""
     for {set index [expr {[llength $parts] - 1}]} {$index >= 0} {incr index -1} {
         if {[regexp {^g_\w+\\\[\d+\\\]$} [lindex $parts $index]]} {
-            lappend ::sce_sram_units [join [lrange $parts 0 $index] .].
+            set prefix [join [lrange $parts 0 $index] .].
             break
         }
     }
+    lappend srams [list [$inst getBBox] $prefix]
 }
-set srams [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
+set srams [lsort -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $srams]
 set halo [ord::microns_to_dbu [lindex $::env(SCE_MACRO_HALO) 0]]
-proc sce_in_sram_unit {name} {
-    foreach prefix $::sce_sram_units {
-        if {[string first $prefix $name] == 0} { return 1 }
+
+proc sce_sram_prefix {name} {
+    foreach sram $::sce_srams {
+        set prefix [lindex $sram 1]
+        if {$prefix ne "" && [string first $prefix $name] == 0} { return $prefix }
     }
-    return 0
+    return ""
+}
+set ::sce_srams $srams
+
+# MEMBERS
+# A unit's registers, the logic in their input cones that no other unit's
+# registers share, and the cells of the SRAMs inside its region. Names keep
+# the unit only on registers, so the logic is found from the netlist.
+proc sce_members {units sram_prefixes} {
+    set block [ord::get_db_block]
+    set owner [dict create]
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set prefix [sce_sram_prefix $name]
+        if {$prefix ne ""} {
+            if {$prefix in $sram_prefixes && ![[$inst getMaster] isBlock]} { lappend members $inst }
+            continue
+        }
+        if {[sce_unit $name] ni $units || [[$inst getMaster] isBlock]} continue
+        lappend members $inst
+        if {![sce_is_sequential $inst]} continue
+        set frontier [list $inst]
+        while {[llength $frontier]} {
+            set frontier [lassign $frontier current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL" || [sce_is_sequential [$driver getInst]]} continue
+                set cell [$driver getInst]
+                if {[dict exists $owner [$cell getName]]} continue
+                dict set owner [$cell getName] 1
+                lappend frontier $cell
+            }
+        }
+    }
+    return [list $members [dict keys $owner]]
+}
+
+# A cell in the cones of two groups belongs to neither.
+set plans {}
+set counts [dict create]
+foreach {name units prefixes} [list live u_live {} centre {u_correct u_regport} [lindex $srams 2 1]] {
+    lassign [sce_members $units $prefixes] members cone
+    dict set plans $name [list $members $cone]
+    foreach cell $cone { dict incr counts $cell }
+}
+foreach unit $spine_units {
+    lassign [sce_members [list $unit] {}] members cone
+    dict set plans $unit [list $members $cone]
+    foreach cell $cone { dict incr counts $cell }
+}
+proc sce_group {plan counts} {
+    lassign $plan members cone
+    foreach name $cone {
+        if {[dict get $counts $name] == 1} { lappend members [[ord::get_db_block] findInst $name] }
+    }
+    return $members
+}
+
+# Spine regions
+foreach unit $spine_units spine $spines {
+    lassign $spine west east top
+    sce_region [string map {\\ {} [ _ ] {}} $unit] [list [list $west $strip_bottom $east $top]] [sce_group [dict get $plans $unit] $counts]
 }
 
 # LIVE FRONT END
-# Beside the west SRAM, between its halo and the first spine, so that the
-# live samples enter the chain at its west end and leave for the spines
-# without crossing an SRAM.
-set members {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[sce_unit $name] ne "u_live" || [[$inst getMaster] isBlock] || [sce_in_sram_unit $name]} continue
-    lappend members $inst
-}
-sce_region live [expr {[[lindex $srams 0] xMax] + $halo}] [lindex $spines 0 0] $strip_bottom $strip_top $members
+# Beside the west SRAM and above the first spine group, so that the live
+# samples enter the chain at its west end and leave for the spines without
+# crossing an SRAM. Global placement takes a region of several boxes as the
+# box around them, so every region is one box.
+set box [lindex $srams 0 0]
+lassign [lindex $spines 0] spine_west spine_east spine_top
+sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east $strip_top]] \
+    [sce_group [dict get $plans live] $counts]
 
 # TWO-WAY ADD AND REGISTER PORT
-# Under the SRAM between the second and third spine groups, which combine
-# the returns of the two western and the two eastern partitions, so that
-# each pair travels about half the distance between them.
-set members {}
-foreach inst [$block getInsts] {
-    if {[sce_unit [$inst getName]] in {u_correct u_regport}} { lappend members $inst }
-}
-if {![llength $members]} { utl::error FLW 876 "no cell of u_correct or u_regport" }
-set centre {}
-foreach box $srams {
-    if {[$box xMin] > [lindex $spines 1 1] && [$box xMax] < [lindex $spines 2 0]} { set centre $box }
-}
-if {$centre eq ""} { utl::error FLW 877 "no SRAM between the second and third spines" }
-sce_region centre [expr {[$centre xMin] - $halo}] [expr {[$centre xMax] + $halo}] $strip_bottom \
-    [expr {[$centre yMin] - $halo}] $members
+# Under and beside the SRAM between the second and third spine groups, which
+# combine the returns of the two western and the two eastern partitions, so
+# that each pair travels about half the distance between them. A region
+# around the SRAM kept global placement from converging (overflow 0.63 after
+# 870 iterations), so it ends under the SRAM's halo.
+set box [lindex $srams 2 0]
+set west [lindex $spines 1 1]
+set east [lindex $spines 2 0]
+if {[$box xMin] < $west || [$box xMax] > $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
+sce_region centre [list [list $west $strip_bottom $east [expr {[$box yMin] - $halo}]]] [sce_group [dict get $plans centre] $counts]
