@@ -78,6 +78,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # since the first pass's 150 ps against a mean of 172.6 ps left the
 # frame-store inputs with no hold buffer in the west margin.
 export SCE_PART_LATENCY = core_clk 327 fab_clk 164
+
+# Mean arrival at the partition's port-path registers on its routed database,
+# in ps at the slow corner (make layout-checks-sce_part: 331.4 ps at 94 x
+# 194.4 um). Each spine group's broadcast registers are balanced to it.
+export SCE_PART_PORT_LATENCY = core_clk 331
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 

@@ -181,6 +181,78 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     utl::info FLW 941 [lindex $balance_lines end]
 }
 
+# SPINE GROUPS
+# The root delay meets the mean of all spine groups, and the groups spread
+# over about 35 ps. Each group's broadcast registers, those that launch into
+# its own partition's inputs, must be clocked within 40 ps of that
+# partition's port registers. Those that are early get buffers of their own
+# at their leaf nets, one stage at a time, until they lie within 10 ps. The
+# return registers and the rest of the top stay on the common tree, so no
+# path between top registers but those into the broadcast registers changes.
+set port_latency [dict get $::env(SCE_PART_PORT_LATENCY) core_clk]
+set core_pins [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set core_pins [get_full_name $pin] 1
+}
+set groups {}
+foreach part [get_cells -filter "ref_name == sce_part" *] {
+    set senders {}
+    foreach pin [get_fanin -to [get_pins -of_objects $part -filter "direction == input"] -startpoints_only -flat] {
+        if {[string first / [get_full_name $pin]] < 0 || ![dict exists $core_pins [get_full_name $pin]]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sce_part"} continue
+        lappend senders $pin
+    }
+    if {![llength $senders]} { utl::error FLW 950 "no core_clk register of the top sends to [get_full_name $part]" }
+    lappend groups [get_full_name $part] [get_pins [get_full_name $part]/core_clk] $senders
+}
+
+set stages 0
+set delay_buffers 0
+while {1} {
+    set early {}
+    foreach {part clock_pin senders} $groups {
+        set offset [expr {[sce_mean_arrival $clock_pin] + $port_latency - [sce_mean_arrival $senders]}]
+        if {$offset > 10.0} { lappend early $senders }
+    }
+    if {![llength $early] || $stages >= 8} break
+    foreach senders $early {
+        set leaves [dict create]
+        foreach pin $senders {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend leaves [[$iterm getNet] getName] $iterm
+        }
+        dict for {leaf iterms} $leaves {
+            set x 0.0
+            set y 0.0
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x / double([llength $iterms])}]
+                set y [expr {$y + $pin_y / double([llength $iterms])}]
+            }
+            set delayed [sce_net spine_clock_delay$delay_buffers]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+            sce_buffer spine_clock_delay${delay_buffers}_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+                [$block findNet $leaf] $delayed
+            incr delay_buffers
+        }
+    }
+    incr stages
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {part clock_pin senders} $groups {
+    set registers [expr {[sce_mean_arrival $clock_pin] + $port_latency}]
+    set top_registers [sce_mean_arrival $senders]
+    lappend balance_lines [format "%s: port registers %.1f ps, %d broadcast registers at %.1f ps, offset %+.1f ps" \
+        $part $registers [llength $senders] $top_registers [expr {$registers - $top_registers}]]
+    utl::info FLW 951 [lindex $balance_lines end]
+}
+lappend balance_lines "spine groups balanced with $delay_buffers buffers in $stages stages"
+
 # REGISTER PORT READ CLOCK
 # The tree builder does not balance gated branches against each other. The
 # register port's read data registers, behind u_read_gate, came 136 ps before
