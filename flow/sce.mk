@@ -37,7 +37,7 @@ SCE_SYNTH_INPUTS = $(SCE_RTL) $(SCE_VIEW_FILES) $(SCE_EBUF_KIT_LIB) \
 	flow/scripts/sce_check_sdc.tcl
 SCE_FLOORPLAN_INPUTS = flow/scripts/sce_outline.tcl flow/scripts/sce_pins.tcl flow/scripts/sce_macros.tcl \
 	flow/scripts/sce_macro_check.tcl flow/scripts/sce_tie_cells.tcl flow/scripts/sce_pdn.tcl \
-	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl
+	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl flow/scripts/sce_channels.tcl
 SCE_PLACE_INPUTS = flow/scripts/sce_guides.tcl flow/scripts/sce_scan_stitch.tcl flow/scripts/sce_port_buffers.tcl flow/scripts/sce_place_check.tcl \
 	flow/scripts/sce_place_repair.tcl flow/scripts/sce_place_report.tcl
 

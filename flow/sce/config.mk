@@ -48,6 +48,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export SCE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+export POST_TAPCELL_TCL = $(SCE_SCRIPTS)/sce_channels.tcl
 export PDN_TCL = $(SCE_SCRIPTS)/sce_pdn.tcl
 export POST_PDN_TCL = $(SCE_SCRIPTS)/sce_grid_check.tcl
 export MIN_ROUTING_LAYER = M2

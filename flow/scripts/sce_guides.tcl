@@ -7,8 +7,8 @@ set row_height [$site getHeight]
 # Global placement takes every region as a fence, and counts the area of
 # every placement blockage as fixed area inside each region. With soft
 # blockages over the channels the regions read -3.5% utilization and the
-# placer diverged (GPL-0305), so the channels are left open. Only repeaters
-# and port buffers have reason to go there.
+# placer diverged (GPL-0305), so the channels have no rows instead
+# (sce_channels.tcl).
 
 set partitions {}
 foreach inst [$block getInsts] {
