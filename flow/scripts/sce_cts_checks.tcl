@@ -74,3 +74,45 @@ proc sce_cts::census {} {
     }
     return [format "standard cells %d, %.1f um2; hold buffers %d, %.1f um2" $cells $area $hold $hold_area]
 }
+
+# Mean late arrival over clock pins, in ps
+proc sce_cts::mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Each partition, its core_clk pin and the clock pins of the top's core_clk
+# registers that launch into its inputs (its spine group's broadcast
+# registers)
+proc sce_cts::spine_groups {} {
+    set core_pins [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        dict set core_pins [get_full_name $pin] 1
+    }
+    set groups {}
+    foreach part [get_cells -filter "ref_name == sce_part" *] {
+        set senders {}
+        foreach pin [get_fanin -to [get_pins -of_objects $part -filter "direction == input"] -startpoints_only -flat] {
+            if {[string first / [get_full_name $pin]] < 0 || ![dict exists $core_pins [get_full_name $pin]]} continue
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "sce_part"} continue
+            lappend senders $pin
+        }
+        if {![llength $senders]} { utl::error FLW 950 "no core_clk register of the top sends to [get_full_name $part]" }
+        lappend groups [get_full_name $part] [get_pins [get_full_name $part]/core_clk] $senders
+    }
+    return $groups
+}
+
+# One line for each partition: its port registers, which its clock pin and
+# the given latency place, against its broadcast registers
+proc sce_cts::spine_offsets {groups latency} {
+    set lines {}
+    foreach {part clock_pin senders} $groups {
+        set registers [expr {[sce_cts::mean_arrival $clock_pin] + $latency}]
+        set top_registers [sce_cts::mean_arrival $senders]
+        lappend lines [format "%s: port registers %.1f ps, %d broadcast registers at %.1f ps, offset %+.1f ps" \
+            $part $registers [llength $senders] $top_registers [expr {$registers - $top_registers}]]
+    }
+    return $lines
+}

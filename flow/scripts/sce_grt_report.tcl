@@ -12,6 +12,9 @@ foreach corner {slow fast} {
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
+foreach line [sce_cts::spine_offsets [sce_cts::spine_groups] [dict get $::env(SCE_PART_PORT_LATENCY) core_clk]] {
+    lappend lines "$line (global routes)"
+}
 set summary [open $report w]
 puts $summary [join $lines "\n"]
 close $summary

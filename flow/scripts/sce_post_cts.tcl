@@ -122,12 +122,6 @@ estimate_parasitics -placement
 # tree is delayed at its root, one buffer at a time beside the port, until
 # the mean arrival at the spine registers that talk to the partitions meets
 # them. The whole top tree moves together, so no skew is added inside it.
-proc sce_mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / max(1, [llength $pins])}]
-}
-
 proc sce_pins_named {cells name} {
     set pins {}
     foreach pin [get_pins -of_objects $cells] {
@@ -158,8 +152,8 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     set port_y [ord::dbu_to_microns [[[$block findBTerm $clock] getBBox] yCenter]]
     set stages 0
     while {1} {
-        set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
-        set top_registers [sce_mean_arrival $spine_pins]
+        set partition_registers [expr {[sce_cts::mean_arrival $part_pins] + $latency}]
+        set top_registers [sce_cts::mean_arrival $spine_pins]
         if {$top_registers >= $partition_registers + [dict get $balance_offset $clock] - 8.0 || $stages >= 24} break
         set delayed [sce_net ${clock}_top_delay$stages]
         set root [dict get $::sce_trunk_roots $clock]
@@ -174,10 +168,10 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     }
     detailed_placement
     estimate_parasitics -placement
-    set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
-    set top_registers [sce_mean_arrival $spine_pins]
+    set partition_registers [expr {[sce_cts::mean_arrival $part_pins] + $latency}]
+    set top_registers [sce_cts::mean_arrival $spine_pins]
     lappend balance_lines [format "%s: partition pins %.1f ps + %.1f ps = %.1f ps; %d spine registers at %.1f ps after %d delay buffers at the root" \
-        $clock [sce_mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
+        $clock [sce_cts::mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
     utl::info FLW 941 [lindex $balance_lines end]
 }
 
@@ -190,28 +184,14 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
 # return registers and the rest of the top stay on the common tree, so no
 # path between top registers but those into the broadcast registers changes.
 set port_latency [dict get $::env(SCE_PART_PORT_LATENCY) core_clk]
-set core_pins [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    dict set core_pins [get_full_name $pin] 1
-}
-set groups {}
-foreach part [get_cells -filter "ref_name == sce_part" *] {
-    set senders {}
-    foreach pin [get_fanin -to [get_pins -of_objects $part -filter "direction == input"] -startpoints_only -flat] {
-        if {[string first / [get_full_name $pin]] < 0 || ![dict exists $core_pins [get_full_name $pin]]} continue
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sce_part"} continue
-        lappend senders $pin
-    }
-    if {![llength $senders]} { utl::error FLW 950 "no core_clk register of the top sends to [get_full_name $part]" }
-    lappend groups [get_full_name $part] [get_pins [get_full_name $part]/core_clk] $senders
-}
+set groups [sce_cts::spine_groups]
 
 set stages 0
 set delay_buffers 0
 while {1} {
     set early {}
     foreach {part clock_pin senders} $groups {
-        set offset [expr {[sce_mean_arrival $clock_pin] + $port_latency - [sce_mean_arrival $senders]}]
+        set offset [expr {[sce_cts::mean_arrival $clock_pin] + $port_latency - [sce_cts::mean_arrival $senders]}]
         if {$offset > 10.0} { lappend early $senders }
     }
     if {![llength $early] || $stages >= 8} break
@@ -244,12 +224,9 @@ while {1} {
 }
 detailed_placement
 estimate_parasitics -placement
-foreach {part clock_pin senders} $groups {
-    set registers [expr {[sce_mean_arrival $clock_pin] + $port_latency}]
-    set top_registers [sce_mean_arrival $senders]
-    lappend balance_lines [format "%s: port registers %.1f ps, %d broadcast registers at %.1f ps, offset %+.1f ps" \
-        $part $registers [llength $senders] $top_registers [expr {$registers - $top_registers}]]
-    utl::info FLW 951 [lindex $balance_lines end]
+foreach line [sce_cts::spine_offsets $groups $port_latency] {
+    lappend balance_lines $line
+    utl::info FLW 951 $line
 }
 lappend balance_lines "spine groups balanced with $delay_buffers buffers in $stages stages"
 
@@ -268,7 +245,7 @@ if {[llength $read_pins] != 32 || [llength $address_pins] != 16} {
 set read_iterm [sta::sta_to_db_pin $read_clock]
 lassign [$read_iterm getAvgXY] found read_x read_y
 set stages 0
-while {[sce_mean_arrival $read_pins] < [sce_mean_arrival $address_pins] - 10.0 && $stages < 8} {
+while {[sce_cts::mean_arrival $read_pins] < [sce_cts::mean_arrival $address_pins] - 10.0 && $stages < 8} {
     set source [$read_iterm getNet]
     set delayed [sce_net u_regport_read_clock_delay$stages]
     $read_iterm disconnect
@@ -280,7 +257,7 @@ while {[sce_mean_arrival $read_pins] < [sce_mean_arrival $address_pins] - 10.0 &
 detailed_placement
 estimate_parasitics -placement
 lappend balance_lines [format "register port: read data registers at %.1f ps, address registers at %.1f ps after %d buffers at the read gate" \
-    [sce_mean_arrival $read_pins] [sce_mean_arrival $address_pins] $stages]
+    [sce_cts::mean_arrival $read_pins] [sce_cts::mean_arrival $address_pins] $stages]
 utl::info FLW 948 [lindex $balance_lines end]
 
 # PORT BUDGETS FROM THE TREE
