@@ -181,7 +181,33 @@ proc sce_members {units sram_prefixes} {
     return [list $members [dict keys $owner]]
 }
 
-# A cell in the cones of two groups belongs to neither.
+# The groups whose registers a cell's input cone reaches, remembered
+proc sce_sources {cell} {
+    if {[dict exists $::sce_source_memo $cell]} { return [dict get $::sce_source_memo $cell] }
+    dict set ::sce_source_memo $cell {}
+    set units {}
+    foreach iterm [[[ord::get_db_block] findInst $cell] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[sce_is_sequential $inst]} {
+            lappend units [sce_unit [$inst getName]]
+        } else {
+            lappend units {*}[sce_sources [$inst getName]]
+        }
+    }
+    set units [lsort -unique $units]
+    dict set ::sce_source_memo $cell $units
+    return $units
+}
+set ::sce_source_memo [dict create]
+
+# A cell in the cones of two groups belongs to neither, and neither does one
+# whose own cone reaches another group's registers: the pair adds of the
+# returns belong to the spine groups between which they stand, and the
+# register read data is combined in the spine groups too, so both are left
+# to the placer.
 set plans {}
 set counts [dict create]
 foreach {name units prefixes} [list live u_live {} centre {u_correct u_regport} [lindex $srams 2 1]] {
@@ -194,18 +220,24 @@ foreach unit $spine_units {
     dict set plans $unit [list $members $cone]
     foreach cell $cone { dict incr counts $cell }
 }
-proc sce_group {plan counts} {
+proc sce_group {plan counts own} {
     lassign $plan members cone
     foreach name $cone {
-        if {[dict get $counts $name] == 1} { lappend members [[ord::get_db_block] findInst $name] }
+        if {[dict get $counts $name] != 1} continue
+        set foreign 0
+        foreach unit [sce_sources $name] {
+            if {$unit ni $own && $unit in $::sce_group_units} { set foreign 1 }
+        }
+        if {!$foreign} { lappend members [[ord::get_db_block] findInst $name] }
     }
     return $members
 }
+set ::sce_group_units [concat u_live u_correct u_regport $spine_units]
 
 # Spine regions
 foreach unit $spine_units spine $spines {
     lassign $spine west east top
-    sce_region [string map {\\ {} [ _ ] {}} $unit] [list [list $west $strip_bottom $east $top]] [sce_group [dict get $plans $unit] $counts]
+    sce_region [string map {\\ {} [ _ ] {}} $unit] [list [list $west $strip_bottom $east $top]] [sce_group [dict get $plans $unit] $counts [list $unit]]
 }
 
 # LIVE FRONT END
@@ -216,7 +248,7 @@ foreach unit $spine_units spine $spines {
 set box [lindex $srams 0 0]
 lassign [lindex $spines 0] spine_west spine_east spine_top
 sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east $strip_top]] \
-    [sce_group [dict get $plans live] $counts]
+    [sce_group [dict get $plans live] $counts u_live]
 
 # TWO-WAY ADD AND REGISTER PORT
 # Under and beside the SRAM between the second and third spine groups, which
@@ -228,4 +260,4 @@ set box [lindex $srams 2 0]
 set west [lindex $spines 1 1]
 set east [lindex $spines 2 0]
 if {[$box xMin] < $west || [$box xMax] > $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
-sce_region centre [list [list $west $strip_bottom $east [expr {[$box yMin] - $halo}]]] [sce_group [dict get $plans centre] $counts]
+sce_region centre [list [list $west $strip_bottom $east [expr {[$box yMin] - $halo}]]] [sce_group [dict get $plans centre] $counts {u_correct u_regport}]
