@@ -214,7 +214,7 @@ while {1} {
                 $iterm disconnect
                 $iterm connect $delayed
             }
-            sce_buffer spine_clock_delay${delay_buffers}_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+            sce_buffer spine_clock_delay${delay_buffers}_buffer [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] \
                 [$block findNet $leaf] $delayed
             incr delay_buffers
         }
