@@ -192,7 +192,8 @@ proc sce_sources {cell} {
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         if {[sce_is_sequential $inst]} {
-            lappend units [sce_unit [$inst getName]]
+            set prefix [sce_sram_prefix [$inst getName]]
+            lappend units [expr {$prefix ne "" ? $prefix : [sce_unit [$inst getName]]}]
         } else {
             lappend units {*}[sce_sources [$inst getName]]
         }
@@ -204,13 +205,16 @@ proc sce_sources {cell} {
 set ::sce_source_memo [dict create]
 
 # A cell in the cones of two groups belongs to neither, and neither does one
-# whose own cone reaches another group's registers: the pair adds of the
-# returns belong to the spine groups between which they stand, and the
-# register read data is combined in the spine groups too, so both are left
-# to the placer.
+# whose own cone reaches another group's registers or an SRAM's own: the
+# pair adds of the returns and the combining of register read data belong
+# to the spine groups between which they stand, and the elastic buffer's
+# read data is combined at the SRAMs along the chain, so all three are left
+# to the placer. In the live front end's region the chain's OR gates pulled
+# the read data of the two eastern SRAMs west as two more bundles under the
+# second SRAM.
 set plans {}
 set counts [dict create]
-foreach {name units prefixes} [list live u_live {} centre {u_correct u_regport} [lindex $srams 2 1]] {
+foreach {name units prefixes} [list live {u_live u_regfile} {} centre {u_correct u_regport} [lindex $srams 2 1]] {
     lassign [sce_members $units $prefixes] members cone
     dict set plans $name [list $members $cone]
     foreach cell $cone { dict incr counts $cell }
@@ -232,7 +236,7 @@ proc sce_group {plan counts own} {
     }
     return $members
 }
-set ::sce_group_units [concat u_live u_correct u_regport $spine_units]
+set ::sce_group_units [concat u_live u_regfile u_correct u_regport $spine_units [lmap sram $srams { lindex $sram 1 }]]
 
 # Spine regions
 foreach unit $spine_units spine $spines {
@@ -243,12 +247,14 @@ foreach unit $spine_units spine $spines {
 # LIVE FRONT END
 # Beside the west SRAM and above the first spine group, so that the live
 # samples enter the chain at its west end and leave for the spines without
-# crossing an SRAM. Global placement takes a region of several boxes as the
+# crossing an SRAM. The register file joins it: its thresholds and
+# reciprocals go to the live front end and the replay path, and placed
+# between the two, 180 of its nets crossed under the second SRAM. Global placement takes a region of several boxes as the
 # box around them, so every region is one box.
 set box [lindex $srams 0 0]
 lassign [lindex $spines 0] spine_west spine_east spine_top
 sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east $strip_top]] \
-    [sce_group [dict get $plans live] $counts u_live]
+    [sce_group [dict get $plans live] $counts {u_live u_regfile}]
 
 # TWO-WAY ADD AND REGISTER PORT
 # Under and beside the SRAM between the second and third spine groups, which

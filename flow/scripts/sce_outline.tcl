@@ -22,8 +22,13 @@ if {abs($partition_width - 94.0) > 0.001} {
 
 # STRIP AREA
 # The strip holds the scan netlist of the top, the hold buffers of the SRAM
-# inputs and an allowance for the tree and repair, at 54% with the macros.
-set target_utilization 0.54
+# inputs and an allowance for the tree and repair. The target is 54% within
+# 2 points with the macros, and the strip is sized at the band's lower edge,
+# because under and over the turned SRAMs only M2, M4 and M6 run east-west
+# and global routing ran out of horizontal tracks there first. On the chained
+# elastic buffer's netlist the estimate came 3.5% under the area after the
+# tree, so the routed strip lands near 54%.
+set target_utilization 0.52
 set growth 0.15
 set hold_buffers_per_input 5
 set hold_buffer_area [expr {[[$db findMaster HB1xp67_ASAP7_75t_R] getArea] / $area_unit}]
