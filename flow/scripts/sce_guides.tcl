@@ -256,6 +256,24 @@ lassign [lindex $spines 0] spine_west spine_east spine_top
 sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east $strip_top]] \
     [sce_group [dict get $plans live] $counts {u_live u_regfile}]
 
+# SRAM REGISTERS
+# Each SRAM's write and read data registers stand under it. Left free, the
+# write bus that runs past all four SRAMs pulled them together: the middle
+# half of the first SRAM's cells lay between x 11 and 157 um, and 46 of its
+# nets crossed under the second SRAM. The SRAM under the two-way add shares
+# that region instead.
+foreach sram $srams index {0 1 2 3} {
+    lassign $sram box prefix
+    if {$index == 2 || $prefix eq ""} continue
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} { lappend members $inst }
+    }
+    if {![llength $members]} continue
+    sce_region sram$index [list [list [expr {[$box xMin] - $halo}] $strip_bottom [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMin] - $halo}]]] $members
+}
+
 # TWO-WAY ADD AND REGISTER PORT
 # Under and beside the SRAM between the second and third spine groups, which
 # combine the returns of the two western and the two eastern partitions, so
