@@ -28,7 +28,9 @@ proc sce_is_sequential {inst} {
 }
 
 # x on whole sites, inward, or the legaliser finds cells at a region's edge
-# outside it
+# outside it. A box is also kept inside the core: the region under the west
+# SRAM reached 1 um past the die's edge with the SRAM's halo, and the
+# legaliser then ran for over ten minutes without finishing.
 proc sce_site_x {x direction} {
     set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set origin [[[ord::get_db_block] getCoreArea] xMin]
@@ -42,10 +44,11 @@ proc sce_region {name boxes members} {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     set room 0.0
+    set core [$block getCoreArea]
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        set x0 [sce_site_x $x0 east]
-        set x1 [sce_site_x $x1 west]
+        set x0 [sce_site_x [expr {max($x0, [$core xMin])}] east]
+        set x1 [sce_site_x [expr {min($x1, [$core xMax])}] west]
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         set room [expr {$room + double($x1 - $x0) * ($y1 - $y0)}]
     }
