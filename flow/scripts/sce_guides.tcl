@@ -217,7 +217,7 @@ set ::sce_source_memo [dict create]
 # second SRAM.
 set plans {}
 set counts [dict create]
-foreach {name units prefixes} [list live {u_live u_regfile} {} centre {u_correct u_regport} [lindex $srams 2 1]] {
+foreach {name units prefixes} [list live {u_live u_regfile} {} centre {u_correct u_regport} {}] {
     lassign [sce_members $units $prefixes] members cone
     dict set plans $name [list $members $cone]
     foreach cell $cone { dict incr counts $cell }
@@ -263,11 +263,10 @@ sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east 
 # Each SRAM's write and read data registers stand under it. Left free, the
 # write bus that runs past all four SRAMs pulled them together: the middle
 # half of the first SRAM's cells lay between x 11 and 157 um, and 46 of its
-# nets crossed under the second SRAM. The SRAM under the two-way add shares
-# that region instead.
+# nets crossed under the second SRAM.
 foreach sram $srams index {0 1 2 3} {
     lassign $sram box prefix
-    if {$index == 2 || $prefix eq ""} continue
+    if {$prefix eq ""} continue
     set members {}
     foreach inst [$block getInsts] {
         if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} { lappend members $inst }
@@ -278,13 +277,13 @@ foreach sram $srams index {0 1 2 3} {
 }
 
 # TWO-WAY ADD AND REGISTER PORT
-# Under and beside the SRAM between the second and third spine groups, which
-# combine the returns of the two western and the two eastern partitions, so
-# that each pair travels about half the distance between them. A region
-# around the SRAM kept global placement from converging (overflow 0.63 after
-# 870 iterations), so it ends under the SRAM's halo.
+# In the full-height rows between the third SRAM and the third spine group,
+# between the spine groups that combine the returns of the two western and
+# the two eastern partitions. Under the SRAM, at 48% of its rows, the region
+# was where global routing overflowed most (16,791 of 29,718 after 10
+# iterations).
 set box [lindex $srams 2 0]
-set west [lindex $spines 1 1]
+set west [expr {[$box xMax] + $halo}]
 set east [lindex $spines 2 0]
-if {[$box xMin] < $west || [$box xMax] > $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
-sce_region centre [list [list $west $strip_bottom $east [expr {[$box yMin] - $halo}]]] [sce_group [dict get $plans centre] $counts {u_correct u_regport}]
+if {[$box xMin] < [lindex $spines 1 1] || $west >= $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
+sce_region centre [list [list $west $strip_bottom $east $strip_top]] [sce_group [dict get $plans centre] $counts {u_correct u_regport}]
