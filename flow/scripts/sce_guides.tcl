@@ -260,20 +260,28 @@ sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east 
     [sce_group [dict get $plans live] $counts {u_live u_regfile}]
 
 # SRAM REGISTERS
-# Each SRAM's write and read data registers stand under it. Left free, the
-# write bus that runs past all four SRAMs pulled them together: the middle
-# half of the first SRAM's cells lay between x 11 and 157 um, and 46 of its
-# nets crossed under the second SRAM.
+# Each SRAM's write and read data registers stand under its pins, in rows
+# enough for them at half density. Left free, the write bus that runs past
+# all four SRAMs pulled them together: the middle half of the first SRAM's
+# cells lay between x 11 and 157 um, and 46 of its nets crossed under the
+# second SRAM. Regions over all the rows under the SRAMs left the rest of the
+# strip too little room, and global placement diverged (GPL-0305).
 foreach sram $srams index {0 1 2 3} {
     lassign $sram box prefix
     if {$prefix eq ""} continue
     set members {}
+    set area 0.0
     foreach inst [$block getInsts] {
-        if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} { lappend members $inst }
+        if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} continue
+        lappend members $inst
+        set area [expr {$area + [[$inst getMaster] getArea]}]
     }
     if {![llength $members]} continue
-    sce_region sram$index [list [list [expr {[$box xMin] - $halo}] $strip_bottom [expr {[$box xMax] + $halo}] \
-        [expr {[$box yMin] - $halo}]]] $members
+    set west [expr {[$box xMin] - $halo}]
+    set east [expr {[$box xMax] + $halo}]
+    set top [expr {$strip_bottom + ([$box yMin] - $halo - $strip_bottom) / $row_height * $row_height}]
+    set rows [expr {int(ceil($area / 0.5 / ($east - $west) / $row_height))}]
+    sce_region sram$index [list [list $west [expr {$top - $rows * $row_height}] $east $top]] $members
 }
 
 # TWO-WAY ADD AND REGISTER PORT
