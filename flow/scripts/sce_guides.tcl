@@ -217,7 +217,7 @@ set ::sce_source_memo [dict create]
 # second SRAM.
 set plans {}
 set counts [dict create]
-foreach {name units prefixes} [list live {u_live u_regfile} {} centre {u_correct u_regport} {}] {
+foreach {name units prefixes} [list live {u_live u_regfile} {} centre {u_correct u_regport} [lindex $srams 2 1]] {
     lassign [sce_members $units $prefixes] members cone
     dict set plans $name [list $members $cone]
     foreach cell $cone { dict incr counts $cell }
@@ -265,10 +265,11 @@ sce_region live [list [list [expr {[$box xMax] + $halo}] $spine_top $spine_east 
 # all four SRAMs pulled them together: the middle half of the first SRAM's
 # cells lay between x 11 and 157 um, and 46 of its nets crossed under the
 # second SRAM. Regions over all the rows under the SRAMs left the rest of the
-# strip too little room, and global placement diverged (GPL-0305).
+# strip too little room, and global placement diverged (GPL-0305). The SRAM
+# over the two-way add shares that group's region instead.
 foreach sram $srams index {0 1 2 3} {
     lassign $sram box prefix
-    if {$prefix eq ""} continue
+    if {$index == 2 || $prefix eq ""} continue
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
@@ -285,13 +286,13 @@ foreach sram $srams index {0 1 2 3} {
 }
 
 # TWO-WAY ADD AND REGISTER PORT
-# In the full-height rows between the third SRAM and the third spine group,
-# between the spine groups that combine the returns of the two western and
-# the two eastern partitions. Under the SRAM, at 48% of its rows, the region
-# was where global routing overflowed most (16,791 of 29,718 after 10
-# iterations).
+# Under and beside the SRAM between the second and third spine groups, which
+# combine the returns of the two western and the two eastern partitions, so
+# that each pair travels about half the distance between them. A region
+# around the SRAM kept global placement from converging (overflow 0.63 after
+# 870 iterations), so it ends under the SRAM's halo.
 set box [lindex $srams 2 0]
-set west [expr {[$box xMax] + $halo}]
+set west [lindex $spines 1 1]
 set east [lindex $spines 2 0]
-if {[$box xMin] < [lindex $spines 1 1] || $west >= $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
-sce_region centre [list [list $west $strip_bottom $east $strip_top]] [sce_group [dict get $plans centre] $counts {u_correct u_regport}]
+if {[$box xMin] < $west || [$box xMax] > $east} { utl::error FLW 877 "the third SRAM is not between the second and third spines" }
+sce_region centre [list [list $west $strip_bottom $east [expr {[$box yMin] - $halo}]]] [sce_group [dict get $plans centre] $counts {u_correct u_regport}]

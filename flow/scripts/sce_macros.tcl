@@ -59,11 +59,9 @@ lappend stretches [list $west [$core xMax]]
 # Turned R90, so that they fit a low strip with their pins facing south,
 # and flush with the top row. Each stands alone in a stretch clear of the
 # spines, macro 0 at the die's west end beside the live port and the others
-# in the next stretches east, at the west end of their stretch over the
-# channel. That leaves a column of full-height rows about 20 um wide east of
-# each, for the logic that would otherwise stand under an SRAM, where only
-# M2, M4 and M6 run east-west. Each is snapped east until its pin centres sit
-# on M5 tracks, where the access hook lands them.
+# in the next stretches east, above the channels, in the middle of their
+# stretch. Each is snapped east until its pin centres sit on M5 tracks, where
+# the access hook lands them.
 set ebufs [instances_of fakeram_256x64]
 if {[llength $ebufs] != 4} { utl::error FLW 833 "expected 4 fakeram_256x64 instances, found [llength $ebufs]" }
 set halo [micron [lindex $::env(SCE_MACRO_HALO) 0]]
@@ -77,7 +75,11 @@ set m5_offset [micron 0.012]
 foreach inst $ebufs stretch [lrange $room 0 [llength $ebufs]-1] {
     lassign $stretch west east
     set master [$inst getMaster]
-    set x [expr {$west == [$core xMin] ? $west : $west + $halo}]
+    if {$west == [$core xMin]} {
+        set x $west
+    } else {
+        set x [expr {($west + $east - [$master getHeight]) / 2}]
+    }
     $inst setOrient R90
     $inst setLocation $x 0
     set pin [[$inst findITerm {rd_out[0]}] getBBox]

@@ -35,11 +35,13 @@ proc chain_ports {chains} {
 # Ports are placed by the data flow and never over an SRAM, since port nets
 # that cross one crowd its M5 and M6. The live stream enters beside the west
 # SRAM, where the chain of the elastic buffer starts. The replay stream
-# enters above the second spine group, by the replay path, and the corrected
-# stream and both clocks leave east of the third SRAM, by the two-way add
-# and the output queue, with the register port after them. Each partition's
-# chains come out above its own spine group, after the resets and test
-# controls above the second.
+# enters west of the third SRAM, by the replay path above the second spine
+# group. The corrected stream, both clocks and the register port are east of
+# that SRAM, by the output queue and the register port, which stand between
+# the two-way add and the third spine group. Each partition's chains come
+# out above its own spine group, after the resets and test controls above
+# the second. With the corrected stream west of that SRAM, 34 of its nets
+# crossed under it from the output queue.
 set srams {}
 set spines {}
 foreach inst [$block getInsts] {
@@ -57,6 +59,7 @@ foreach inst [$block getInsts] {
 set srams [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
 set spines [lsort -real -index 0 $spines]
 set halo [lindex $::env(SCE_MACRO_HALO) 0]
+set sram_west [lmap box $srams { expr {double([$box xMin]) / $dbu - $halo} }]
 set sram_east [lmap box $srams { expr {double([$box xMax]) / $dbu + $halo} }]
 
 set live [concat live_tvalid live_tready live_tuser live_tlast [bus live_tdata 48]]
@@ -67,7 +70,8 @@ set test [concat core_rst_n fab_rst_n test_mode scan_en [chain_ports {20 21 22 2
 
 place_north $live [lindex $sram_east 0] [lindex $spines 0 0]
 place_north [chain_ports {0 1 2 3 16}] [lindex $spines 0 0] [lindex $spines 0 1]
-place_north [concat $test [chain_ports {4 5 6 7 17}] $replay] [lindex $spines 1 0] [lindex $spines 1 1]
+place_north [concat $test [chain_ports {4 5 6 7 17}]] [lindex $spines 1 0] [lindex $spines 1 1]
+place_north $replay [lindex $spines 1 1] [lindex $sram_west 2]
 place_north [concat $out core_clk fab_clk [chain_ports {8 9 10 11 18}] $register] [lindex $sram_east 2] [lindex $spines 2 1]
 place_north [chain_ports {12 13 14 15 19}] [lindex $spines 3 0] [lindex $spines 3 1]
 
