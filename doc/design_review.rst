@@ -100,7 +100,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P3
      - The partition's registers are clocked 298 to 434 ps after its pin at SS (136 ps across all flip-flops), and the top's registers sit behind many delay stages to match, so long non-common clock paths under 5% OCV cost margin at every boundary.
      - medium
-     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps). The top rebuilt on the new partition misses it (+72.5 ps at ``u_part0`` on its first build, +48.0 to +66.3 ps on all four after its rebuild on the derated views), since the delay at its root balances the mean of all spine groups and the groups spread over 35 ps; each group is still to be balanced against its own partition (runs/top_frozen_outline.rst, runs/top_views_derated.rst). The hold that these offsets cost at the boundaries is now repaired by the top itself, since its views carry the partition's derated clock paths (P2).
+     - Targets at SS on the routed databases: partition flip-flops within 100 ps of each other with a mean of at most 350 ps, port-path flip-flops within 50 ps; the top's spine registers within 40 ps of the partitions' port registers. The partition at the frozen outline meets its targets (92.2 ps, 328.5 ps and 44.1 ps on its final database, against 136.3, 338.9 and 49.5 on the first pass; runs/partition_frozen_outline.rst). The first pass's top met its own (+15 to +39 ps). The top rebuilt on the new partition misses it (+72.5 ps at ``u_part0`` on its first build, +48.0 to +66.3 ps on all four after its rebuild on the derated views), since the delay at its root balances the mean of all spine groups and the groups spread over 35 ps (runs/top_frozen_outline.rst, runs/top_views_derated.rst). The tree stage now gives each spine group's broadcast registers buffers of their own until they lie within 10 ps of their own partition's port registers. On placement estimates the groups of the turned-SRAM floorplan read 21 ps late to 26 ps early before it and 21 ps late to 1 ps early after it. It added 18 and 55 clock buffers on two floorplans, and the hold buffers changed by +89 and -6 (runs/top_strip_floorplan.rst). The offsets on a routed top are still to be measured. The hold that these offsets cost at the boundaries is now repaired by the top itself, since its views carry the partition's derated clock paths (P2).
      - ``make layout-checks`` (clock tree figures)
    * - P4
      - Top hold -2.6 ps at FF on ``live_tvalid`` to ``u_live.input_valid``, left by the ECO's clock-pin buffer.

@@ -398,8 +398,8 @@ Floorplan
 
 The die is 400 um wide. The four partitions sit on a 100 um pitch (94 um wide with a 6 um channel), 3 um from each side edge, in one row along the south edge, so every partition sees the same phase of the 50 um bump grid. The top's strip runs along the north edge.
 
-- Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are packed into the east part of the north edge, against x = 90 um of the partition, on every second free M5 track. The stretches of the strip clear of every spine are then about 53 um at the die's west end and 60 um above each channel, enough for one turned elastic-buffer macro (44.2 um with its halos) in each. Signals route on M2 to M6.
-- Top: the strip holds the four elastic-buffer macros, turned (42.0 um along the strip and 16.72 um across it), one in each stretch clear of the spines: the first at the die's west end beside the live port and one above each of the three channels. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, so they are reached through access designed in a hook: standard-cell pin access runs with the macro pins set aside, each macro pin then gets one access point with an edge via whose M4 pad runs across the pin, every pin centre lies on an M5 track, and detailed routing runs with ``-no_pin_access``. Each spine group stands in full-height rows directly above its partition's spine pins. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7. Release 1.0 stood the macros upright with a 16 um routing band below them, because neither four turned macros together nor upright macros without the band cleared global routing (runs/top_floorplan_attempts.rst). The demand table of the strip (runs/top_strip_demand.rst) shows why, and the chained elastic buffer, the returns combined on the way and the packed spine pins are the changes that it asks for.
+- Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are packed into the east part of the north edge, against x = 90 um of the partition, on every second free M5 track. The stretches of the strip clear of every spine are then 57.4 um at the die's west end and 64.4 um above each channel, enough for one turned elastic-buffer macro (44.2 um with its halos) in each. Signals route on M2 to M6.
+- Top: the strip holds the four elastic-buffer macros, turned (42.0 um along the strip and 16.72 um across it), one in each stretch clear of the spines: the first at the die's west end beside the live port and one above each of the three channels. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, so they are reached through access designed in a hook: standard-cell pin access runs with the macro pins set aside, each macro pin then gets one access point with an edge via whose M4 pad runs across the pin, every pin centre lies on an M5 track, and detailed routing runs with ``-no_pin_access``. Each spine group stands in the rows directly above its partition's spine pins, across their span. The live front end and the register file stand beside the west macro, above the first spine group, the two-way add and the register port under the macro between the second and third spine groups, and each macro's own write and read data registers under that macro. Each group is a placement region that holds its registers and the logic of their input cones that reaches no other group's registers. The regions guide global placement only and are taken off before the clock tree. Stream and register ports are on the north edge, placed by the data flow and never over a macro, and the frame-store bus is on the west and east edges. The channels between the partitions have no rows. Signals route on M2 to M7. Release 1.0 stood the macros upright with a 16 um routing band below them, because neither four turned macros together nor upright macros without the band cleared global routing (runs/top_floorplan_attempts.rst). The demand table of the strip (runs/top_strip_demand.rst) shows why, and the chained elastic buffer, the returns combined on the way and the packed spine pins are the changes that it asks for.
 - M8 and M9 carry only power.
 
 Sizes
@@ -410,7 +410,7 @@ Each level is sized from its scan netlist, with the SRAM hold buffers and an all
 The plan's first cell estimates (partition about 24,000, top about 12,000, 108,000 in all) are corrected to the sizes measured with ``MAC_LANES`` at 4, which the 550 Msample/s replay rate needs: the partition has about 38,000 cells synthesized and 44,000 routed, the top about 17,000 and 23,000, so the engine has about 200,000 routed cells. The sign-off cell ceilings of 48,000 and 24,000, which its size check multiplies by 1.5, cover both levels.
 
 - Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it), so the first full pass was sized at 94 x 203.04 um with about 2,900 hold buffers and 15% growth. Its routed ECO database held 43,871 cells, and cells, taps and banks of 9,046 um2. The outline was then frozen at 94 x 194.4 um, whose 91.84 x 190.08 um core holds that area at 51.8%. The pass-through gap between the second and third banks is 34.56 um at that height.
-- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall. Release 1.0's strip held 3,034 um2 of cells, 80 um2 of taps and the macros, 5,923 um2 in all, in 216 rows (58.32 um, 25.4%). The strip is now sized from the demand table and the top's own area, to 54% within 2 points and a die of at most 89,400 um2. The die is the 194.4 um partitions, the strip's rows and one empty row under the north edge, so the goal allows at most 106 rows (28.62 um, a die 400 x 223.29 um, 89,316 um2). Release 1.0's area of 5,923 um2 is 54% within 2 points at 98 to 105 rows, and 106 rows would read 51.7%, so the count is taken from the area of the changed top within that ceiling. Below a die height of 233 um the bump row at y = 225 um falls off the die and each rail keeps 16 of its 20 bumps, so sign-off's sources follow the die. The channels and side margins hold only port buffers and repeaters and are not counted.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall. Release 1.0's strip held 3,034 um2 of cells, 80 um2 of taps and the macros, 5,923 um2 in all, in 216 rows (58.32 um, 25.4%). The strip is now sized from the demand table and the top's own area, to 54% within 2 points and a die of at most 89,400 um2. The die is the 194.4 um partitions, the strip's rows and one empty row under the north edge, so the goal allows at most 106 rows (28.62 um, a die 400 x 223.29 um, 89,316 um2). Release 1.0's area of 5,923 um2 is 54% within 2 points at 98 to 105 rows, and 106 rows would read 51.7%, so the count is taken from the area of the changed top within that ceiling. The strip is sized at the band's lower edge, 52% of the estimated area, since under and over the turned macros only M2, M4 and M6 run east and west, which gives 103 rows (27.81 um) and a die of 400 x 222.48 um (88,992 um2) on the chained buffer's netlist. Below a die height of 233 um the bump row at y = 225 um falls off the die and each rail keeps 16 of its 20 bumps, so sign-off's sources follow the die. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~

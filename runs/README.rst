@@ -316,3 +316,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      -
      - strips of 112 and 216 rows
      - top_strip_demand.rst
+   * - top with turned SRAMs in the stretches clear of the spines, candidates at 99 to 106 strip rows on the placed partition's pins, to global routing
+     - 4dd03eb to 056f4ba
+     - global route, stopped on overflow
+     - -11.2 to -30.5 after the tree (runs 5 to 8)
+     - -86 to -776
+     - +7.1 to +9.7 (FF, after the tree)
+     - 14,657 horizontal and 3,527 vertical after 15 iterations at best, never converged
+     - not routed
+     - 400 x 222.48 um (88,992 um2) at 103 rows, strip 49.3% placed
+     - top_strip_floorplan.rst

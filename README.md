@@ -40,8 +40,8 @@ Every figure is from `make signoff` on a clean checkout of commit d23f64c, which
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing.
-- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top now repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
+- The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing. The flow now builds the floorplan with the SRAMs turned, one in each stretch clear of the packed spines (103 rows, die 400 x 222.48 um), but no candidate on the placed partition's pins has cleared global routing yet: the strip runs out of east-west tracks under the SRAMs (runs/top_strip_floorplan.rst).
+- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS on the routed top of release 1.0, against the review's target of 40 ps. The tree stage now balances each spine group against its own partition, within 21 ps on placement estimates, and the routed offsets are still to be measured.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
