@@ -317,7 +317,7 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - strips of 112 and 216 rows
      - top_strip_demand.rst
    * - top with turned SRAMs in the stretches clear of the spines, candidates at 99 to 106 strip rows on the placed partition's pins, to global routing
-     - 4dd03eb to 056f4ba
+     - 9bf74c7 to 48c8a96
      - global route, stopped on overflow
      - -11.2 to -30.5 after the tree (runs 5 to 8)
      - -86 to -776
@@ -326,3 +326,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - not routed
      - 400 x 222.48 um (88,992 um2) at 103 rows, strip 49.3% placed
      - top_strip_floorplan.rst
+   * - partition with packed spine pins, to the ECO's reroute
+     - c4d9ffd
+     - ECO stopped on DRT-1231, full reroute not finished
+     - -101.4 routed, -4.8 estimated after repair
+     - -3,304.5 routed
+     - +10.7 at SS, -12.2 at FF (routed)
+     - 0 at global routing
+     - 0 after detailed routing
+     - core 49.2% placed
+     - partition_packed_pins.rst

@@ -195,7 +195,22 @@ utl::info FLW 983 [lindex $lines end]
 # them. Every guide is kept: with the untouched nets' guides cleared it
 # stalled at 349 markers.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin of a cell that the ECO did not touch can lose its access point in
+# the reroute (DRT-1231). Every signal wire is then taken off and the whole
+# block routed again from the kept guides.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    utl::warn FLW 988 "detailed routing stopped on a pin without access; $cleared nets are routed again from their guides"
+    lappend lines "all $cleared signal nets rerouted after DRT-1231"
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+}
 if {[drt::detailed_route_num_drvs] > 0} {
     utl::error FLW 984 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
 }
