@@ -63,3 +63,8 @@ Open items of release 1.0:
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the 40 ps of the design review's P3. The top repairs the hold that this costs, but each spine group is not yet balanced against its own partition.
 - The partition's mutant draws pass at 28 of 30 and 19 of 20. The partition's own bench kills one survivor (the inverted reset value of ``ctl_blur_done``), and the other three change no partition output that the specification defines. Sign-off counts that bench for mutants and coverage, but not at a release.
 - SRAM timing rests on typical-only views with a 10% derate and SRAM power on the specification's estimates, so every power and IR figure is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is to bring the top's strip to 54% and its die within the 89,400 um2 goal, with both levels signed off. It has not been made. Main holds its first part: the demand table of the strip (runs/top_strip_demand.rst), the top's chained elastic buffer and combined returns, the partition's packed spine pins and the top's floorplan with turned SRAMs. Neither level has yet been routed and signed off at the new pins and outline, and no clean ``make signoff`` has run on them, so release 1.0 stays the current release.
