@@ -70,7 +70,13 @@ Candidates
      - 103
      - 49.1%
      - -29.3 / +7.8, 2,547 (185.7 um2)
-     - H 32,457, 35,080 and V 11,657, 5,525 (5, 10)
+     - H 32,457, 35,080 and V 11,657, 5,525 (5, 10), stopped
+   * - 9
+     - as 5, with each SRAM's registers under its pins and the corrected stream east of the middle SRAM
+     - 103
+     - 49.0%
+     - -24.0 / +10.0, 2,958 (215.6 um2)
+     - H 23,674, 23,129, 20,650 and V 2,445, 1,409, 13,295 (5, 10, 15)
 
 Three more builds stopped before the tree: one in the tree stage on a script fault, one in detailed placement, whose region under the west SRAM reached past the die's edge, and one in global placement (GPL-0305) with regions over all the rows under the SRAMs. Each fault is fixed in the scripts.
 
@@ -105,7 +111,7 @@ Global routing overflowed in every run, horizontally, under the SRAMs above the 
      - 681
      - live broadcast 82, register file 114, returns of ``u_part0`` 50, write bus 42, ORed read data 39
 
-Each run took out the largest avoidable group of the one before: the register file joined the live front end, the read-data OR gates of the chain left its region (in run 4 they had pulled the read data of SRAMs 2 and 3 west as two bundles), each SRAM's registers went under its pins, and the corrected stream left the middle SRAM's west side. In run 8 the chain carries one ORed read bundle (39 nets at x = 125 um) and one write bus (42), as planned. The total still stayed near 700 nets, made of the live broadcast (82), the register file's outputs and writes (114), the returns of ``u_part0`` (50), the slice broadcast (36) and many smaller groups, which is more than the rows under an SRAM and M6 over it carry. Three more rows (run 7, 106 rows, the most that the die-area goal allows) did not change the overflow's course. Moving the SRAMs to the west ends of their stretches (run 8) made it worse, so the repository keeps them in the middle.
+Each run took out the largest avoidable group of the one before: the register file joined the live front end, the read-data OR gates of the chain left its region (in run 4 they had pulled the read data of SRAMs 2 and 3 west as two bundles), each SRAM's registers went under its pins, and the corrected stream left the middle SRAM's west side. In run 8 the chain carries one ORed read bundle (39 nets at x = 125 um) and one write bus (42), as planned. The total still stayed near 700 nets, made of the live broadcast (82), the register file's outputs and writes (114), the returns of ``u_part0`` (50), the slice broadcast (36) and many smaller groups, which is more than the rows under an SRAM and M6 over it carry. Three more rows (run 7, 106 rows, the most that the die-area goal allows) did not change the overflow's course. Moving the SRAMs to the west ends of their stretches (run 8) made it worse, so the repository keeps them in the middle (run 9). Run 9 halved the overflow of run 5 after 5 iterations, but did not converge either.
 
 Clocks per spine group
 ----------------------
@@ -134,7 +140,7 @@ At the tree, on placement estimates, every spine group's broadcast registers rea
      - 2,553 (186.1 um2) / 2,547 (185.7 um2)
      - 3,008.9 / 3,021.3
 
-Setup after the tree read -23.0 ps before and -29.3 ps after on run 8's floorplan, and -30.5 ps both times on run 5's. No run reached the end of global routing, so the counts after global routing and the offsets on global routes were not measured.
+Setup after the tree read -23.0 ps before and -29.3 ps after on run 8's floorplan, and -30.5 ps both times on run 5's. On run 9's floorplan every group already lay between 9.9 ps late and 0.6 ps early, and the balancing added nothing. No run reached the end of global routing, so the counts after global routing and the offsets on global routes were not measured.
 
 Unchecked
 ---------
