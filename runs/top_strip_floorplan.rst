@@ -76,7 +76,7 @@ Candidates
      - 103
      - 49.0%
      - -24.0 / +10.0, 2,958 (215.6 um2)
-     - H 23,674, 23,129, 20,650 and V 2,445, 1,409, 13,295 (5, 10, 15)
+     - H 23,674, 23,129, 20,650, 14,435, 15,443 and V 2,445, 1,409, 13,295, 4,090, 8,648 (5 to 25), stopped
 
 Three more builds stopped before the tree: one in the tree stage on a script fault, one in detailed placement, whose region under the west SRAM reached past the die's edge, and one in global placement (GPL-0305) with regions over all the rows under the SRAMs. Each fault is fixed in the scripts.
 
@@ -111,7 +111,7 @@ Global routing overflowed in every run, horizontally, under the SRAMs above the 
      - 681
      - live broadcast 82, register file 114, returns of ``u_part0`` 50, write bus 42, ORed read data 39
 
-Each run took out the largest avoidable group of the one before: the register file joined the live front end, the read-data OR gates of the chain left its region (in run 4 they had pulled the read data of SRAMs 2 and 3 west as two bundles), each SRAM's registers went under its pins, and the corrected stream left the middle SRAM's west side. In run 8 the chain carries one ORed read bundle (39 nets at x = 125 um) and one write bus (42), as planned. The total still stayed near 700 nets, made of the live broadcast (82), the register file's outputs and writes (114), the returns of ``u_part0`` (50), the slice broadcast (36) and many smaller groups, which is more than the rows under an SRAM and M6 over it carry. Three more rows (run 7, 106 rows, the most that the die-area goal allows) did not change the overflow's course. Moving the SRAMs to the west ends of their stretches (run 8) made it worse, so the repository keeps them in the middle (run 9). Run 9 halved the overflow of run 5 after 5 iterations, but did not converge either.
+Each run took out the largest avoidable group of the one before: the register file joined the live front end, the read-data OR gates of the chain left its region (in run 4 they had pulled the read data of SRAMs 2 and 3 west as two bundles), each SRAM's registers went under its pins, and the corrected stream left the middle SRAM's west side. In run 8 the chain carries one ORed read bundle (39 nets at x = 125 um) and one write bus (42), as planned. The total still stayed near 700 nets, made of the live broadcast (82), the register file's outputs and writes (114), the returns of ``u_part0`` (50), the slice broadcast (36) and many smaller groups, which is more than the rows under an SRAM and M6 over it carry. Three more rows (run 7, 106 rows, the most that the die-area goal allows) did not change the overflow's course. Moving the SRAMs to the west ends of their stretches (run 8) made it worse, so the repository keeps them in the middle (run 9). Run 9 halved the overflow of run 5 after 5 iterations, but after 25 it still held about 24,000, moving between horizontal and vertical, so it was stopped too.
 
 Clocks per spine group
 ----------------------
