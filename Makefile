@@ -12,6 +12,7 @@ include flow/sce.mk
 include flow/scan_shift.mk
 include flow/layout_checks.mk
 include flow/handoff.mk
+include flow/strip_demand.mk
 
 .PHONY: lanes3-synth help ci lint bench bench-sce bench-sce_part model-test lanes3 early early-sce early-sce_part
 

@@ -55,7 +55,6 @@
       "rtl/sce_reciprocal.sv",
       "rtl/sce_live.sv",
       "rtl/sce_ebuf.sv",
-      "rtl/sce_ebuf_macro.sv",
       "rtl/sce_ebuf_ram.sv",
       "rtl/sce_coord.sv",
       "rtl/sce_weights.sv",

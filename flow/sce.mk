@@ -1,5 +1,4 @@
-# A candidate floorplan may be built beside the main one with SCE_BUILD.
-SCE_BUILD ?= build/sce
+SCE_BUILD := build/sce
 SCE_RTL ?= $(shell python3 flow/scripts/sce_rtl_files.py sce sce_part)
 SCE_SYNTH := $(SCE_BUILD)/results/1_2_yosys.v
 SCE_PLACED := $(SCE_BUILD)/results/3_place.odb
@@ -37,7 +36,7 @@ SCE_SYNTH_INPUTS = $(SCE_RTL) $(SCE_VIEW_FILES) $(SCE_EBUF_KIT_LIB) \
 	flow/scripts/sce_check_sdc.tcl
 SCE_FLOORPLAN_INPUTS = flow/scripts/sce_outline.tcl flow/scripts/sce_pins.tcl flow/scripts/sce_macros.tcl \
 	flow/scripts/sce_macro_check.tcl flow/scripts/sce_tie_cells.tcl flow/scripts/sce_pdn.tcl \
-	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl flow/scripts/sce_channels.tcl
+	flow/scripts/sce_grid_check.tcl flow/scripts/sce_supply_check.tcl
 SCE_PLACE_INPUTS = flow/scripts/sce_guides.tcl flow/scripts/sce_scan_stitch.tcl flow/scripts/sce_port_buffers.tcl flow/scripts/sce_place_check.tcl \
 	flow/scripts/sce_place_repair.tcl flow/scripts/sce_place_report.tcl
 
@@ -149,23 +148,6 @@ sce-ebuf-access-cases:
 		echo "$$file: $$(grep -m1 "^\[ERROR $$expected\]" $$log)"; \
 	done
 
-# MACRO CHECK CASES
-# Each case plants a fault in the floorplan, and the macro check has to stop
-# on it with the error named in the case.
-.PHONY: sce-macro-check-cases
-sce-macro-check-cases: sce-floorplan
-	@set -e; mkdir -p $(SCE_BUILD)/cases; \
-	for file in tests/cases/sce_macro_*.tcl; do \
-		expected=$$(sed -n 's/^# fails: //p' $$file); \
-		log=$(SCE_BUILD)/cases/$$(basename $$file .tcl); \
-		if [ -z "$$expected" ]; then echo "$$file: no '# fails:' line"; exit 1; fi; \
-		if $(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_macro_case.tcl LOG_DIR=$(CURDIR)/$(SCE_BUILD)/cases \
-			RUN_LOG_NAME_STEM=$$(basename $$file .tcl) SCE_CASE=$(CURDIR)/$$file > /dev/null 2>&1; then \
-			echo "$$file: the check passed it"; exit 1; fi; \
-		if ! grep -q "ERROR $$expected" $$log.log; then echo "$$file: failed without $$expected, see $$log.log"; exit 1; fi; \
-		echo "$$file: $$(grep -m1 "ERROR $$expected" $$log.log)"; \
-	done
-
 # EARLY DROP
 # Static IR of the placed top from its bumps, with the SRAMs and partitions
 # at estimated power.
@@ -180,33 +162,16 @@ sce-place-image: sce-place
 		SCE_IMAGE_SVG=$(CURDIR)/$(SCE_BUILD)/reports/3_place.svg
 	convert $(SCE_BUILD)/reports/3_place.svg $(SCE_BUILD)/reports/3_place.png
 
-# STRIP DEMAND
-# Nets across each 10 um of the strip by bundle, against the free east-west
-# tracks, on any placed or routed database of the top.
-SCE_DEMAND_DB ?= $(SCE_BUILD)/results/6_final.odb
-SCE_DEMAND_OUT ?= $(SCE_BUILD)/reports/strip_demand.csv
-.PHONY: sce-strip-demand
-sce-strip-demand:
-	mkdir -p $(dir $(SCE_DEMAND_OUT))
-	DEMAND_DB=$(SCE_DEMAND_DB) DEMAND_OUT=$(SCE_DEMAND_OUT) openroad -no_init -no_splash -exit -threads 1 flow/scripts/sce_strip_demand.tcl
-
 # CLOCK TREE TO GDS
 # Each stage keeps its database and the hash of its inputs, chained to the
 # stage before, so a changed input reruns from its own stage onward.
 SCE_PART_GDS ?= build/sce_part/results/6_final.gds
 SCE_CTS_INPUTS = flow/scripts/sce_pre_cts.tcl flow/scripts/sce_post_cts.tcl flow/scripts/sce_cts_checks.tcl
-SCE_GRT_INPUTS = flow/scripts/sce_pre_grt.tcl flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl flow/scripts/sce_cts_checks.tcl \
-	$(FLOW_HOME)/platforms/asap7/fastroute.tcl flow/scripts/sce_ebuf_access.py
+SCE_GRT_INPUTS = flow/scripts/sce_grt_repair.tcl flow/scripts/sce_grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl $(FLOW_HOME)/scripts/fillcell.tcl
-SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_eco_route.tcl \
-	flow/scripts/sce_ebuf_access.py flow/scripts/sce_cts_checks.tcl \
+SCE_ECO_INPUTS = flow/scripts/eco_rcx.tcl flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl \
 	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_FINAL_INPUTS = flow/scripts/sce_final_rc.tcl flow/scripts/sce_final_report.tcl $(SCE_PART_GDS)
-
-# Access points of the turned SRAM pins on a database of the stage, $(1) in,
-# $(2) out, $(3) the log
-sce_access = $(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_ebuf_access.py RUN_LOG_NAME_STEM=$(3) \
-	SCE_ACCESS_INPUT=$(CURDIR)/$(SCE_BUILD)/results/$(1).odb SCE_ACCESS_OUTPUT=$(CURDIR)/$(SCE_BUILD)/results/$(2).odb
 
 # The tree's hook reads the constraints again, so its log must show no
 # constraint that matches nothing.
@@ -218,15 +183,10 @@ sce-cts: sce-place
 	$(call sce_stage,cts,place,$(SCE_CTS_INPUTS),$(SCE_BUILD)/results/4_cts.odb,\
 		$(SCE_ORFS) do-cts && $(call sce_sdc_matched,4_1_cts.log),grt route eco eco2 final)
 
-# Global routing stops on any overflow. Placement is final after it, so the
-# access points of the turned SRAMs are made here, on the database that the
-# detailed router reads.
+# Global routing stops on any overflow.
 sce-grt: sce-cts
 	$(call sce_stage,grt,cts,$(SCE_GRT_INPUTS),$(SCE_BUILD)/results/5_1_grt.odb,\
-		rm -f $(SCE_BUILD)/results/5_1_grt_routes.odb && \
-		$(SCE_ORFS) do-grt && \
-		mv $(SCE_BUILD)/results/5_1_grt.odb $(SCE_BUILD)/results/5_1_grt_routes.odb && \
-		$(call sce_access,5_1_grt_routes,5_1_grt,5_1_grt_access),route eco eco2 final)
+		$(SCE_ORFS) do-grt,route eco eco2 final)
 
 sce-route: sce-grt
 	$(call sce_stage,route,grt,$(SCE_ROUTE_INPUTS),$(SCE_BUILD)/results/5_route.odb,\
@@ -234,25 +194,18 @@ sce-route: sce-grt
 
 # Timing and slew ECO on the routed database, as in the partition. Extraction
 # has a session of its own, because it rewrites the wires of its database.
-# The repaired database gets the SRAM access points again before the changed
-# nets are routed.
 sce-eco: sce-route
 	$(call sce_stage,eco,route,$(SCE_ECO_INPUTS),$(SCE_BUILD)/results/5_4_eco.odb,\
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx && \
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_ROUND=1 && \
-		$(call sce_access,5_4_eco_grt,5_4_eco_access,5_4_eco_access) && \
-		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route SCE_ECO_ROUND=1 && \
-		$(call sce_sdc_matched,5_4_eco.log) && $(call sce_sdc_matched,5_4_eco_route.log),eco2 final)
+		$(call sce_sdc_matched,5_4_eco.log),eco2 final)
 
 # A second round on the first's database and extracted wires, for the few
 # misses that the first round's full reroute leaves.
 sce-eco2: sce-eco
-	$(call sce_stage,eco2,eco,flow/scripts/sce_eco.tcl flow/scripts/sce_eco_route.tcl flow/scripts/sce_ebuf_access.py \
-		flow/scripts/sce_cts_checks.tcl,$(SCE_BUILD)/results/5_5_eco.odb,\
+	$(call sce_stage,eco2,eco,flow/scripts/sce_eco.tcl flow/scripts/sce_cts_checks.tcl,$(SCE_BUILD)/results/5_5_eco.odb,\
 		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco.tcl RUN_LOG_NAME_STEM=5_5_eco SCE_ECO_ROUND=2 && \
-		$(call sce_access,5_5_eco_grt,5_5_eco_access,5_5_eco_access) && \
-		$(SCE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route SCE_ECO_ROUND=2 && \
-		$(call sce_sdc_matched,5_5_eco.log) && $(call sce_sdc_matched,5_5_eco_route.log),final)
+		$(call sce_sdc_matched,5_5_eco.log),final)
 
 # The partitions' GDS is merged into the top's. The SRAMs have none in the kit.
 # ORFS's own fill step only copies 5_route.odb on this platform, so the ECO

@@ -40,7 +40,7 @@ SCE_PART_PLACE_INPUTS = flow/scripts/checks.tcl flow/scripts/scan_chains.tcl flo
 SCE_PART_CTS_INPUTS = flow/scripts/checks.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 SCE_PART_GRT_INPUTS = flow/scripts/checks.tcl flow/scripts/grt_report.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_PART_ROUTE_INPUTS = flow/sce_part/config.mk
-SCE_PART_ECO_INPUTS = flow/scripts/checks.tcl flow/scripts/eco_rcx.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl constraints/sce_part_func.sdc \
+SCE_PART_ECO_INPUTS = flow/scripts/checks.tcl flow/scripts/eco_rcx.tcl flow/scripts/eco.tcl constraints/sce_part_func.sdc \
 	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 SCE_PART_FINAL_INPUTS = flow/sce_part/config.mk
 
@@ -51,7 +51,7 @@ SCE_PART_FINAL_INPUTS = flow/sce_part/config.mk
 # folder (SCE_PART_BUILD=build/NAME) keeps the stages that it holds.
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) result, $(5) ORFS steps,
 # $(6) logs of steps that read the SDC, $(7) later stages, $(8) commands
-# run before the ORFS steps, $(9) commands run after them
+# run before the ORFS steps
 SCE_PART_HASHED_ARGS = $(subst =$(CURDIR)/$(SCE_PART_BUILD),=$(CURDIR)/build/sce_part,$(SCE_PART_ORFS_ARGS))
 
 define sce_part_stage
@@ -63,7 +63,7 @@ define sce_part_stage
 		echo "sce_part $(1): inputs unchanged, keeping $(SCE_PART_BUILD)/results/$(4)"; exit 0; fi; \
 	rm -f $(SCE_PART_BUILD)/$(1).hash $(foreach later,$(7),$(SCE_PART_BUILD)/$(later).hash); \
 	start=$$(date +%s); \
-	$(if $(8),( $(8) ); )( $(SCE_PART_ORFS) $(5) ); $(if $(9),( $(9) ); )\
+	$(if $(8),( $(8) ); )( $(SCE_PART_ORFS) $(5) ); \
 	for log in $(6); do \
 		if grep -H -E '\[WARNING STA-[0-9]+\] .* not found\.$$' $(SCE_PART_BUILD)/logs/$$log; then \
 			echo "sce_part $(1): a constraint matches nothing"; exit 1; fi; \
@@ -97,16 +97,12 @@ sce_part-route: sce_part-grt
 	$(call sce_part_stage,route,grt,$(SCE_PART_ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,eco eco2 final)
 
 # Timing and slew ECO on the routed database: repair on extracted parasitics,
-# legalization and new guides, then the whole block routed again from its
-# guides. Extraction and routing each have a session of their own: extraction
-# rewrites the wires of the database that it runs on, and the router stalled
-# when run again in the session where it had stopped.
+# then legalization and routing of what changed. Extraction has a session of
+# its own, because it rewrites the wires of the database that it runs on.
 sce_part-eco: sce_part-route
 	$(call sce_part_stage,eco,route,$(SCE_PART_ECO_INPUTS),5_4_eco.odb,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_INPUT=5_route SCE_ECO_SPEF=5_4_eco_routed.spef SCE_ECO_STEM=5_4_eco,5_4_eco.log 5_4_eco_route.log,vt final,\
-		rm -f $(SCE_PART_BUILD)/results/5_4_eco_grt.odb $(SCE_PART_BUILD)/results/5_4_eco.odb && \
-		$(SCE_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx,\
-		$(SCE_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route SCE_ECO_STEM=5_4_eco)
+		RUN_LOG_NAME_STEM=5_4_eco SCE_ECO_INPUT=5_route SCE_ECO_SPEF=5_4_eco_routed.spef SCE_ECO_STEM=5_4_eco,5_4_eco.log,vt final,\
+		$(SCE_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx)
 
 # Setup paths left late by the ECO are met by swapping their cells to SLVT
 # twins of the same footprint, so the ECO's wires stand.

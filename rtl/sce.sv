@@ -71,6 +71,8 @@ module sce
   logic                           cbus_write;
   logic [CBUS_ADDR_BITS-1:0]      cbus_addr;
   logic [31:0]                    cbus_wdata;
+  logic                           cbus_done;
+  logic [31:0]                    cbus_rdata;
 
   // STREAMS
   logic                           live_ready_q;
@@ -150,17 +152,6 @@ module sce
   logic [PARTS-1:0]                          idle_q;
   logic [PARTS-1:0]                          rvalid_q;
   logic [PARTS-1:0][31:0]                    rdata_q;
-  logic [PARTS-1:0]                          neighbour_psum_valid;
-  logic [PARTS-1:0][PSUM_BITS-1:0]           neighbour_psum_i;
-  logic [PARTS-1:0][PSUM_BITS-1:0]           neighbour_psum_q;
-  logic [PARTS-1:0]                          neighbour_rvalid;
-  logic [PARTS-1:0][31:0]                    neighbour_rdata;
-  logic [PARTS-1:0]                          pair_valid;
-  logic [PARTS-1:0][PSUM_BITS:0]             pair_i;
-  logic [PARTS-1:0][PSUM_BITS:0]             pair_q;
-  logic [PARTS-1:0]                          chain_rvalid;
-  logic [PARTS-1:0][31:0]                    chain_rdata;
-  logic                                      psum_valid;
   logic [PARTS:0][FS_DATA_BITS-1:0]          fs_data;
   logic [PARTS:0][FS_CTRL_BITS-1:0]          fs_ctrl;
   logic [PARTS-1:0][PART_CHAINS-1:0]         part_scan_in;
@@ -194,34 +185,36 @@ module sce
 
   // REGISTER PORT
   sce_regport u_regport (
-    .core_clk        (core_clk),
-    .cfg_clk         (cfg_clk),
-    .reset           (reset),
-    .cfg_rst_sync_n  (cfg_rst_sync_n),
-    .scan_en         (scan_en),
-    .reg_req         (reg_req),
-    .reg_ack         (reg_ack),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_rdata       (reg_rdata),
-    .file_write      (file_write),
-    .file_index      (file_index),
-    .file_wdata      (file_wdata),
-    .file_rdata      (file_rdata),
-    .file_busy       (file_busy),
-    .cbus_start      (cbus_start),
-    .cbus_part       (cbus_part),
-    .cbus_write      (cbus_write),
-    .cbus_addr       (cbus_addr),
-    .cbus_wdata      (cbus_wdata),
-    .cbus_done_west  (chain_rvalid[1]),
-    .cbus_rdata_west (chain_rdata[1]),
-    .cbus_done_east  (chain_rvalid[2]),
-    .cbus_rdata_east (chain_rdata[2]),
-    .idle            (status[0]),
-    .bank_hold       (bank_hold)
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .reset          (reset),
+    .cfg_rst_sync_n (cfg_rst_sync_n),
+    .scan_en        (scan_en),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .file_write     (file_write),
+    .file_index     (file_index),
+    .file_wdata     (file_wdata),
+    .file_rdata     (file_rdata),
+    .file_busy      (file_busy),
+    .cbus_start     (cbus_start),
+    .cbus_part      (cbus_part),
+    .cbus_write     (cbus_write),
+    .cbus_addr      (cbus_addr),
+    .cbus_wdata     (cbus_wdata),
+    .cbus_done      (cbus_done),
+    .cbus_rdata     (cbus_rdata),
+    .idle           (status[0]),
+    .bank_hold      (bank_hold)
   );
+
+  assign cbus_done = |rvalid_q;
+
+  assign cbus_rdata = rdata_q[cbus_part];
 
   sce_regfile u_regfile (
     .clk       (core_clk),
@@ -304,7 +297,7 @@ module sce
     .close         (replay_close),
     .reopen        (replay_reopen),
     .output_taken  (output_taken),
-    .slice_return  (psum_valid),
+    .slice_return  (&psum_valid_q),
     .open          (replay_open),
     .in_progress   (replay_in_progress),
     .busy          (replay_busy),
@@ -331,9 +324,9 @@ module sce
     .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),
-    .psum_valid   (psum_valid),
-    .pair_i       ({pair_i[2], pair_i[1]}),
-    .pair_q       ({pair_q[2], pair_q[1]}),
+    .psum_valid   (&psum_valid_q),
+    .psum_i       (psum_i_q),
+    .psum_q       (psum_q_q),
     .est_shift    (est_shift),
     .result_valid (result_valid),
     .result_data  (result_data)
@@ -392,95 +385,70 @@ module sce
 
   assign fsbus_out_ctrl = fs_ctrl[PARTS];
 
-  // RETURNS ALONG THE STRIP
-  // g_spine[1] combines the returns of u_part0 with its own and g_spine[2]
-  // those of u_part3, so one bundle runs from each side to the centre.
-  assign neighbour_psum_valid = {1'b0, psum_valid_q[3], psum_valid_q[0], 1'b0};
-
-  assign neighbour_psum_i = {PSUM_BITS'(0), psum_i_q[3], psum_i_q[0], PSUM_BITS'(0)};
-
-  assign neighbour_psum_q = {PSUM_BITS'(0), psum_q_q[3], psum_q_q[0], PSUM_BITS'(0)};
-
-  assign neighbour_rvalid = {1'b0, rvalid_q[3], rvalid_q[0], 1'b0};
-
-  assign neighbour_rdata = {32'd0, rdata_q[3], rdata_q[0], 32'd0};
-
-  assign psum_valid = pair_valid[1] & pair_valid[2];
-
   for (genvar k = 0; k < PARTS; k++) begin : g_spine
-    sce_spine #(.COMBINE((k == 1) || (k == 2))) u_spine (
-      .core_clk             (core_clk),
-      .fab_clk              (fab_clk),
-      .reset                (reset),
-      .scan_en              (scan_en),
-      .core_rst_sync_n      (core_rst_sync_n),
-      .fab_rst_sync_n       (fab_rst_sync_n),
-      .splat_select         (splat_issue && (splat_bin[2:1] == 2'(k))),
-      .splat_bin_in         (splat_bin[0]),
-      .splat_x_in           (splat_x),
-      .splat_y_in           (splat_y),
-      .splat_weight_in      (splat_weight),
-      .splat_i_in           (splat_i),
-      .splat_q_in           (splat_q),
-      .slice_issue          (slice_issue),
-      .slice_x_in           (slice_x),
-      .slice_y_in           (slice_y),
-      .slice_weight_in      (slice_weight),
-      .buffer_in            (buffer),
-      .blur_start_in        (blur_start),
-      .clear_start_in       (clear_start),
-      .cbus_start           (cbus_start),
-      .cbus_select_in       (cbus_part == 2'(k)),
-      .cbus_write_in        (cbus_write),
-      .cbus_addr_in         (cbus_addr),
-      .cbus_wdata_in        (cbus_wdata),
-      .part_core_rst_n      (part_core_rst_n[k]),
-      .part_fab_rst_n       (part_fab_rst_n[k]),
-      .splat_valid          (part_splat_valid[k]),
-      .splat_bin            (part_splat_bin[k]),
-      .splat_x              (part_splat_x[k]),
-      .splat_y              (part_splat_y[k]),
-      .splat_weight         (part_splat_weight[k]),
-      .splat_i              (part_splat_i[k]),
-      .splat_q              (part_splat_q[k]),
-      .slice_valid          (part_slice_valid[k]),
-      .slice_x              (part_slice_x[k]),
-      .slice_y              (part_slice_y[k]),
-      .slice_weight         (part_slice_weight[k]),
-      .ctl_buffer           (part_ctl_buffer[k]),
-      .ctl_blur_start       (part_ctl_blur_start[k]),
-      .ctl_clear_start      (part_ctl_clear_start[k]),
-      .cbus_select          (part_cbus_select[k]),
-      .cbus_valid           (part_cbus_valid[k]),
-      .cbus_write           (part_cbus_write[k]),
-      .cbus_addr            (part_cbus_addr[k]),
-      .cbus_wdata           (part_cbus_wdata[k]),
-      .psum_valid           (part_psum_valid[k]),
-      .psum_i               (part_psum_i[k]),
-      .psum_q               (part_psum_q[k]),
-      .ctl_blur_done        (part_blur_done[k]),
-      .ctl_clear_done       (part_clear_done[k]),
-      .ctl_idle             (part_idle[k]),
-      .cbus_rvalid          (part_rvalid[k]),
-      .cbus_rdata           (part_rdata[k]),
-      .neighbour_psum_valid (neighbour_psum_valid[k]),
-      .neighbour_psum_i     (neighbour_psum_i[k]),
-      .neighbour_psum_q     (neighbour_psum_q[k]),
-      .neighbour_rvalid     (neighbour_rvalid[k]),
-      .neighbour_rdata      (neighbour_rdata[k]),
-      .psum_valid_q         (psum_valid_q[k]),
-      .psum_i_q             (psum_i_q[k]),
-      .psum_q_q             (psum_q_q[k]),
-      .blur_done_q          (blur_done_q[k]),
-      .clear_done_q         (clear_done_q[k]),
-      .idle_q               (idle_q[k]),
-      .rvalid_q             (rvalid_q[k]),
-      .rdata_q              (rdata_q[k]),
-      .pair_valid           (pair_valid[k]),
-      .pair_i               (pair_i[k]),
-      .pair_q               (pair_q[k]),
-      .chain_rvalid         (chain_rvalid[k]),
-      .chain_rdata          (chain_rdata[k])
+    sce_spine u_spine (
+      .core_clk        (core_clk),
+      .fab_clk         (fab_clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .core_rst_sync_n (core_rst_sync_n),
+      .fab_rst_sync_n  (fab_rst_sync_n),
+      .splat_select    (splat_issue && (splat_bin[2:1] == 2'(k))),
+      .splat_bin_in    (splat_bin[0]),
+      .splat_x_in      (splat_x),
+      .splat_y_in      (splat_y),
+      .splat_weight_in (splat_weight),
+      .splat_i_in      (splat_i),
+      .splat_q_in      (splat_q),
+      .slice_issue     (slice_issue),
+      .slice_x_in      (slice_x),
+      .slice_y_in      (slice_y),
+      .slice_weight_in (slice_weight),
+      .buffer_in       (buffer),
+      .blur_start_in   (blur_start),
+      .clear_start_in  (clear_start),
+      .cbus_start      (cbus_start),
+      .cbus_select_in  (cbus_part == 2'(k)),
+      .cbus_write_in   (cbus_write),
+      .cbus_addr_in    (cbus_addr),
+      .cbus_wdata_in   (cbus_wdata),
+      .part_core_rst_n (part_core_rst_n[k]),
+      .part_fab_rst_n  (part_fab_rst_n[k]),
+      .splat_valid     (part_splat_valid[k]),
+      .splat_bin       (part_splat_bin[k]),
+      .splat_x         (part_splat_x[k]),
+      .splat_y         (part_splat_y[k]),
+      .splat_weight    (part_splat_weight[k]),
+      .splat_i         (part_splat_i[k]),
+      .splat_q         (part_splat_q[k]),
+      .slice_valid     (part_slice_valid[k]),
+      .slice_x         (part_slice_x[k]),
+      .slice_y         (part_slice_y[k]),
+      .slice_weight    (part_slice_weight[k]),
+      .ctl_buffer      (part_ctl_buffer[k]),
+      .ctl_blur_start  (part_ctl_blur_start[k]),
+      .ctl_clear_start (part_ctl_clear_start[k]),
+      .cbus_select     (part_cbus_select[k]),
+      .cbus_valid      (part_cbus_valid[k]),
+      .cbus_write      (part_cbus_write[k]),
+      .cbus_addr       (part_cbus_addr[k]),
+      .cbus_wdata      (part_cbus_wdata[k]),
+      .psum_valid      (part_psum_valid[k]),
+      .psum_i          (part_psum_i[k]),
+      .psum_q          (part_psum_q[k]),
+      .ctl_blur_done   (part_blur_done[k]),
+      .ctl_clear_done  (part_clear_done[k]),
+      .ctl_idle        (part_idle[k]),
+      .cbus_rvalid     (part_rvalid[k]),
+      .cbus_rdata      (part_rdata[k]),
+      .psum_valid_q    (psum_valid_q[k]),
+      .psum_i_q        (psum_i_q[k]),
+      .psum_q_q        (psum_q_q[k]),
+      .blur_done_q     (blur_done_q[k]),
+      .clear_done_q    (clear_done_q[k]),
+      .idle_q          (idle_q[k]),
+      .rvalid_q        (rvalid_q[k]),
+      .rdata_q         (rdata_q[k])
     );
 
     // Chains 4k to 4k+3 are the partition's core_clk chains and chain

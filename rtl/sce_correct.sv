@@ -7,9 +7,9 @@ module sce_correct
   input  logic                          scan_en,
   input  logic                          sample_valid,    // replayed sample at the input register
   input  logic [33:0]                   sample_data,     // {tlast, tuser, Q, I}
-  input  logic                          psum_valid,      // pair sums valid
-  input  logic [1:0][PSUM_BITS:0]       pair_i,          // sums of partitions 0 and 1, and of 2 and 3
-  input  logic [1:0][PSUM_BITS:0]       pair_q,
+  input  logic                          psum_valid,      // partial sums registered in the top
+  input  logic [PARTS-1:0][PSUM_BITS-1:0] psum_i,
+  input  logic [PARTS-1:0][PSUM_BITS-1:0] psum_q,
   input  logic [4:0]                    est_shift,
   output logic                          result_valid,
   output logic [33:0]                   result_data      // {tlast, tuser, Q, I}, corrected
@@ -28,8 +28,6 @@ module sce_correct
   logic signed [SUM_BITS-1:0]  sum_q;
   logic signed [SUM_BITS-1:0]  sum_i_next;
   logic signed [SUM_BITS-1:0]  sum_q_next;
-  logic signed [SUM_BITS-1:0]  total_i;
-  logic signed [SUM_BITS-1:0]  total_q;
   logic [33:0]                 sum_sample;
   logic signed [SUM_BITS-1:0]  estimate_i;
   logic signed [SUM_BITS-1:0]  estimate_q;
@@ -79,18 +77,29 @@ module sce_correct
     shift <= est_shift;
   end
 
-  // TWO-WAY ADD
-  // The pairs are added in g_spine[1] and g_spine[2] in the same cycle, so
-  // this adder is the second of two carry-propagate adders in series.
-  assign total_i = SUM_BITS'($signed(pair_i[0])) + SUM_BITS'($signed(pair_i[1]));
-
-  assign total_q = SUM_BITS'($signed(pair_q[0])) + SUM_BITS'($signed(pair_q[1]));
+  // FOUR-WAY ADD
+  // Two carry-save levels and one carry-propagate adder.
+  function automatic logic [SUM_BITS-1:0] add_four(input logic [PARTS-1:0][PSUM_BITS-1:0] part);
+    logic [SUM_BITS-1:0] term [PARTS];
+    logic [SUM_BITS-1:0] save_first;
+    logic [SUM_BITS-1:0] carry_first;
+    logic [SUM_BITS-1:0] save_second;
+    logic [SUM_BITS-1:0] carry_second;
+    for (int p = 0; p < PARTS; p++) begin
+      term[p] = SUM_BITS'($signed(part[p]));
+    end
+    save_first = term[0] ^ term[1] ^ term[2];
+    carry_first = SUM_BITS'({(term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2]), 1'b0});
+    save_second = save_first ^ carry_first ^ term[3];
+    carry_second = SUM_BITS'({(save_first & carry_first) | (save_first & term[3]) | (carry_first & term[3]), 1'b0});
+    add_four = save_second + carry_second;
+  endfunction
 
   // The shift by whole bytes is made here and the rest after the register,
   // to share the two cycles evenly.
-  assign sum_i_next = total_i >>> {shift[4:3], 3'b000};
+  assign sum_i_next = $signed(add_four(psum_i)) >>> {shift[4:3], 3'b000};
 
-  assign sum_q_next = total_q >>> {shift[4:3], 3'b000};
+  assign sum_q_next = $signed(add_four(psum_q)) >>> {shift[4:3], 3'b000};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -29,10 +29,8 @@ module sce_regport
   output logic                      cbus_write,
   output logic [CBUS_ADDR_BITS-1:0] cbus_addr,
   output logic [31:0]               cbus_wdata,
-  input  logic                      cbus_done_west,   // completion from partitions 0 and 1
-  input  logic [31:0]               cbus_rdata_west,
-  input  logic                      cbus_done_east,   // completion from partitions 2 and 3
-  input  logic [31:0]               cbus_rdata_east,
+  input  logic                      cbus_done,
+  input  logic [31:0]               cbus_rdata,
 
   // BANK READ GUARD
   input  logic                      idle,
@@ -71,8 +69,6 @@ module sce_regport
   logic        read_load;
   logic [31:0] read_next;
   logic        read_clk;
-  logic        cbus_done;
-  logic [31:0] cbus_rdata;
 
   // REQUEST CROSSING
   sce_sync u_request_sync (
@@ -155,12 +151,6 @@ module sce_regport
   assign cbus_addr = local_addr;
 
   assign cbus_wdata = access_wdata;
-
-  // Only the partition that was accessed returns a completion and nonzero
-  // data, so the two halves of the strip are ORed.
-  assign cbus_done = cbus_done_west | cbus_done_east;
-
-  assign cbus_rdata = cbus_rdata_west | cbus_rdata_east;
 
   // ACCESS SEQUENCE
   always_ff @(posedge core_clk) begin

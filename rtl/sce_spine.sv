@@ -1,9 +1,7 @@
 // Register group above one partition's spine.
 module sce_spine
   import sce_pkg::*;
-#(
-  parameter bit COMBINE = 1'b0                      // adds the returns of the neighbouring group
-) (
+(
   input  logic                      core_clk,
   input  logic                      fab_clk,
   input  logic                      reset,             // registered core reset of the top
@@ -65,13 +63,6 @@ module sce_spine
   input  logic                      cbus_rvalid,
   input  logic [31:0]               cbus_rdata,
 
-  // FROM THE NEIGHBOURING GROUP
-  input  logic                      neighbour_psum_valid,
-  input  logic [PSUM_BITS-1:0]      neighbour_psum_i,
-  input  logic [PSUM_BITS-1:0]      neighbour_psum_q,
-  input  logic                      neighbour_rvalid,
-  input  logic [31:0]               neighbour_rdata,
-
   // REGISTERED RETURNS
   output logic                      psum_valid_q,
   output logic [PSUM_BITS-1:0]      psum_i_q,
@@ -80,14 +71,7 @@ module sce_spine
   output logic                      clear_done_q,
   output logic                      idle_q,
   output logic                      rvalid_q,
-  output logic [31:0]               rdata_q,
-
-  // COMBINED RETURNS
-  output logic                      pair_valid,
-  output logic [PSUM_BITS:0]        pair_i,
-  output logic [PSUM_BITS:0]        pair_q,
-  output logic                      chain_rvalid,
-  output logic [31:0]               chain_rdata
+  output logic [31:0]               rdata_q
 );
 
   logic splat_clk;
@@ -95,7 +79,6 @@ module sce_spine
   logic cbus_clk;
   logic psum_clk;
   logic rdata_clk;
-  logic read_load;
 
   // PARTITION RESETS
   always_ff @(posedge core_clk) begin
@@ -137,7 +120,7 @@ module sce_spine
       blur_done_q <= ctl_blur_done;
       clear_done_q <= ctl_clear_done;
       idle_q <= ctl_idle;
-      rvalid_q <= read_load;
+      rvalid_q <= cbus_rvalid && cbus_select;
     end
   end
 
@@ -194,27 +177,16 @@ module sce_spine
     cbus_wdata <= cbus_wdata_in;
   end
 
-  // READ DATA
-  // The register holds zero except in the cycle after its own partition's
-  // completion, so the groups can OR their read data along the strip.
-  assign read_load = cbus_rvalid && cbus_select;
-
   sce_clock_gate u_rdata_gate (
     .clk       (core_clk),
-    .enable    (read_load | rvalid_q),
+    .enable    (cbus_rvalid),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (reset) begin
-      rdata_q <= '0;
-    end else if (read_load) begin
-      rdata_q <= cbus_rdata;
-    end else begin
-      rdata_q <= '0;
-    end
+    rdata_q <= cbus_rdata;
   end
 
   // PARTIAL SUMS
@@ -229,25 +201,6 @@ module sce_spine
   always_ff @(posedge psum_clk) begin
     psum_i_q <= psum_i;
     psum_q_q <= psum_q;
-  end
-
-  // COMBINED RETURNS
-  // Every partition returns a slice's sums in the same cycle, so the pair
-  // add is not qualified by the valids.
-  if (COMBINE) begin : g_combine
-    assign pair_valid = psum_valid_q & neighbour_psum_valid;
-    assign pair_i = {psum_i_q[PSUM_BITS-1], psum_i_q} + {neighbour_psum_i[PSUM_BITS-1], neighbour_psum_i};
-    assign pair_q = {psum_q_q[PSUM_BITS-1], psum_q_q} + {neighbour_psum_q[PSUM_BITS-1], neighbour_psum_q};
-    assign chain_rvalid = rvalid_q | neighbour_rvalid;
-    assign chain_rdata = rdata_q | neighbour_rdata;
-  end else begin : g_single
-    // The end groups pass their registers on to the neighbouring group.
-    // Aliasing them here would rename those registers in the netlist.
-    assign pair_valid = 1'b0;
-    assign pair_i = '0;
-    assign pair_q = '0;
-    assign chain_rvalid = 1'b0;
-    assign chain_rdata = '0;
   end
 
 endmodule

@@ -178,8 +178,7 @@ dict for {side column} $columns {
 if {$failures == $before} { pass banks "south to north: [join $placed {; }]" }
 
 # PIN SIDES
-# Spine pins on the north edge, packed west from x = 90 um and east of the
-# west bank column. The
+# Spine pins centred on the north edge, between the bank columns. The
 # pass-through enters on the west edge and leaves on the east edge at mid-height,
 # bit for bit at the same height and layer. M4 pins must lie clear of the banks.
 set before $failures
@@ -209,19 +208,20 @@ foreach bterm [$block getBTerms] {
 }
 
 set inner_west [$core xMin]
+set inner_east [$core xMax]
 foreach bank $banks {
     set box [$bank getBBox]
     if {[$box xMin] == [$core xMin]} { set inner_west [expr {max($inner_west, [$box xMax])}] }
+    if {[$box xMax] == [$core xMax]} { set inner_east [expr {min($inner_east, [$box xMin])}] }
 }
 if {[llength $spine]} {
-    set spine_east [expr {[$die xMin] + [ord::microns_to_dbu 90.0]}]
-    set spine_west [expr {[$die xMin] + [ord::microns_to_dbu 50.0]}]
-    set last [tcl::mathfunc::max {*}$spine]
-    if {$last > $spine_east || $last < $spine_east - [ord::microns_to_dbu 1.0]} {
-        fail pins "spine ends at [microns $last] um, not packed against [microns $spine_east] um"
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set centre [expr {([tcl::mathfunc::min {*}$spine] + [tcl::mathfunc::max {*}$spine]) / 2.0}]
+    if {abs($centre - $middle) > [ord::microns_to_dbu 2.0]} {
+        fail pins "spine centred at [microns $centre] um, not at [microns $middle] um"
     }
-    if {[tcl::mathfunc::min {*}$spine] < max($spine_west, $inner_west)} {
-        fail pins "spine pins reach west of 50 um or over the west bank column"
+    if {[tcl::mathfunc::min {*}$spine] < $inner_west || [tcl::mathfunc::max {*}$spine] > $inner_east} {
+        fail pins "spine pins reach over a bank column"
     }
 }
 

@@ -169,22 +169,27 @@ to_ns = "window_end_ns"
 sources.VDD = [
     ["M9", 22.000, 19.000], ["M9", 22.000, 25.000], ["M9", 22.000, 31.000], ["M9", 28.000, 19.000], ["M9", 28.000, 25.000], ["M9", 28.000, 31.000],
     ["M9", 22.000, 119.000], ["M9", 22.000, 125.000], ["M9", 22.000, 131.000], ["M9", 28.000, 119.000], ["M9", 28.000, 125.000], ["M9", 28.000, 131.000],
+    ["M9", 22.000, 219.000], ["M9", 22.000, 225.000], ["M9", 22.000, 231.000], ["M9", 28.000, 219.000], ["M9", 28.000, 225.000], ["M9", 28.000, 231.000],
     ["M9", 70.000, 69.000], ["M9", 70.000, 75.000], ["M9", 70.000, 81.000], ["M9", 76.000, 69.000], ["M9", 76.000, 75.000], ["M9", 76.000, 81.000],
     ["M9", 82.000, 69.000], ["M9", 82.000, 75.000], ["M9", 82.000, 81.000], ["M9", 70.000, 169.000], ["M9", 70.000, 175.000], ["M9", 70.000, 181.000],
     ["M9", 76.000, 169.000], ["M9", 76.000, 175.000], ["M9", 76.000, 181.000], ["M9", 82.000, 169.000], ["M9", 82.000, 175.000], ["M9", 82.000, 181.000],
     ["M9", 118.000, 19.000], ["M9", 118.000, 25.000], ["M9", 118.000, 31.000], ["M9", 124.000, 19.000], ["M9", 124.000, 25.000], ["M9", 124.000, 31.000],
     ["M9", 130.000, 19.000], ["M9", 130.000, 25.000], ["M9", 130.000, 31.000], ["M9", 118.000, 119.000], ["M9", 118.000, 125.000], ["M9", 118.000, 131.000],
     ["M9", 124.000, 119.000], ["M9", 124.000, 125.000], ["M9", 124.000, 131.000], ["M9", 130.000, 119.000], ["M9", 130.000, 125.000], ["M9", 130.000, 131.000],
-    ["M9", 172.000, 69.000], ["M9", 172.000, 75.000], ["M9", 172.000, 81.000], ["M9", 178.000, 69.000], ["M9", 178.000, 75.000], ["M9", 178.000, 81.000],
-    ["M9", 172.000, 169.000], ["M9", 172.000, 175.000], ["M9", 172.000, 181.000], ["M9", 178.000, 169.000], ["M9", 178.000, 175.000], ["M9", 178.000, 181.000],
-    ["M9", 220.000, 19.000], ["M9", 220.000, 25.000], ["M9", 220.000, 31.000], ["M9", 226.000, 19.000], ["M9", 226.000, 25.000], ["M9", 226.000, 31.000],
-    ["M9", 232.000, 19.000], ["M9", 232.000, 25.000], ["M9", 232.000, 31.000], ["M9", 220.000, 119.000], ["M9", 220.000, 125.000], ["M9", 220.000, 131.000],
-    ["M9", 226.000, 119.000], ["M9", 226.000, 125.000], ["M9", 226.000, 131.000], ["M9", 232.000, 119.000], ["M9", 232.000, 125.000], ["M9", 232.000, 131.000],
+    ["M9", 118.000, 219.000], ["M9", 118.000, 225.000], ["M9", 118.000, 231.000], ["M9", 124.000, 219.000], ["M9", 124.000, 225.000], ["M9", 124.000, 231.000],
+    ["M9", 130.000, 219.000], ["M9", 130.000, 225.000], ["M9", 130.000, 231.000], ["M9", 172.000, 69.000], ["M9", 172.000, 75.000], ["M9", 172.000, 81.000],
+    ["M9", 178.000, 69.000], ["M9", 178.000, 75.000], ["M9", 178.000, 81.000], ["M9", 172.000, 169.000], ["M9", 172.000, 175.000], ["M9", 172.000, 181.000],
+    ["M9", 178.000, 169.000], ["M9", 178.000, 175.000], ["M9", 178.000, 181.000], ["M9", 220.000, 19.000], ["M9", 220.000, 25.000], ["M9", 220.000, 31.000],
+    ["M9", 226.000, 19.000], ["M9", 226.000, 25.000], ["M9", 226.000, 31.000], ["M9", 232.000, 19.000], ["M9", 232.000, 25.000], ["M9", 232.000, 31.000],
+    ["M9", 220.000, 119.000], ["M9", 220.000, 125.000], ["M9", 220.000, 131.000], ["M9", 226.000, 119.000], ["M9", 226.000, 125.000], ["M9", 226.000, 131.000],
+    ["M9", 232.000, 119.000], ["M9", 232.000, 125.000], ["M9", 232.000, 131.000], ["M9", 220.000, 219.000], ["M9", 220.000, 225.000], ["M9", 220.000, 231.000],
+    ["M9", 226.000, 219.000], ["M9", 226.000, 225.000], ["M9", 226.000, 231.000], ["M9", 232.000, 219.000], ["M9", 232.000, 225.000], ["M9", 232.000, 231.000],
     ["M9", 268.000, 69.000], ["M9", 268.000, 75.000], ["M9", 268.000, 81.000], ["M9", 274.000, 69.000], ["M9", 274.000, 75.000], ["M9", 274.000, 81.000],
     ["M9", 280.000, 69.000], ["M9", 280.000, 75.000], ["M9", 280.000, 81.000], ["M9", 268.000, 169.000], ["M9", 268.000, 175.000], ["M9", 268.000, 181.000],
     ["M9", 274.000, 169.000], ["M9", 274.000, 175.000], ["M9", 274.000, 181.000], ["M9", 280.000, 169.000], ["M9", 280.000, 175.000], ["M9", 280.000, 181.000],
     ["M9", 322.000, 19.000], ["M9", 322.000, 25.000], ["M9", 322.000, 31.000], ["M9", 328.000, 19.000], ["M9", 328.000, 25.000], ["M9", 328.000, 31.000],
     ["M9", 322.000, 119.000], ["M9", 322.000, 125.000], ["M9", 322.000, 131.000], ["M9", 328.000, 119.000], ["M9", 328.000, 125.000], ["M9", 328.000, 131.000],
+    ["M9", 322.000, 219.000], ["M9", 322.000, 225.000], ["M9", 322.000, 231.000], ["M9", 328.000, 219.000], ["M9", 328.000, 225.000], ["M9", 328.000, 231.000],
     ["M9", 370.000, 69.000], ["M9", 370.000, 75.000], ["M9", 370.000, 81.000], ["M9", 376.000, 69.000], ["M9", 376.000, 75.000], ["M9", 376.000, 81.000],
     ["M9", 382.000, 69.000], ["M9", 382.000, 75.000], ["M9", 382.000, 81.000], ["M9", 370.000, 169.000], ["M9", 370.000, 175.000], ["M9", 370.000, 181.000],
     ["M9", 376.000, 169.000], ["M9", 376.000, 175.000], ["M9", 376.000, 181.000], ["M9", 382.000, 169.000], ["M9", 382.000, 175.000], ["M9", 382.000, 181.000],
@@ -196,40 +201,28 @@ sources.VSS = [
     ["M9", 67.000, 19.000], ["M9", 67.000, 25.000], ["M9", 67.000, 31.000], ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000],
     ["M9", 79.000, 19.000], ["M9", 79.000, 25.000], ["M9", 79.000, 31.000], ["M9", 67.000, 119.000], ["M9", 67.000, 125.000], ["M9", 67.000, 131.000],
     ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000], ["M9", 79.000, 119.000], ["M9", 79.000, 125.000], ["M9", 79.000, 131.000],
-    ["M9", 121.000, 69.000], ["M9", 121.000, 75.000], ["M9", 121.000, 81.000], ["M9", 127.000, 69.000], ["M9", 127.000, 75.000], ["M9", 127.000, 81.000],
-    ["M9", 133.000, 69.000], ["M9", 133.000, 75.000], ["M9", 133.000, 81.000], ["M9", 121.000, 169.000], ["M9", 121.000, 175.000], ["M9", 121.000, 181.000],
-    ["M9", 127.000, 169.000], ["M9", 127.000, 175.000], ["M9", 127.000, 181.000], ["M9", 133.000, 169.000], ["M9", 133.000, 175.000], ["M9", 133.000, 181.000],
-    ["M9", 169.000, 19.000], ["M9", 169.000, 25.000], ["M9", 169.000, 31.000], ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000],
-    ["M9", 181.000, 19.000], ["M9", 181.000, 25.000], ["M9", 181.000, 31.000], ["M9", 169.000, 119.000], ["M9", 169.000, 125.000], ["M9", 169.000, 131.000],
-    ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000], ["M9", 181.000, 119.000], ["M9", 181.000, 125.000], ["M9", 181.000, 131.000],
+    ["M9", 67.000, 219.000], ["M9", 67.000, 225.000], ["M9", 67.000, 231.000], ["M9", 73.000, 219.000], ["M9", 73.000, 225.000], ["M9", 73.000, 231.000],
+    ["M9", 79.000, 219.000], ["M9", 79.000, 225.000], ["M9", 79.000, 231.000], ["M9", 121.000, 69.000], ["M9", 121.000, 75.000], ["M9", 121.000, 81.000],
+    ["M9", 127.000, 69.000], ["M9", 127.000, 75.000], ["M9", 127.000, 81.000], ["M9", 133.000, 69.000], ["M9", 133.000, 75.000], ["M9", 133.000, 81.000],
+    ["M9", 121.000, 169.000], ["M9", 121.000, 175.000], ["M9", 121.000, 181.000], ["M9", 127.000, 169.000], ["M9", 127.000, 175.000], ["M9", 127.000, 181.000],
+    ["M9", 133.000, 169.000], ["M9", 133.000, 175.000], ["M9", 133.000, 181.000], ["M9", 169.000, 19.000], ["M9", 169.000, 25.000], ["M9", 169.000, 31.000],
+    ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000], ["M9", 181.000, 19.000], ["M9", 181.000, 25.000], ["M9", 181.000, 31.000],
+    ["M9", 169.000, 119.000], ["M9", 169.000, 125.000], ["M9", 169.000, 131.000], ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000],
+    ["M9", 181.000, 119.000], ["M9", 181.000, 125.000], ["M9", 181.000, 131.000], ["M9", 169.000, 219.000], ["M9", 169.000, 225.000], ["M9", 169.000, 231.000],
+    ["M9", 175.000, 219.000], ["M9", 175.000, 225.000], ["M9", 175.000, 231.000], ["M9", 181.000, 219.000], ["M9", 181.000, 225.000], ["M9", 181.000, 231.000],
     ["M9", 217.000, 69.000], ["M9", 217.000, 75.000], ["M9", 217.000, 81.000], ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000],
     ["M9", 229.000, 69.000], ["M9", 229.000, 75.000], ["M9", 229.000, 81.000], ["M9", 217.000, 169.000], ["M9", 217.000, 175.000], ["M9", 217.000, 181.000],
     ["M9", 223.000, 169.000], ["M9", 223.000, 175.000], ["M9", 223.000, 181.000], ["M9", 229.000, 169.000], ["M9", 229.000, 175.000], ["M9", 229.000, 181.000],
     ["M9", 271.000, 19.000], ["M9", 271.000, 25.000], ["M9", 271.000, 31.000], ["M9", 277.000, 19.000], ["M9", 277.000, 25.000], ["M9", 277.000, 31.000],
     ["M9", 283.000, 19.000], ["M9", 283.000, 25.000], ["M9", 283.000, 31.000], ["M9", 271.000, 119.000], ["M9", 271.000, 125.000], ["M9", 271.000, 131.000],
     ["M9", 277.000, 119.000], ["M9", 277.000, 125.000], ["M9", 277.000, 131.000], ["M9", 283.000, 119.000], ["M9", 283.000, 125.000], ["M9", 283.000, 131.000],
-    ["M9", 319.000, 69.000], ["M9", 319.000, 75.000], ["M9", 319.000, 81.000], ["M9", 325.000, 69.000], ["M9", 325.000, 75.000], ["M9", 325.000, 81.000],
-    ["M9", 331.000, 69.000], ["M9", 331.000, 75.000], ["M9", 331.000, 81.000], ["M9", 319.000, 169.000], ["M9", 319.000, 175.000], ["M9", 319.000, 181.000],
-    ["M9", 325.000, 169.000], ["M9", 325.000, 175.000], ["M9", 325.000, 181.000], ["M9", 331.000, 169.000], ["M9", 331.000, 175.000], ["M9", 331.000, 181.000],
-    ["M9", 367.000, 19.000], ["M9", 367.000, 25.000], ["M9", 367.000, 31.000], ["M9", 373.000, 19.000], ["M9", 373.000, 25.000], ["M9", 373.000, 31.000],
-    ["M9", 379.000, 19.000], ["M9", 379.000, 25.000], ["M9", 379.000, 31.000], ["M9", 367.000, 119.000], ["M9", 367.000, 125.000], ["M9", 367.000, 131.000],
-    ["M9", 373.000, 119.000], ["M9", 373.000, 125.000], ["M9", 373.000, 131.000], ["M9", 379.000, 119.000], ["M9", 379.000, 125.000], ["M9", 379.000, 131.000],
-]
-
-# Register reads back to back across the four partitions, a read as the first
-# access after each reset, and both streams over sub-frame boundaries with the
-# elastic buffer full, checked against the model and timed
-[[extra_bench]]
-top = "sce_strip_tb"
-files = ["model/sce_model_pkg.sv", "tb/sce_strip_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-    "+test=pairs +seed=1",
-    "+test=pairs +seed=2",
-    "+test=first_read +seed=3",
-    "+test=first_read +seed=4",
-    "+test=boundaries +seed=5",
-    "+test=boundaries +seed=6 +out_ready=85",
-    "+test=burst +seed=7",
-    "+test=rate +seed=8",
+    ["M9", 271.000, 219.000], ["M9", 271.000, 225.000], ["M9", 271.000, 231.000], ["M9", 277.000, 219.000], ["M9", 277.000, 225.000], ["M9", 277.000, 231.000],
+    ["M9", 283.000, 219.000], ["M9", 283.000, 225.000], ["M9", 283.000, 231.000], ["M9", 319.000, 69.000], ["M9", 319.000, 75.000], ["M9", 319.000, 81.000],
+    ["M9", 325.000, 69.000], ["M9", 325.000, 75.000], ["M9", 325.000, 81.000], ["M9", 331.000, 69.000], ["M9", 331.000, 75.000], ["M9", 331.000, 81.000],
+    ["M9", 319.000, 169.000], ["M9", 319.000, 175.000], ["M9", 319.000, 181.000], ["M9", 325.000, 169.000], ["M9", 325.000, 175.000], ["M9", 325.000, 181.000],
+    ["M9", 331.000, 169.000], ["M9", 331.000, 175.000], ["M9", 331.000, 181.000], ["M9", 367.000, 19.000], ["M9", 367.000, 25.000], ["M9", 367.000, 31.000],
+    ["M9", 373.000, 19.000], ["M9", 373.000, 25.000], ["M9", 373.000, 31.000], ["M9", 379.000, 19.000], ["M9", 379.000, 25.000], ["M9", 379.000, 31.000],
+    ["M9", 367.000, 119.000], ["M9", 367.000, 125.000], ["M9", 367.000, 131.000], ["M9", 373.000, 119.000], ["M9", 373.000, 125.000], ["M9", 373.000, 131.000],
+    ["M9", 379.000, 119.000], ["M9", 379.000, 125.000], ["M9", 379.000, 131.000], ["M9", 367.000, 219.000], ["M9", 367.000, 225.000], ["M9", 367.000, 231.000],
+    ["M9", 373.000, 219.000], ["M9", 373.000, 225.000], ["M9", 373.000, 231.000], ["M9", 379.000, 219.000], ["M9", 379.000, 225.000], ["M9", 379.000, 231.000],
 ]

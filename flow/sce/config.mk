@@ -48,7 +48,6 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export SCE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
-export POST_TAPCELL_TCL = $(SCE_SCRIPTS)/sce_channels.tcl
 export PDN_TCL = $(SCE_SCRIPTS)/sce_pdn.tcl
 export POST_PDN_TCL = $(SCE_SCRIPTS)/sce_grid_check.tcl
 export MIN_ROUTING_LAYER = M2
@@ -79,27 +78,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # since the first pass's 150 ps against a mean of 172.6 ps left the
 # frame-store inputs with no hold buffer in the west margin.
 export SCE_PART_LATENCY = core_clk 327 fab_clk 164
-
-# Mean arrival at the partition's port-path registers on its routed database,
-# in ps at the slow corner (make layout-checks-sce_part: 331.4 ps at 94 x
-# 194.4 um). Each spine group's broadcast registers are balanced to it.
-export SCE_PART_PORT_LATENCY = core_clk 331
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCE_SCRIPTS)/sce_post_cts.tcl
 
 # GLOBAL ROUTE
-# The first hook keeps the turned SRAM pins out of the flow's pin access. The
-# second repairs on global routes and routes the design again in full.
-export PRE_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_pre_grt.tcl
+# The hook repairs on global routes and routes the design again in full.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCE_SCRIPTS)/sce_grt_repair.tcl
-
-# DETAILED ROUTE
-# The router finds no access point on a turned SRAM pin, so the grt stage
-# ends with the access hook, which gives every pin its access point, and the
-# router runs on those points alone. These arguments replace the flow's own,
-# which are repeated here.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -no_pin_access
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

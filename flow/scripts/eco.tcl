@@ -117,8 +117,8 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} { utl::error FLW 982 "placement is not legal: $message" }
 
 # CHANGED NETS
-# Every net on a new, resized, moved or reconnected instance is counted,
-# and so is every net left on a removed one.
+# Every net on a new, resized, moved or reconnected instance loses its wires,
+# and so does every net left on a removed one.
 set after [sce_eco::layout_state]
 set added 0
 set resized 0
@@ -141,29 +141,87 @@ dict for {name state} $before {
     incr removed
     foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
 }
-lappend lines "cells added $added, resized $resized, reconnected $reconnected, removed $removed; [dict size $touched] nets changed"
+# NEIGHBOURS
+# A new or moved cell can take the last access point of a pin on the cell
+# beside it, and the router then stops with DRT-1231 on a net that kept its
+# wires (u_slice.operand_weight[30] SE, on the partition at its frozen
+# outline). The nets of every cell within a row and 2 um of a changed cell
+# lose their wires too.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 2.0]
+set near [dict create]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set x [expr {([$box xMin] - $reach) / $reach}]} {$x <= ([$box xMax] + $reach) / $reach} {incr x} {
+        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] { dict set near "$neighbour_row $x" 1 }
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set hit 0
+    for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+        if {[dict exists $near "$row $x"]} {
+            set hit 1
+            break
+        }
+    }
+    if {!$hit} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+utl::info FLW 987 "$neighbours cells beside changed ones have their nets rerouted too"
+
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+lappend lines "cells added $added, resized $resized, reconnected $reconnected, removed $removed; $rerouted nets rerouted"
 utl::info FLW 983 [lindex $lines end]
 
 # ROUTING
-# The guides of the changed nets are brought up to date, and then every
-# signal wire is taken off. The block is routed again from its guides in a
-# session of its own (eco_route.tcl), as the top's first round is. Routed in
-# this session, the changed nets stopped on DRT-1231 at a pin of a cell that
-# the ECO did not touch (u_blur.g_hold[0].address[4] SI, packed-pin
-# partition), and the whole block routed again in the same session then
-# stalled at 2,199 markers for 58 iterations, against none left after 7 in
-# the flow's own detailed route of the same placement.
+# The router reads the old wires back with about a thousand markers of its
+# own and needs three or four iterations, most of the stage's hour, to clear
+# them. Every guide is kept: with the untouched nets' guides cleared it
+# stalled at 349 markers.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+if {[drt::detailed_route_num_drvs] > 0} {
+    utl::error FLW 984 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
 }
-lappend lines "$cleared signal nets left for a full reroute from their guides"
-utl::info FLW 988 [lindex $lines end]
-write_db $::env(RESULTS_DIR)/${stem}_grt.odb
+if {![design_is_routed -verbose]} { utl::error FLW 985 "nets left unrouted" }
+
+# FILLER
+# As in the flow, filler goes in after routing.
+filler_placement $::env(FILL_CELLS)
+if {[catch {check_placement -verbose} message]} { utl::error FLW 986 "placement is not legal: $message" }
+global_connect
+write_db $::env(RESULTS_DIR)/$stem.odb
+
+# PARASITICS OF THE ECO
+# Only now, with the database written, may this session extract.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$stem.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+}
+lappend lines {*}[sce_eco::figures "after the ECO"]
 
 set summary [open $report w]
 puts $summary [join $lines "\n"]
 close $summary
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -format full_clock >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report

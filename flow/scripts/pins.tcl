@@ -67,23 +67,15 @@ proc sce_nearest {positions middle count} {
 }
 
 # SPINE
-# Spine pins sit on M5 in the east part of the north edge, packed west from
-# x = 90 um and grouped by interface. The top's strip then has 53 um at the
-# die's west end and 60 um above each channel clear of every spine, room for
-# one turned elastic-buffer SRAM (44.2 um with halos) in each.
+# Spine pins sit on M5 in the middle of the north edge, grouped by interface
+# with the clocks near the centre.
 set spine [sce_ports {splat_* psum_* core_clk core_rst_n fab_clk fab_rst_n slice_* cbus_* ctl_* scan_*}]
-set spine_east [expr {[$die xMin] + [ord::microns_to_dbu 90.0]}]
-set candidates {}
-foreach x [sce_free_tracks M5 x {}] {
-    if {$x <= $spine_east} { lappend candidates $x }
-}
-if {[llength $candidates] < [llength $spine]} { utl::error FLW 931 "north edge has too few M5 tracks west of 90 um" }
-set candidates [lrange $candidates end-[expr {[llength $spine] - 1}] end]
+set candidates [sce_nearest [sce_free_tracks M5 x {}] [expr {([$die xMin] + [$die xMax]) / 2}] [llength $spine]]
+if {[llength $candidates] < [llength $spine]} { utl::error FLW 931 "north edge has too few M5 tracks" }
 
 set m5 [$tech findLayer M5]
 set length 0.192
 set top [expr {[ord::dbu_to_microns [$die yMax]] - $length / 2}]
-set spine_x $candidates
 foreach name $spine x $candidates {
     place_pin -pin_name $name -layer M5 -location [list [ord::dbu_to_microns $x] $top] \
         -pin_size [list [ord::dbu_to_microns [$m5 getWidth]] $length] -force_to_die_boundary
@@ -128,8 +120,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-utl::info FLW 934 [format "%d spine pins from x %.2f to %.2f um, %d pass-through pairs from %.2f to %.2f um" [llength $spine] \
-    [ord::dbu_to_microns [lindex $spine_x 0]] [ord::dbu_to_microns [lindex $spine_x end]] [llength $inputs] [ord::dbu_to_microns [lindex $candidates 0 0]] [ord::dbu_to_microns [lindex $candidates end 0]]]
+utl::info FLW 934 [format "%d spine pins, %d pass-through pairs from %.2f to %.2f um" [llength $spine] \
+    [llength $inputs] [ord::dbu_to_microns [lindex $candidates 0 0]] [ord::dbu_to_microns [lindex $candidates end 0]]]
 
 source [file dirname [info script]]/checks.tcl
 sce_checks::supplies unplaced

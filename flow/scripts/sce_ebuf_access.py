@@ -39,7 +39,6 @@ for inst in rams:
         fail(931, f"{inst.getName()} is not fixed in place")
 
 # SIGNAL PINS AND THE EDGE THEY FACE
-# The clock pin counts too, which the top's database marks CLOCK.
 m4 = db_tech.findLayer("M4")
 v4 = db_tech.findLayer("V4")
 m5 = db_tech.findLayer("M5")
@@ -48,7 +47,7 @@ pins = []
 for inst in turned:
     box = inst.getBBox()
     for iterm in inst.getITerms():
-        if iterm.getMTerm().getSigType() not in ("SIGNAL", "CLOCK") or iterm.getNet() is None:
+        if iterm.getMTerm().getSigType() != "SIGNAL" or iterm.getNet() is None:
             continue
         pin = iterm.getBBox()
         centre = (pin.xMin() + pin.xMax()) // 2

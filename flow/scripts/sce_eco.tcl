@@ -320,12 +320,52 @@ lappend lines "cells added $added, resized $resized, reconnected $reconnected, r
 utl::info FLW 993 [lindex $lines end]
 
 # ROUTING
-# The changed nets keep their new global routes in the database. The access
-# hook then gives the turned SRAM pins their access points in a session of
-# its own, and sce_eco_route.tcl routes, fills and extracts.
+# With nothing changed the routed wires stand, and the router is not run.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-write_db $::env(RESULTS_DIR)/${stem}_grt.odb
+if {[dict size $touched] > 0 && $round == 2} {
+    # Should the partial reroute stop or stall, every signal net is routed
+    # again from its guide, as in the first round.
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    if {$failed || [drt::detailed_route_num_drvs] > 0} {
+        set cause [expr {$failed ? $message : "[drt::detailed_route_num_drvs] violations left"}]
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+        lappend lines "the partial reroute ended with $cause, so $rerouted nets were routed again"
+        utl::warn FLW 979 [lindex $lines end]
+    }
+}
+if {[dict size $touched] > 0 && ($round == 1 || [info exists cause])} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[drt::detailed_route_num_drvs] > 0} {
+        utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
+    }
+}
+if {![design_is_routed -verbose]} { utl::error FLW 995 "nets left unrouted" }
+
+# FILLER
+filler_placement $::env(FILL_CELLS)
+if {[catch {check_placement -verbose} message]} { utl::error FLW 996 "placement is not legal: $message" }
+global_connect
+write_db $::env(RESULTS_DIR)/$stem.odb
+
+# PARASITICS OF THE ECO
+# Only now, with the database written, may this session extract.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$stem.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+}
+lappend lines {*}[sce_eco::figures "after the ECO"]
 
 set summary [open $report w]
 puts $summary [join $lines "\n"]
 close $summary
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -format full_clock >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report

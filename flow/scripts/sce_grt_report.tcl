@@ -5,15 +5,11 @@ if {[catch {check_placement -verbose} message]} { utl::error FLW 940 "placement 
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-source $::env(SCE_SCRIPTS)/sce_cts_checks.tcl
-set lines [list [format "cells %d" [llength [[ord::get_db_block] getInsts]]] [sce_cts::census]]
+set lines [list [format "cells %d" [llength [[ord::get_db_block] getInsts]]]]
 foreach corner {slow fast} {
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (global routes)" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-}
-foreach line [sce_cts::spine_offsets [sce_cts::spine_groups] [dict get $::env(SCE_PART_PORT_LATENCY) core_clk]] {
-    lappend lines "$line (global routes)"
 }
 set summary [open $report w]
 puts $summary [join $lines "\n"]

@@ -58,30 +58,8 @@ foreach part $macros {
         }
     }
 }
-# SRAM PIN TRACKS
-# Every turned SRAM pin gets its access point on the M5 track through its
-# centre, so the centres must lie on M5 tracks.
-set m5_tracks [dict create]
-foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
-    dict set m5_tracks $x 1
-}
-foreach sram $macros {
-    if {[[$sram getMaster] getName] ne "fakeram_256x64"} continue
-    if {[$sram getOrient] ni {R90 R270 MXR90 MYR90}} {
-        lappend faults "[$sram getName] is [$sram getOrient], not turned"
-        continue
-    }
-    set off 0
-    foreach iterm [$sram getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-        set pin [$iterm getBBox]
-        if {([$pin xMin] + [$pin xMax]) % 2 || ![dict exists $m5_tracks [expr {([$pin xMin] + [$pin xMax]) / 2}]]} { incr off }
-    }
-    if {$off} { lappend faults "[$sram getName] has $off pin centres off the M5 tracks" }
-}
-
 if {[llength $faults]} {
     puts [join $faults "\n"]
     utl::error FLW 861 "[llength $faults] macro placement faults"
 }
-utl::info FLW 862 "[llength $macros] macros fixed, inside the die, apart and clear of the spines, SRAM pins on M5 tracks"
+utl::info FLW 862 "[llength $macros] macros fixed, inside the die, apart and clear of the spines"

@@ -22,13 +22,8 @@ if {abs($partition_width - 94.0) > 0.001} {
 
 # STRIP AREA
 # The strip holds the scan netlist of the top, the hold buffers of the SRAM
-# inputs and an allowance for the tree and repair. The target is 54% within
-# 2 points with the macros, and the strip is sized at the band's lower edge,
-# because under and over the turned SRAMs only M2, M4 and M6 run east-west
-# and global routing ran out of horizontal tracks there first. On the chained
-# elastic buffer's netlist the estimate came 3.5% under the area after the
-# tree, so the routed strip lands near 54%.
-set target_utilization 0.52
+# inputs and an allowance for the tree and repair, at 54% with the macros.
+set target_utilization 0.54
 set growth 0.15
 set hold_buffers_per_input 5
 set hold_buffer_area [expr {[[$db findMaster HB1xp67_ASAP7_75t_R] getArea] / $area_unit}]
@@ -54,29 +49,23 @@ set hold_area [expr {$sram_inputs * $hold_buffers_per_input * $hold_buffer_area}
 set strip_area [expr {(($cell_area + $hold_area) * (1 + $growth) + $macro_area) / $target_utilization}]
 
 # STRIP HEIGHT
-# Whole rows, set by the area. Turned, an elastic-buffer SRAM is 16.72 um
-# across the strip, so with its halos and a row under it the SRAMs never set
-# the height.
+# Whole rows, and never lower than an upright elastic-buffer SRAM, a routing
+# band and a row below it. The SRAMs cannot be turned, so the strip is set by
+# them and not by the utilization.
 set ebuf [$db findMaster fakeram_256x64]
-set ebuf_height [expr {[$ebuf getWidth] / double($dbu)}]
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+set ebuf_height [expr {[$ebuf getHeight] / double($dbu)}]
 set strip_rows [expr {int(ceil($strip_area / $die_width / $row_height))}]
-set min_rows [expr {int(ceil(($ebuf_height + 2 * $halo + $row_height) / $row_height))}]
+
+# ROUTING BAND
+# Over an upright SRAM only M6 runs east-west, about 500 tracks at the strip's
+# height after straps and the router's reserve. Up to 940 nets cross the strip
+# beside the SRAM above the middle channel, so a band of full rows is left
+# under the SRAMs. At about 38 horizontal tracks a micron on M2, M4 and M6,
+# 16 um carries the rest with a fifth in reserve.
+set band 16.0
+set min_rows [expr {int(ceil(($ebuf_height + $band + $row_height) / $row_height))}]
 if {$strip_rows < $min_rows} { set strip_rows $min_rows }
 set strip_bottom [expr {ceil($partition_height / $row_height - 1e-6) * $row_height}]
-
-# DIE AREA GOAL
-# Sign-off's goal on the die area, from the limits, bounds the rows.
-set limits [open [file dirname [file dirname $::env(SCE_SCRIPTS)]]/signoff/sce.limits.toml]
-set text [read $limits]
-close $limits
-if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $text -> die_area_goal]} {
-    utl::error FLW 825 "no die_area_um2 goal in signoff/sce.limits.toml"
-}
-set max_rows [expr {int(floor(($die_area_goal / $die_width - $strip_bottom) / $row_height + 1e-6)) - 1}]
-if {$strip_rows > $max_rows} {
-    utl::error FLW 826 "the strip needs $strip_rows rows, and the die area goal of $die_area_goal um2 allows $max_rows"
-}
 
 # The rows stop one row short of the south and north edges, so that no rail
 # lies on the die boundary.
@@ -85,6 +74,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $die_width [expr {$die_height - $row_height}]]
 utl::info FLW 823 [format "scan netlist: %d cells, %.1f um2; %d SRAM inputs, %.1f um2 of hold buffers; macros %.1f um2" \
     $cells $cell_area $sram_inputs $hold_area $macro_area]
-utl::info FLW 824 [format "strip: %.0f um2 at %.0f%% needs %d rows, the turned SRAMs %d, the die goal allows %d; %d rows (%.2f um) above the %.2f um partitions; die %.3f x %.3f um (%.0f um2)" \
+utl::info FLW 824 [format "strip: %.0f um2 at %.0f%% needs %d rows, the SRAMs %d; %d rows (%.2f um) above the %.2f um partitions; die %.3f x %.3f um" \
     $strip_area [expr {100 * $target_utilization}] [expr {int(ceil($strip_area / $die_width / $row_height))}] $min_rows \
-    $max_rows $strip_rows [expr {$strip_rows * $row_height}] $partition_height $die_width $die_height [expr {$die_width * $die_height}]]
+    $strip_rows [expr {$strip_rows * $row_height}] $partition_height $die_width $die_height]

@@ -34,8 +34,6 @@ define_pdn_grid -name partition -macro -cells sce_part -voltage_domains CORE -ha
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # ELASTIC-BUFFER SRAMS
-# Turned, their M4 supply stripes run north-south under the top's M6 straps.
-# The M5 straps stop at each SRAM's halo, which leaves M5 over it to the
-# SRAM pins' landings and to signals.
+# Their M4 supply stripes run east-west under the top's M5 straps.
 define_pdn_grid -name ebuf -macro -cells fakeram_256x64 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid ebuf -layers {M4 M6}
+add_pdn_connect -grid ebuf -layers {M4 M5}

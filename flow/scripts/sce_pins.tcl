@@ -32,48 +32,20 @@ proc chain_ports {chains} {
 }
 
 # NORTH EDGE
-# Ports are placed by the data flow and never over an SRAM, since port nets
-# that cross one crowd its M5 and M6. The live stream enters beside the west
-# SRAM, where the chain of the elastic buffer starts. The replay stream
-# enters west of the third SRAM, by the replay path above the second spine
-# group. The corrected stream, both clocks and the register port are east of
-# that SRAM, by the output queue and the register port, which stand between
-# the two-way add and the third spine group. Each partition's chains come
-# out above its own spine group, after the resets and test controls above
-# the second. With the corrected stream west of that SRAM, 34 of its nets
-# crossed under it from the output queue.
-set srams {}
-set spines {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x64"} { lappend srams [$inst getBBox] }
-    if {$master ne "sce_part"} continue
-    set top [[$inst getBBox] yMax]
-    set xs {}
-    foreach iterm [$inst getITerms] {
-        set rect [$iterm getBBox]
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$rect yMax] >= $top} { lappend xs [$rect xMin] [$rect xMax] }
-    }
-    lappend spines [list [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu}] [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu}]]
-}
-set srams [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
-set spines [lsort -real -index 0 $spines]
-set halo [lindex $::env(SCE_MACRO_HALO) 0]
-set sram_west [lmap box $srams { expr {double([$box xMin]) / $dbu - $halo} }]
-set sram_east [lmap box $srams { expr {double([$box xMax]) / $dbu + $halo} }]
-
+# Between the elastic-buffer SRAMs, west to east: the live stream, the
+# corrected stream and core_clk above the four-way add, the replay stream with
+# fab_clk, the resets and test controls, and the register port. The chains of
+# each partition come out above it.
 set live [concat live_tvalid live_tready live_tuser live_tlast [bus live_tdata 48]]
 set replay [concat replay_tvalid replay_tready replay_tuser replay_tlast [bus replay_tdata 48]]
 set out [concat out_tvalid out_tready out_tuser out_tlast [bus out_tdata 32]]
 set register [concat cfg_clk cfg_rst_n reg_req reg_ack reg_we [bus reg_addr 16] [bus reg_wdata 32] [bus reg_rdata 32]]
 set test [concat core_rst_n fab_rst_n test_mode scan_en [chain_ports {20 21 22 23 24}]]
 
-place_north $live [lindex $sram_east 0] [lindex $spines 0 0]
-place_north [chain_ports {0 1 2 3 16}] [lindex $spines 0 0] [lindex $spines 0 1]
-place_north [concat $test [chain_ports {4 5 6 7 17}]] [lindex $spines 1 0] [lindex $spines 1 1]
-place_north $replay [lindex $spines 1 1] [lindex $sram_west 2]
-place_north [concat $out core_clk fab_clk [chain_ports {8 9 10 11 18}] $register] [lindex $sram_east 2] [lindex $spines 2 1]
-place_north [chain_ports {12 13 14 15 19}] [lindex $spines 3 0] [lindex $spines 3 1]
+place_north [concat $live [chain_ports {0 1 2 3 16}]] 44.0 78.0
+place_north [concat [chain_ports {4 5 6 7 17}] $out core_clk] 123.0 178.0
+place_north [concat fab_clk $replay $test [chain_ports {8 9 10 11 18}]] 223.0 278.0
+place_north [concat [chain_ports {12 13 14 15 19}] $register] 323.0 399.0
 
 # WEST AND EAST EDGES
 # The frame-store bus enters level with the first partition's pass-through

@@ -75,11 +75,7 @@ proc driving_flop {net} {
 foreach part [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
         [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sce_part" ? $inst : [continue]} }]] {
     set box [$part getBBox]
-    set spine {}
-    foreach iterm [$part getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getBBox] yMax] >= [$box yMax]} { lappend spine [[$iterm getBBox] xCenter] }
-    }
-    set centre [expr {([tcl::mathfunc::min {*}$spine] + [tcl::mathfunc::max {*}$spine]) / 2.0 / $dbu}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set offsets {}
     foreach iterm [$part getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getBBox] yMax] < [$box yMax]} continue

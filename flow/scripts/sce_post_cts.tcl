@@ -122,6 +122,12 @@ estimate_parasitics -placement
 # tree is delayed at its root, one buffer at a time beside the port, until
 # the mean arrival at the spine registers that talk to the partitions meets
 # them. The whole top tree moves together, so no skew is added inside it.
+proc sce_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
 proc sce_pins_named {cells name} {
     set pins {}
     foreach pin [get_pins -of_objects $cells] {
@@ -152,8 +158,8 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     set port_y [ord::dbu_to_microns [[[$block findBTerm $clock] getBBox] yCenter]]
     set stages 0
     while {1} {
-        set partition_registers [expr {[sce_cts::mean_arrival $part_pins] + $latency}]
-        set top_registers [sce_cts::mean_arrival $spine_pins]
+        set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
+        set top_registers [sce_mean_arrival $spine_pins]
         if {$top_registers >= $partition_registers + [dict get $balance_offset $clock] - 8.0 || $stages >= 24} break
         set delayed [sce_net ${clock}_top_delay$stages]
         set root [dict get $::sce_trunk_roots $clock]
@@ -168,67 +174,12 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
     }
     detailed_placement
     estimate_parasitics -placement
-    set partition_registers [expr {[sce_cts::mean_arrival $part_pins] + $latency}]
-    set top_registers [sce_cts::mean_arrival $spine_pins]
+    set partition_registers [expr {[sce_mean_arrival $part_pins] + $latency}]
+    set top_registers [sce_mean_arrival $spine_pins]
     lappend balance_lines [format "%s: partition pins %.1f ps + %.1f ps = %.1f ps; %d spine registers at %.1f ps after %d delay buffers at the root" \
-        $clock [sce_cts::mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
+        $clock [sce_mean_arrival $part_pins] $latency $partition_registers [llength $spine_pins] $top_registers $stages]
     utl::info FLW 941 [lindex $balance_lines end]
 }
-
-# SPINE GROUPS
-# The root delay meets the mean of all spine groups, and the groups spread
-# over about 35 ps. Each group's broadcast registers, those that launch into
-# its own partition's inputs, must be clocked within 40 ps of that
-# partition's port registers. Those that are early get buffers of their own
-# at their leaf nets, one stage at a time, until they lie within 10 ps. The
-# return registers and the rest of the top stay on the common tree, so no
-# path between top registers but those into the broadcast registers changes.
-set port_latency [dict get $::env(SCE_PART_PORT_LATENCY) core_clk]
-set groups [sce_cts::spine_groups]
-
-set stages 0
-set delay_buffers 0
-while {1} {
-    set early {}
-    foreach {part clock_pin senders} $groups {
-        set offset [expr {[sce_cts::mean_arrival $clock_pin] + $port_latency - [sce_cts::mean_arrival $senders]}]
-        if {$offset > 10.0} { lappend early $senders }
-    }
-    if {![llength $early] || $stages >= 8} break
-    foreach senders $early {
-        set leaves [dict create]
-        foreach pin $senders {
-            set iterm [sta::sta_to_db_pin $pin]
-            dict lappend leaves [[$iterm getNet] getName] $iterm
-        }
-        dict for {leaf iterms} $leaves {
-            set x 0.0
-            set y 0.0
-            foreach iterm $iterms {
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x / double([llength $iterms])}]
-                set y [expr {$y + $pin_y / double([llength $iterms])}]
-            }
-            set delayed [sce_net spine_clock_delay$delay_buffers]
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $delayed
-            }
-            sce_buffer spine_clock_delay${delay_buffers}_buffer [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] \
-                [$block findNet $leaf] $delayed
-            incr delay_buffers
-        }
-    }
-    incr stages
-    estimate_parasitics -placement
-}
-detailed_placement
-estimate_parasitics -placement
-foreach line [sce_cts::spine_offsets $groups $port_latency] {
-    lappend balance_lines $line
-    utl::info FLW 951 $line
-}
-lappend balance_lines "spine groups balanced with $delay_buffers buffers in $stages stages"
 
 # REGISTER PORT READ CLOCK
 # The tree builder does not balance gated branches against each other. The
@@ -245,7 +196,7 @@ if {[llength $read_pins] != 32 || [llength $address_pins] != 16} {
 set read_iterm [sta::sta_to_db_pin $read_clock]
 lassign [$read_iterm getAvgXY] found read_x read_y
 set stages 0
-while {[sce_cts::mean_arrival $read_pins] < [sce_cts::mean_arrival $address_pins] - 10.0 && $stages < 8} {
+while {[sce_mean_arrival $read_pins] < [sce_mean_arrival $address_pins] - 10.0 && $stages < 8} {
     set source [$read_iterm getNet]
     set delayed [sce_net u_regport_read_clock_delay$stages]
     $read_iterm disconnect
@@ -257,7 +208,7 @@ while {[sce_cts::mean_arrival $read_pins] < [sce_cts::mean_arrival $address_pins
 detailed_placement
 estimate_parasitics -placement
 lappend balance_lines [format "register port: read data registers at %.1f ps, address registers at %.1f ps after %d buffers at the read gate" \
-    [sce_cts::mean_arrival $read_pins] [sce_cts::mean_arrival $address_pins] $stages]
+    [sce_mean_arrival $read_pins] [sce_mean_arrival $address_pins] $stages]
 utl::info FLW 948 [lindex $balance_lines end]
 
 # PORT BUDGETS FROM THE TREE
@@ -295,7 +246,7 @@ foreach inst [$block getInsts] {
     if {[string match clkload* [$inst getName]]} { incr dummy_loads }
 }
 set lines [list "clock tree buffers $tree_buffers, dummy loads $dummy_loads" \
-    "cells added by setup repair [expr {$after_setup - $before}], by hold repair $hold_buffers" [sce_cts::census]]
+    "cells added by setup repair [expr {$after_setup - $before}], hold buffers $hold_buffers"]
 foreach corner {slow fast} {
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (propagated clocks)" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
