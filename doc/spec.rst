@@ -53,7 +53,7 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other. Every level is timed with 5% on-chip variation on cells and wires. The top times each partition through its timing views, whose setup and hold arcs are measured on the partition with that derate, so that the top sees the partition's own clock and data paths as a flat run does.
 
-The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 338 ps after ``core_clk`` and 150 ps after ``fab_clk``. The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers matches the partition's pins plus that latency. The delay is common to every top register and adds no skew among them. The partitions' port registers still lie 48 to 66 ps after the spine registers that feed them (release 1.0, slow corner), so each spine group is then balanced to its own partition: buffers at the clock pins of the group's broadcast registers, which launch into the partition, bring them to within 40 ps of the port registers that they feed at the slow corner, and hold repair then needs few buffers in the strip. The group's return registers, which launch the pair adds, stay on the common tree. On ``fab_clk`` the top's four registers are put 60 ps after the partitions' registers instead. They only set the reference of the frame-store budgets, and the later reference gives the bus inputs their hold time at ``u_part0`` without hold buffers in the 3 um west margin. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
+The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 338 ps after ``core_clk`` and 150 ps after ``fab_clk``. The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers matches the partition's pins plus that latency. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the top's four registers are put 60 ps after the partitions' registers instead. They only set the reference of the frame-store budgets, and the later reference gives the bus inputs their hold time at ``u_part0`` without hold buffers in the 3 um west margin. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
 
 Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a registered synchronous reset. ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
 
@@ -202,10 +202,10 @@ Every replayed sample is broadcast to all four partitions. A partition reads its
    * - multiply, carry-save sum of the lane products, final add
      - 3
      - 3
-   * - partial-sum register in the partition, register in the spine group
+   * - partial-sum register in the partition, input register in the top
      - 2
      - 2
-   * - pair adds in ``g_spine[1]`` and ``g_spine[2]`` and the two-way add, then scale, subtract and saturate
+   * - four-way add, then scale, subtract and saturate
      - 2
      - 2
    * - output register, queue bypassed
@@ -215,7 +215,7 @@ Every replayed sample is broadcast to all four partitions. A partition reads its
      - 16
      - 17
 
-The limit is 18 cycles at either lane count. The testbench holds the design to the 16 and 17 cycles of this table, so combining the returns on the way adds no cycle.
+The limit is 18 cycles at either lane count.
 
 Blur and swap
 ~~~~~~~~~~~~~
@@ -240,24 +240,7 @@ After a core reset both ports discard the position count until a sample with ``t
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The live port writes into four ``fakeram_256x64`` macros, interleaved by entry index (entry e in macro e mod 4 at address e div 4). An entry holds ``tdata``, ``tuser`` and ``tlast`` (50 bits). The splat side reads one entry every two cycles. The macros stand apart along the strip, so the buffer is built as a chain along them:
-
-- One write bus (entry, address and a valid) runs from the live input register past all four macros. Each macro has a write register beside it, which takes the entry whose index selects that macro. The write register writes into its macro in the next cycle, or one cycle later if a read holds the macro in that cycle. Consecutive entries go to consecutive macros, so a macro receives at most one entry every fourth cycle, and reads start at most every other cycle, so one register per macro is enough.
-- One read request (address and macro select) runs from the live front end past all four macros.
-- Each macro has a read data register beside it. It is reset, and it holds zero unless its own macro was read in the cycle before. The four registers are ORed along the chain toward the live front end, so one 50-bit bundle crosses each stretch of the strip.
-
-A read starts at most every other cycle. The macro is read in the cycle after the read starts, its data is registered at the macro in the cycle after that, and the ORed data is valid at the live front end three cycles after the read starts, as with the central buffer of release 1.0. The live front end counts a sample three cycles after its read starts and guards the end of a sub-frame on one read in flight, so the read timing must stay as it is.
-
-An entry is read no earlier than the cycle after it is written into its macro. The read pointer may pass an entry only once its write register has emptied. The count of entries held rises with every transfer accepted at the port and falls when a read starts, so the input register and the write registers are counted. ``live_tready`` is registered and computed from that count and the transfer in the same cycle, so the buffer fills to exactly 1,024 entries and never more. A read that starts in cycle r reads its macro in r+1, and the entry that the freed place takes is accepted in r+1 at the earliest and reaches its macro in r+3, so no unread entry is overwritten.
-
-Returns along the strip
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each spine group registers its own partition's returns as in release 1.0. The returns are then combined on the way to their users, so that one bundle, not two to four, crosses each stretch of the strip.
-
-- Partial sums. ``g_spine[1]`` adds the registered sums of ``u_part0`` to those of ``u_part1``, and ``g_spine[2]`` adds those of ``u_part3`` to those of ``u_part2``, each a 29-bit pair. The two pairs travel to ``sce_correct``, which adds them (30 bits) and registers the total, in the cycle that held the four-way add. That cycle now holds two carry-propagate adds in series with the wire between them, so ``sce_correct`` stands between ``g_spine[1]`` and ``g_spine[2]`` and each pair travels about 50 um. A register after the pair adds would cost a cycle of latency, and pairs in carry-save form are as wide as the two sums that they carry. The cycle's budget at the slow corner is 909 ps less 27.3 ps of uncertainty, about 840 ps of nominal delay under the 5% derate. It must hold the clock-to-output of a spine register, up to 150 um of wire from ``g_spine[0]`` or ``g_spine[3]``, two carry-propagate adds of 29 and 30 bits, the byte shift and the setup of the total register. The return registers of the spine groups and the total register are clocked from the top's common tree, so the balancing of each group against its partition (see Clocks and resets) takes nothing from this cycle. All four partitions return a slice's sums in the same cycle, so the pair adds need no qualification, and each pair's valid is the AND of both groups' valids. The total is bit-exact with the four-way add of the model.
-- Register read data. Each spine group's read data register is reset and holds zero unless that group's own registered read valid is set. The read data and read valid of ``g_spine[0]`` are ORed into those of ``g_spine[1]``, those of ``g_spine[3]`` into ``g_spine[2]``, and the register port ORs the two. Without the reset and the zero, a read register that keeps its last value would merge an old read into a new one.
-- Flags (blur done, clear done, idle) stay one wire a partition. They are 12 nets, and the sequencer records each partition's done pulse on its own.
+The live port writes into four ``fakeram_256x64`` macros, interleaved by entry index (entry e in macro e mod 4 at address e div 4). An entry holds ``tdata``, ``tuser`` and ``tlast`` (50 bits). The splat side reads one entry every two cycles. A write that meets a read on the same macro waits in a staging queue of four flip-flop entries, and the staging queue writes its oldest entry when that macro is free. Reads are served from the macros only, so an entry is read no earlier than the cycle after it is written. Since writes move to the next macro every cycle and reads every two cycles, a write meets a read on at most one of every two reads, and the staging queue never holds more than two entries. ``live_tready`` is registered. It is computed from the count of entries held (staging queue included) and the transfer in the same cycle, so the buffer fills to exactly 1,024 entries and never more.
 
 Output queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +381,8 @@ Floorplan
 
 The die is 400 um wide. The four partitions sit on a 100 um pitch (94 um wide with a 6 um channel), 3 um from each side edge, in one row along the south edge, so every partition sees the same phase of the 50 um bump grid. The top's strip runs along the north edge.
 
-- Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are packed into the east part of the north edge, against x = 90 um of the partition, on every second free M5 track. The stretches of the strip clear of every spine are then 57.4 um at the die's west end and 64.4 um above each channel, enough for one turned elastic-buffer macro (44.2 um with its halos) in each. Signals route on M2 to M6.
-- Top: the strip holds the four elastic-buffer macros, turned (42.0 um along the strip and 16.72 um across it), one in each stretch clear of the spines: the first at the die's west end beside the live port and one above each of the three channels. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, so they are reached through access designed in a hook: standard-cell pin access runs with the macro pins set aside, each macro pin then gets one access point with an edge via whose M4 pad runs across the pin, every pin centre lies on an M5 track, and detailed routing runs with ``-no_pin_access``. Each spine group stands in the rows directly above its partition's spine pins, across their span. The live front end and the register file stand beside the west macro, above the first spine group, the two-way add and the register port under the macro between the second and third spine groups, and each macro's own write and read data registers under that macro. Each group is a placement region that holds its registers and the logic of their input cones that reaches no other group's registers. The regions guide global placement only and are taken off before the clock tree. Stream and register ports are on the north edge, placed by the data flow and never over a macro, and the frame-store bus is on the west and east edges. The channels between the partitions have no rows. Signals route on M2 to M7. Release 1.0 stood the macros upright with a 16 um routing band below them, because neither four turned macros together nor upright macros without the band cleared global routing (runs/top_floorplan_attempts.rst). The demand table of the strip (runs/top_strip_demand.rst) shows why, and the chained elastic buffer, the returns combined on the way and the packed spine pins are the changes that it asks for.
+- Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are centred on the north edge. Signals route on M2 to M6.
+- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels, with a 16 um routing band below them. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, and the router reaches them only through access designed in a hook (an access point on each pin with an edge via, and detailed routing with ``-no_pin_access``), which routes clean on one macro. With four turned macros the full top did not clear global routing, and neither did upright macros without the band (runs/top_floorplan_attempts.rst), so the strip is as tall as an upright macro and the band. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
 - M8 and M9 carry only power.
 
 Sizes
@@ -410,7 +393,7 @@ Each level is sized from its scan netlist, with the SRAM hold buffers and an all
 The plan's first cell estimates (partition about 24,000, top about 12,000, 108,000 in all) are corrected to the sizes measured with ``MAC_LANES`` at 4, which the 550 Msample/s replay rate needs: the partition has about 38,000 cells synthesized and 44,000 routed, the top about 17,000 and 23,000, so the engine has about 200,000 routed cells. The sign-off cell ceilings of 48,000 and 24,000, which its size check multiplies by 1.5, cover both levels.
 
 - Partition: the banks take 8 x 16.72 x 21.6 = 2,889 um2. The plan's first estimate was 24,000 cells of about 0.10 um2 and a core of about 94 x 119 um. The first scan netlist has 38,162 cells of 5,502 um2 (the eight 24x12 lane multipliers, the eight 16x9 splat multipliers and 4,555 flip-flops make most of it), so the first full pass was sized at 94 x 203.04 um with about 2,900 hold buffers and 15% growth. Its routed ECO database held 43,871 cells, and cells, taps and banks of 9,046 um2. The outline was then frozen at 94 x 194.4 um, whose 91.84 x 190.08 um core holds that area at 51.8%. The pass-through gap between the second and third banks is 34.56 um at that height.
-- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall. Release 1.0's strip held 3,034 um2 of cells, 80 um2 of taps and the macros, 5,923 um2 in all, in 216 rows (58.32 um, 25.4%). The strip is now sized from the demand table and the top's own area, to 54% within 2 points and a die of at most 89,400 um2. The die is the 194.4 um partitions, the strip's rows and one empty row under the north edge, so the goal allows at most 106 rows (28.62 um, a die 400 x 223.29 um, 89,316 um2). Release 1.0's area of 5,923 um2 is 54% within 2 points at 98 to 105 rows, and 106 rows would read 51.7%, so the count is taken from the area of the changed top within that ceiling. The strip is sized at the band's lower edge, 52% of the estimated area, since under and over the turned macros only M2, M4 and M6 run east and west, which gives 103 rows (27.81 um) and a die of 400 x 222.48 um (88,992 um2) on the chained buffer's netlist. Below a die height of 233 um the bump row at y = 225 um falls off the die and each rail keeps 16 of its 20 bumps, so sign-off's sources follow the die. The channels and side margins hold only port buffers and repeaters and are not counted.
+- Top: the plan gave about 12,000 cells of 0.10 um2 with 15% growth (1,380 um2) and the four elastic-buffer macros 4 x 16.72 x 42.0 = 2,809 um2, which at 54% is a strip 400 um wide and about 20 um tall, enough for turned macros. Turned macros could not be routed in the full top, so the strip must hold an upright macro of 42.0 um. Over an upright macro only M6 runs east and west, and up to 940 nets cross the strip beside the macro above the middle channel, so a band of 16 um of full rows is left below the macros for them (about 38 horizontal tracks a micron on M2, M4 and M6, with a fifth in reserve). Without the band, global routing of the top did not clear its overflow. The strip is therefore 216 rows, 58.32 um. The top's netlist has about 17,000 cells, and the strip is under a third full, a miss of the 54% target that follows from the macro height and the band and is recorded in runs/. The die is 400 x 261.63 um over the first pass's partitions of 203.04 um, and 400 x 252.99 um over the frozen 194.4 um. The channels and side margins hold only port buffers and repeaters and are not counted.
 
 SRAM access rates
 ~~~~~~~~~~~~~~~~~
@@ -434,4 +417,4 @@ The limit is 3% of 0.63 V (19 mV) at 1.25 times power-virus power. Static drop i
 Test
 ----
 
-Every flip-flop except the reset synchronisers' is a scan flip-flop. Synthesis maps to ``DFFHQNx1``, and a script swaps each for ``SDFHx1`` after synthesis. Chains never mix clocks. Register groups with an enable are behind ``sce_clock_gate``: the line buffer, the MAC lanes, the splat and slice pipelines, the register files and each elastic-buffer write register, on its own macro select. A read data register that must return to zero is loaded in every cycle, or its gate is also open in the cycle after its read. The pass-through is not gated.
+Every flip-flop except the reset synchronisers' is a scan flip-flop. Synthesis maps to ``DFFHQNx1``, and a script swaps each for ``SDFHx1`` after synthesis. Chains never mix clocks. Register groups with an enable are behind ``sce_clock_gate``: the line buffer, the MAC lanes, the splat and slice pipelines, the register files and the elastic-buffer staging. The pass-through is not gated.

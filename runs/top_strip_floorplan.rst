@@ -142,6 +142,83 @@ At the tree, on placement estimates, every spine group's broadcast registers rea
 
 Setup after the tree read -23.0 ps before and -29.3 ps after on run 8's floorplan, and -30.5 ps both times on run 5's. On run 9's floorplan every group already lay between 9.9 ps late and 0.6 ps early, and the balancing added nothing. No run reached the end of global routing, so the counts after global routing and the offsets on global routes were not measured.
 
+Demand of run 9
+---------------
+
+We counted the nets across each 10 um of run 9's strip on its tree database (``make sce-strip-demand``). Under each turned SRAM 632 east-west tracks are free: 42 on M2 and 236 on M4 in the rows beside it, and 354 on M6 over it. The bundle columns are taken at the stretch's worst bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Nets across the stretch
+     - Broadcast
+     - Returns
+     - Elastic buffer
+     - Live and replay front ends
+     - Correct, control
+     - Repair, scan, resets, local
+   * - SRAM 0, x 0 to 40 um
+     - 64 to 135
+     - 0
+     - 0
+     - 121
+     - 0
+     - 0
+     - 14
+   * - SRAM 1, x 100 to 140 um
+     - 672 to 749
+     - 166
+     - 94
+     - 154
+     - 204
+     - 100
+     - 31
+   * - SRAM 2, x 200 to 240 um
+     - 676 to 800
+     - 189
+     - 183
+     - 200
+     - 21
+     - 82
+     - 125
+   * - SRAM 3, x 300 to 340 um
+     - 291 to 498
+     - 174
+     - 94
+     - 170
+     - 0
+     - 45
+     - 15
+
+Every change of the plan is in this netlist. The broadcast stays whole (T5), each side's returns arrive as one bundle, and the chain carries one write and one read bundle. Still, the broadcast, the returns and the chain alone take 414 to 572 of the 632 tracks at the two middle SRAMs, ahead of the front ends, the corrected stream, control and repair. The four partitions share one pin placement, so the stretches clear of every spine lie at the same points of each partition's pitch, and two of the four SRAMs always stand where the traffic is heaviest. Three more rows (run 7, the die-area ceiling) add M2 and M4 tracks only beside the SRAMs and changed nothing.
+
+Outcome
+-------
+
+The fourth attempt at the 54% strip is closed as missed. Its best figures, none of them routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best
+     - Run
+   * - Global-route overflow
+     - 14,435 horizontal and 4,090 vertical after 20 iterations, never converged
+     - 9
+   * - Setup after the tree
+     - -11.2 ps
+     - 7 (106 rows)
+   * - Hold buffers after the tree
+     - 2,547 (185.7 um2), against 2,588 on release 1.0
+     - 8
+   * - Strip and die
+     - 49.3% placed at 103 rows, 400 x 222.48 um (88,992 um2)
+     - 5
+
+The design goes back to release 1.0's floorplan, RTL and pins: rtl/, constraints/, flow/, the sign-off configuration and the tests carry 5603ad7's content again from db8d2b5 on, and only the demand table's script is kept. The attempt stays in the history: the specification at 2aacc2f, packed pins at c4d9ffd, the chained buffer and combined returns at 797cf49, the strip bench at 48ca19b, the floorplan from cda4e93 to effb204, and the partition's ECO at 48b75fe and 79fd6af. The strip bench passed its eight runs on the release RTL too, run once by hand on db8d2b5, and left main with the RTL that it was written for. ``signoff/pending`` keeps release 1.0's figures, since no candidate got as far as a routed figure.
+
 Unchecked
 ---------
 
