@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8, and the reviews of the strip plan after release 1.0 added T1 to T10. Each row gives the fix now in the specification and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8, and the reviews of the strip plan after release 1.0 added T1 to T10. Each row gives the fix and the test or run that covers it. The strip plan was withdrawn after its attempt, so T1 to T10 describe that attempt and not the design on main.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Review of the strip plan after release 1.0
 ------------------------------------------
 
-The plan for the top's strip after release 1.0 was reviewed twice before its RTL was written. A first reviewer read the plan with the requirements and the landed design and found T1 to T5. The specification's floorplan, top and test sections were then changed, and a second reviewer, given only the requirements and the changed specification, found T6 to T9. T10 came up when the RTL change was planned against the testbench. Each row gives the fix now in the specification and the test or run that covers it.
+The plan for the top's strip after release 1.0 was reviewed twice before its RTL was written. A first reviewer read the plan with the requirements and the landed design and found T1 to T5. The specification's floorplan, top and test sections were then changed, and a second reviewer, given only the requirements and the changed specification, found T6 to T9. T10 came up when the RTL change was planned against the testbench. Each row gives the fix that the attempt made and the test or run that covered it there.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,5 @@ The plan for the top's strip after release 1.0 was reviewed twice before its RTL
      - medium
      - The pair adds and the two-way add stay in one cycle, and a register after them is not used. Pairs in carry-save form would be as wide as the two sums they carry, so they gain nothing in the demand table.
      - bench run ``latency`` and ``make lanes3``
+
+The attempt missed global routing in all nine of its floorplan candidates (runs/top_strip_floorplan.rst), so the plan was withdrawn and main carries release 1.0's design again. The fixes above were made and covered on the attempt's commits: the specification at 2aacc2f, the RTL at 797cf49 and the extra bench at 48ca19b, whose runs passed there. The extra bench left main with the RTL that it was written for. Its eight runs also pass on the release RTL, run once by hand. T6 and T8 were judged only at placement and after the tree, since no candidate was routed.

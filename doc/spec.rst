@@ -382,7 +382,7 @@ Floorplan
 The die is 400 um wide. The four partitions sit on a 100 um pitch (94 um wide with a 6 um channel), 3 um from each side edge, in one row along the south edge, so every partition sees the same phase of the 50 um bump grid. The top's strip runs along the north edge.
 
 - Partition: the eight banks stand in two columns of four at the west and east edges, pins facing the centre (the west column mirrored). Each column holds two parities of each buffer, so splat and slice traffic spread over both sides. The splat unit, MAC lanes and blur sequencer sit in the centre. The pass-through crosses at mid-height between the second and third bank of each column, with its register stage in the centre, and its pins are on the west and east edges in matching order. Spine pins are centred on the north edge. Signals route on M2 to M6.
-- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels, with a 16 um routing band below them. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, and the router reaches them only through access designed in a hook (an access point on each pin with an edge via, and detailed routing with ``-no_pin_access``), which routes clean on one macro. With four turned macros the full top did not clear global routing, and neither did upright macros without the band (runs/top_floorplan_attempts.rst), so the strip is as tall as an upright macro and the band. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7.
+- Top: the strip holds the four elastic-buffer macros, upright, clear of every partition's spine pins: one at the die's west end and one centred above each of the three channels, with a 16 um routing band below them. Turned, a macro's M4 pins face north or south behind its own M1 to M4 obstruction, and the router reaches them only through access designed in a hook (an access point on each pin with an edge via, and detailed routing with ``-no_pin_access``), which routes clean on one macro. With four turned macros the full top did not clear global routing, and neither did upright macros without the band (runs/top_floorplan_attempts.rst), so the strip is as tall as an upright macro and the band. Stream and register ports are on the north edge and the frame-store bus on the west and east edges. Signals route on M2 to M7. A strip at 54% was tried once more after release 1.0, with turned macros between spine pins packed to the east, the elastic buffer as a chain and the returns combined on the way. It did not clear global routing either, because every stretch between spine groups must still carry about 680 east-west nets past a macro against about 630 free tracks (runs/top_strip_floorplan.rst), so the design stays as described here.
 - M8 and M9 carry only power.
 
 Sizes

@@ -8,7 +8,7 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, commit d
 
 **Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). The commits after d23f64c change only documents and run records.
 
-**Work toward release 1.1.** Main now holds the first part of the plan for the top's strip (doc/release_notes.rst): a demand table of the nets that cross the strip (runs/top_strip_demand.rst), the top's elastic buffer as a chain of its four SRAMs and the returns combined in the spine groups (held by the bench and by the extra bench `tb/sce_strip_tb.sv`), the partition's spine pins packed into the east part of its north edge (runs/partition_packed_pins.rst), and the top's floorplan with turned SRAMs, whose candidates have not yet cleared global routing (runs/top_strip_floorplan.rst). Neither level has been routed and signed off with these changes yet. The figures below are release 1.0's, `views/` holds release 1.0's views, and `make signoff` on main is not expected to pass until both levels are rebuilt.
+**Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst).
 
 ## Outlines
 
@@ -42,10 +42,9 @@ Every figure is from `make signoff` on a clean checkout of commit d23f64c, which
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
-- The top's strip cannot reach 54% and its die the 89,400 um2 goal with upright SRAMs, and neither turned SRAMs nor a strip without the routing band cleared global routing. The flow now builds the floorplan with the SRAMs turned, one in each stretch clear of the packed spines (103 rows, die 400 x 222.48 um), but no candidate on the placed partition's pins has cleared global routing yet: the strip runs out of east-west tracks under the SRAMs (runs/top_strip_floorplan.rst).
-- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS on the routed top of release 1.0, against the review's target of 40 ps. The tree stage now balances each spine group against its own partition, within 21 ps on placement estimates, and the routed offsets are still to be measured.
+- The top's strip cannot reach 54% and its die the 89,400 um2 goal. Upright SRAMs need a 42 um strip with a 16 um routing band, and none of four further attempts cleared global routing, the last with turned SRAMs, a chained elastic buffer and combined returns (runs/top_floorplan_attempts.rst, runs/top_strip_floorplan.rst).
+- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- The top's mutant draw on main passes at 27 of 30 and 15 of 20 (`make bench-sce`). Two survivors lie in the top: an SRAM enable of the chained elastic buffer held at 1 and the register file's clock-gate enable held at 1. Read from the RTL, each only clocks or reads where the data path keeps its value, which changes power and no output, but this was not proved. The other survivors lie in the partition's logic, as above.
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
@@ -76,3 +75,4 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
 - `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It ran to the end from a clean checkout of d23f64c in 5 h 13 min, and again from one of 5603ad7 for the release; in both the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds (runs/clean_checkout_signoff.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
+- `make sce-strip-demand SCE_DEMAND_DB=... SCE_DEMAND_OUT=...` counts the nets that cross each 10 um of the top's strip by bundle, against the free east-west tracks, on a placed or routed database of the top.
