@@ -146,7 +146,7 @@ The plan for the top's strip after release 1.0 was reviewed twice before its RTL
      - Read a bank word of ``u_part0`` (0x0000_00F0), then a weight total of ``u_part1`` (0x0000_0F00). An OR of the spine groups' read registers returns 0x0000_0FF0, because each register is clock-gated, unreset and keeps its last value. The same happens after a core reset and in an elastic-buffer read chain from the second sample on.
      - high
      - A contributor to an OR drives zeros unless its own registered valid is set, and its register is reset. This holds for the register read data and for the elastic buffer's read data registers.
-     - extra bench ``tb/sce_strip_tb.sv``: reads of every ordered pair of partitions with disjoint patterns, reads after each reset; bench runs ``workload`` and ``elastic`` at full live rate against the model
+     - extra bench ``tb/sce_strip_tb.sv`` at 48ca19b: reads of every ordered pair of partitions with disjoint patterns, reads after each reset; bench runs ``workload`` and ``elastic`` at full live rate against the model
    * - T2
      - The live front end counts a read three cycles after it starts and guards the end of a sub-frame on one read in flight. One more stage in the read chain makes the guard read the previous sample's ``tlast``, so the first sample of sub-frame n+1 is splatted into sub-frame n, and a guard that waits instead halves the live rate.
      - high

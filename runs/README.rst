@@ -326,6 +326,16 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - not routed
      - 400 x 222.48 um (88,992 um2) at 103 rows, strip 49.3% placed
      - top_strip_floorplan.rst
+   * - strip demand of the ninth candidate; the attempt closed and main back on release 1.0's design
+     - effb204; db8d2b5
+     - tree
+     - -24.0 after the tree
+     -
+     - +10.0 (FF, after the tree)
+     - 672 to 800 nets against 632 free tracks at the two middle SRAMs
+     - not routed
+     - 400 x 222.48 um at 103 rows, strip 49.0% placed
+     - top_strip_floorplan.rst
    * - partition with packed spine pins, to the ECO's reroute
      - c4d9ffd
      - ECO stopped on DRT-1231, full reroute not finished
