@@ -337,8 +337,8 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 400 x 222.48 um at 103 rows, strip 49.0% placed
      - top_strip_floorplan.rst
    * - partition with packed spine pins, to the ECO's reroute
-     - c4d9ffd
-     - ECO stopped on DRT-1231, full reroute not finished
+     - c4d9ffd, 48b75fe, 79fd6af
+     - ECO stopped on DRT-1231; in-session reroute ended at 2,199 violations; reroute in its own session stopped in its third iteration
      - -101.4 routed, -4.8 estimated after repair
      - -3,304.5 routed
      - +10.7 at SS, -12.2 at FF (routed)

@@ -36,7 +36,19 @@ The reroute of the nets beside each changed cell (a row and 2 um around it) did 
 
     [WARNING FLW-0988] detailed routing stopped on a pin without access; 34717 nets are routed again from their guides
 
+The rerun did not converge. From the eighth iteration on it held 2,200 markers, and it ended after 64 with 2,199, mostly spacing between signal wires and the supply vias on M3::
+
+    [ERROR FLW-0984] 2199 routing violations left, see 5_4_eco_drc.rpt
+
+The flow's own detailed route of the same placement had ended with none after seven iterations, and the ECO had changed 32 cells, so the router's state in the session where it had stopped is the likely cause, not the layout. From 79fd6af the ECO therefore only repairs, legalizes and updates the guides, takes every signal wire off and writes the database, and the whole partition is routed again in a session of its own (``flow/scripts/eco_route.tcl``), as the top's first ECO round is. That run started as the flow's own route had::
+
+    [INFO FLW-0983] cells added 32, resized 21, reconnected 355, removed 3; 1022 nets changed
+    [INFO FLW-0988] 44115 signal nets left for a full reroute from their guides
+    iterations 0 and 1: 17,973 and 3,878 violations (the flow's own route: 18,111 and 3,800)
+
+We stopped it in its third iteration, at a low priority beside the clean ``make signoff`` of main, to keep that run's memory safe, once the strip attempt was closed and main had gone back to release 1.0's pins (db8d2b5).
+
 Not finished
 ------------
 
-The full reroute, the SLVT stage, the final report, sign-off and the partition's views had not finished when this record was written, so the partition with packed pins is not signed off, and ``views/`` still holds release 1.0's partition views.
+The partition with packed pins was not routed to the end, signed off or given views. ``views/`` holds release 1.0's partition views, which main uses again.
