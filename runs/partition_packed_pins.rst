@@ -36,7 +36,7 @@ The reroute of the nets beside each changed cell (a row and 2 um around it) did 
 
     [WARNING FLW-0988] detailed routing stopped on a pin without access; 34717 nets are routed again from their guides
 
-The rerun did not converge. From the eighth iteration on it held 2,200 markers, and it ended after 64 with 2,199, mostly spacing between signal wires and the supply vias on M3::
+The rerun did not converge. From the eighth iteration on it held 2,200 markers, and it ended after 64 with 2,199, on M3 (1,070) and M2 (881), 1,068 of them against a supply net::
 
     [ERROR FLW-0984] 2199 routing violations left, see 5_4_eco_drc.rpt
 
