@@ -89,18 +89,31 @@ lanes3-synth: $(SCE_PART_LIB)
 	grep -E "cells$$|Chip area" $(LANES3_BUILD)/reports/synth_stat.txt
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the partition first since the top reads its
-# views and its sign-off run, then the project's own checks. It takes hours and
-# runs outside CI. A failing step stops nothing after it, and the target fails
-# at the end if any step failed.
-SIGNOFF_STEPS = signoff-sce_part signoff-sce scan-shift reset-x layout-checks flat-timing ir-maps ir-engine \
-	fab-latency scan-shift-cases reset-x-cases layout-checks-cases sce-check-cts-cases ir-engine-cases fab-latency-cases \
-	handoff-pins-cases view-arcs-cases
+# Every level from its RTL to GDS, sign-off and the project's own checks. It
+# takes hours and runs outside CI. The top is built on the committed partition
+# views beside the partition, because the partition's sign-off holds those
+# views to the ones built from it (rebuilt), and the top's sign-off reads the
+# partition's run. The own checks that read no sign-off run go beside the top's
+# sign-off. Steps in the background log under build/signoff_logs. A failing
+# step stops nothing after it, and the target fails at the end if any failed.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_CHECKS = scan-shift reset-x layout-checks flat-timing fab-latency scan-shift-cases reset-x-cases \
+	layout-checks-cases sce-check-cts-cases fab-latency-cases handoff-pins-cases view-arcs-cases
+SIGNOFF_IR = ir-maps ir-engine ir-engine-cases
 
 .PHONY: signoff signoff-sce_part signoff-sce
+signoff: export SCE_PART_VIEWS = views
 signoff:
-	@failed=; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=; \
+	$(MAKE) --no-print-directory sce-eco2 > $(SIGNOFF_LOGS)/sce-eco2.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory signoff-sce_part || failed="$$failed signoff-sce_part"; \
+	wait $$flow || { failed="$$failed sce-eco2"; tail -20 $(SIGNOFF_LOGS)/sce-eco2.log; }; \
+	$(MAKE) --no-print-directory sce-final handoff || failed="$$failed sce-final"; \
+	$(SIGNOFF) signoff/sce.toml -j $(THREADS) --out $(BUILD)/signoff/sce > $(SIGNOFF_LOGS)/signoff-sce.log 2>&1 & run=$$!; \
+	for step in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	wait $$run || failed="$$failed signoff-sce"; \
+	tail -40 $(SIGNOFF_LOGS)/signoff-sce.log; \
+	for step in $(SIGNOFF_IR); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -73,6 +73,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. It ran to the end from a clean checkout of d23f64c in 5 h 13 min, and again from one of 5603ad7 for the release; in both the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds (runs/clean_checkout_signoff.rst).
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. The top is built on the committed partition views beside the partition, whose sign-off holds those views to the ones built from it, and the own checks that read no sign-off run go beside the top's sign-off. Before that overlap it ran to the end, one step after another, from a clean checkout of d23f64c in 5 h 13 min, and again from one of 5603ad7 for the release; in both the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds (runs/clean_checkout_signoff.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
 - `make sce-strip-demand SCE_DEMAND_DB=... SCE_DEMAND_OUT=...` counts the nets that cross each 10 um of the top's strip by bundle, against the free east-west tracks, on a placed or routed database of the top.
