@@ -168,3 +168,57 @@ Unchecked
 
 - No clean run has been made on a commit after 5603ad7. The later commits change only documents and run records, which no build stage reads.
 - The top was not run again with ``--record``; its figures in both clean runs equal the committed ones.
+
+Main back on release 1.0's design (db8d2b5)
+--------------------------------------------
+
+After the fourth strip attempt, main's RTL, constraints, flow scripts, sign-off configuration, views and tests carry 5603ad7's content again (db8d2b5). We cloned db8d2b5 into an empty folder with the lock folder beside it and started ``make signoff THREADS=8`` at 04:48, one step after another as before. For its first two hours CI and a partition reroute of the strip attempt ran beside it at a lower priority, and after them the stages still ran longer than at 5603ad7 (ECO 3,391 s against 2,466, SLVT stage 70 s against 42, final report and GDS 252 s against 187). At that pace the whole run would have taken an estimated 7 hours, more than a working session leaves, so we stopped it after the partition's sign-off, 3 h 31 min in. Up to there it rebuilt release 1.0:
+
+- The partition's ECO printed release 1.0's figures::
+
+      after the ECO, slow: setup WNS -22.9 ps, TNS -34.9 ps; hold WNS 8.5 ps, TNS 0.0 ps
+      after the ECO, fast: setup WNS 177.0 ps, TNS 0.0 ps; hold WNS 5.2 ps, TNS 0.0 ps
+
+- The four partition views built from its final database are byte-identical to the ones in ``views/``.
+- ``signoff run`` gave SIGNOFF PASS on the partition with 30 checks, ``lock`` included, and its ``record`` check passed 19 of 19 items. Its 17 figures equal ``runs/signoff.csv`` at the file's precision (setup 0.005526 ns, hold 0.006886 ns, 65.86 mW, 38,020 synthesized cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition step
+     - 5603ad7 (s)
+     - db8d2b5 (s)
+   * - synthesis
+     - 118
+     - 173
+   * - floorplan
+     - 98
+     - 162
+   * - placement
+     - 449
+     - 988
+   * - clock tree
+     - 153
+     - 241
+   * - global route
+     - 340
+     - 643
+   * - detailed route
+     - 3,195
+     - 4,865
+   * - ECO
+     - 2,466
+     - 3,391
+   * - SLVT stage, final report and GDS
+     - 229
+     - 322
+   * - partition views for the top
+     - 449
+     - 535
+
+Sign-off with overlap
+---------------------
+
+Since abe7553, ``make signoff`` builds the top on the committed partition views from the start, beside the partition, and runs the own checks that read no sign-off run beside the top's sign-off. The partition's sign-off holds the committed views to the ones built from it, and in the run above they were byte-identical, so the top gets the same inputs either way.
+
+We tried the new target on the stopped run's build, with the clone moved to abe7553. This is not a clean run: the partition's stages were kept by their hashes. The partition's sign-off ran again beside the top's flow and again gave SIGNOFF PASS with 30 checks in about 23 minutes. The top's databases from synthesis to global routing came out byte-identical to a rebuild of release 1.0's top made on this machine from commit 269c054, whose build inputs are 5603ad7's, on the views of its own rebuilt partition (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``).
