@@ -348,11 +348,11 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - partition_packed_pins.rst
    * - ``make signoff`` from a clean checkout of main back on release 1.0's design, stopped after the partition; the overlapped target on that build
      - db8d2b5; abe7553
-     - partition sign-off; the top to global routing
+     - partition sign-off; the top to detailed routing
      - -22.9 partition after its ECO, +5.5 at sign-off
      - -34.9 after the ECO, 0 at sign-off
      - +6.9 partition (sign-off FF)
      - 0
      - 0 (router and sign-off drc)
-     - 94 x 194.4 um at 51.8%; the top's databases to global routing equal release 1.0's
+     - 94 x 194.4 um at 51.8%; the top's databases to detailed routing equal release 1.0's
      - clean_checkout_signoff.rst
