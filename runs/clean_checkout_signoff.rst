@@ -221,4 +221,9 @@ Sign-off with overlap
 
 Since abe7553, ``make signoff`` builds the top on the committed partition views from the start, beside the partition, and runs the own checks that read no sign-off run beside the top's sign-off. The partition's sign-off holds the committed views to the ones built from it, and in the run above they were byte-identical, so the top gets the same inputs either way.
 
-We tried the new target on the stopped run's build, with the clone moved to abe7553. This is not a clean run: the partition's stages were kept by their hashes. The partition's sign-off ran again beside the top's flow and again gave SIGNOFF PASS with 30 checks in about 23 minutes. The top's databases from synthesis to detailed routing came out byte-identical to a rebuild of release 1.0's top made on this machine from commit 269c054, whose build inputs are 5603ad7's, on the views of its own rebuilt partition (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``). Its detailed route took 2,694 s against 2,091 at 5603ad7, and the run was still in the top's ECO when it was stopped for this landing.
+We tried the new target on the stopped run's build, with the clone moved to abe7553. This is not a clean run: the partition's stages were kept by their hashes. The partition's sign-off ran again beside the top's flow and again gave SIGNOFF PASS with 30 checks in about 23 minutes. The top's databases from synthesis to detailed routing came out byte-identical to a rebuild of release 1.0's top made on this machine from commit 269c054, whose build inputs are 5603ad7's, on the views of its own rebuilt partition (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb``). Its detailed route took 2,694 s against 2,091 at 5603ad7. The first ECO round (2,972 s) printed release 1.0's first-round figures (runs/top_views_derated.rst)::
+
+    after the ECO, slow: setup WNS -3.9 ps, TNS -3.9 ps; hold WNS 8.7 ps, TNS 0.0 ps
+    after the ECO, fast: setup WNS 221.1 ps, TNS 0.0 ps; hold WNS -2.9 ps, TNS -2.9 ps
+
+The run was in the top's second ECO round when it was stopped for this landing, so the top's final database, its sign-off and the own checks were not reached.
