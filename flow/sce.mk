@@ -78,6 +78,11 @@ SCE_PART_ABSTRACT_RUN = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefi
 	SCE_VIEWS_DIR=$(CURDIR)/$(SCE_PART_ABSTRACT) \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/sce_part_abstract.tcl
 
+# New views outdate the top's stages only where the top is built on them. With
+# the committed views, as in make signoff, the top's flow runs beside the
+# partition and keeps its stages.
+SCE_ABSTRACT_LATER = $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),synth floorplan place)
+
 sce-part-abstract: $(if $(findstring 3_place,$(SCE_PART_VIEW_DB)),sce_part-place,sce_part-final)
 	$(call sce_stage,abstract,,$(SCE_PART_VIEW_DB) $(basename $(SCE_PART_VIEW_DB)).spef constraints/sce_part_func.sdc flow/sce_part/config.mk \
 		flow/scripts/sce_part_abstract.tcl flow/scripts/view_check_arcs.tcl,$(SCE_PART_ABSTRACT)/sce_part_fast.lib,\
@@ -85,7 +90,7 @@ sce-part-abstract: $(if $(findstring 3_place,$(SCE_PART_VIEW_DB)),sce_part-place
 		grep -v set_driving_cell constraints/sce_part_func.sdc > $(SCE_PART_ABSTRACT)/views.sdc && \
 		for corner in slow typ fast; do for step in checks model; do \
 			$(SCE_PART_ABSTRACT_RUN) CORNERS=$$corner SCE_VIEW_STEP=$$step RUN_LOG_NAME_STEM=$${corner}_$$step || exit 1; \
-		done; done,synth floorplan place)
+		done; done,$(SCE_ABSTRACT_LATER))
 
 sce-synth: $(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),sce-part-abstract) $(SCE_EBUF_LIB)
 	$(call sce_stage,synth,$(if $(filter $(SCE_PART_ABSTRACT),$(SCE_PART_VIEWS)),abstract),$(SCE_SYNTH_INPUTS),\
