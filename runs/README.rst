@@ -356,3 +356,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - 94 x 194.4 um at 51.8%; the top's databases to detailed routing equal release 1.0's
      - clean_checkout_signoff.rst
+   * - ``make signoff`` from a clean checkout of 5caad77, stopped when the top was built again; the steps after the top's flow on a kept build
+     - 5caad77; 6833865
+     - partition sign-off and the top's second ECO round (clean); top sign-off and own checks (kept build)
+     - +5.5 partition, +9.1 top (sign-off SS)
+     - 0 at sign-off
+     - +6.9 partition, +6.0 top (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - release 1.0's outlines; top strip 25.4% (fails, listed)
+     - clean_checkout_signoff.rst

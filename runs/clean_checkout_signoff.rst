@@ -166,7 +166,7 @@ The partition's release run at 4 cores and the top's at 6 ran beside the clean r
 Unchecked
 ---------
 
-- No clean run has been made on a commit after 5603ad7. The later commits change only documents and run records, which no build stage reads.
+- No clean run on a commit after 5603ad7 has run to the end. The runs made since are in the sections below.
 - The top was not run again with ``--record``; its figures in both clean runs equal the committed ones.
 
 Main back on release 1.0's design (db8d2b5)
@@ -227,3 +227,80 @@ We tried the new target on the stopped run's build, with the clone moved to abe7
     after the ECO, fast: setup WNS 221.1 ps, TNS 0.0 ps; hold WNS -2.9 ps, TNS -2.9 ps
 
 The run was in the top's second ECO round when it was stopped for this landing, so the top's final database, its sign-off and the own checks were not reached.
+
+Clean run at 5caad77
+--------------------
+
+We cloned 5caad77 into an empty folder with the lock folder beside it and started ``make signoff THREADS=8`` at 10:37, with an empty HOME and nothing else on the machine. The partition's flow and the top's flow on the committed views ran side by side as planned, and both came out as release 1.0:
+
+- The partition's databases from synthesis to ``6_final.odb`` are byte-identical to those of the db8d2b5 run, and so are its four views and the committed ones in ``views/``. Its ECO printed release 1.0's figures (-22.9 / -34.9 ps at SS, hold +8.5 and +5.2 ps).
+- ``signoff run`` gave SIGNOFF PASS on the partition with 30 checks, ``lock`` included, at 14:07. ``record`` passed 19 of 19 items, and its 17 figures equal ``runs/signoff.csv`` at the file's precision.
+- The top's databases from ``1_synth.odb`` to ``5_route.odb`` are byte-identical to the rebuild of release 1.0's top at 269c054, and ``5_4_eco.odb`` to the first ECO round of the abe7553 test. Its second ECO round ended at 13:05 with release 1.0's final figures::
+
+      after the ECO, slow: setup WNS 13.1 ps, TNS 0.0 ps; hold WNS 14.3 ps, TNS 0.0 ps
+      after the ECO, fast: setup WNS 235.3 ps, TNS 0.0 ps; hold WNS 6.0 ps, TNS 0.0 ps
+
+The run did not reach the top's sign-off. At 13:37 the partition's views stage (``sce abstract: done in 529 s``) removed the top's stage hashes, as it must where the top is built on those views, and ``sce-final`` then found no synthesis hash and built the top again from synthesis::
+
+    build/sce/lib/fakeram_256x64.lib.new: removed 7 power groups
+    sce synth: done in 113 s
+    sce floorplan: done in 270 s
+
+The rebuilt ``1_synth.odb`` to ``4_cts.odb`` were byte-identical to the first ones again. Routing, both ECO rounds and the top's sign-off would have taken about three more hours, past the end of the working session, so we stopped the run at 14:29 in global routing. Since 6833865 the views stage removes the top's hashes only where the top is built on the views in ``build/``. ``make -n sce-part-abstract`` shows the change, with the hashes of synthesis, floorplan and placement in the removal list by default and only the stage's own hash with ``SCE_PART_VIEWS=views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition (s)
+     - Top (s)
+   * - synthesis
+     - 152
+     - 102
+   * - floorplan
+     - 110
+     - 230
+   * - placement
+     - 676
+     - 390
+   * - clock tree
+     - 221
+     - 280
+   * - global route
+     - 549
+     - 334
+   * - detailed route
+     - 4,992
+     - 3,163
+   * - ECO
+     - 3,583
+     - 3,239 and 1,155
+   * - SLVT stage
+     - 69
+     -
+   * - final report and GDS
+     - 260
+     -
+   * - partition views
+     - 529
+     -
+   * - ``signoff run``
+     - 1,428
+     -
+
+With the two flows side by side, the partition's detailed route and ECO took longer than in the db8d2b5 run (4,992 s against 4,865 and 3,583 against 3,391), while the top's whole flow fitted within the partition's. The top was ready at 13:05, an hour before the partition's sign-off ended.
+
+The rest of the target on a kept build
+--------------------------------------
+
+To see the steps after the top's flow run for real before the next clean run, we moved the abe7553 test's clone to 5caad77 and ran ``make signoff THREADS=8`` on its build from 14:30. This is not a clean run. Every partition stage and the top's stages to the first ECO round were kept by their hashes, and the partition's views stage was kept too, so the fault above did not arise there. The target ran to the end in 64 minutes and failed only on the strip, as at release 1.0::
+
+    SIGNOFF PASS sce_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN sce (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, faults
+    make signoff: failed: layout-checks
+
+- The top's second ECO round (1,049 s) ran beside the partition's sign-off, printed release 1.0's final figures and wrote a ``5_5_eco.odb`` byte-identical to the clean run's.
+- The top's sign-off ran beside the own checks. Its ``record`` check passed 20 of 20 items, and its 18 figures equal ``runs/signoff.csv`` at the file's precision, as do the partition's 17.
+- The own checks gave release 1.0's figures: scan shift through 5 and 25 chains, both reset simulations, flat timing at +9.1 / +6.5 ps in ``func`` and +520.9 / +6.5 ps in ``shift``, the boundary offsets of +66.3, +48.0, +52.3 and +59.0 ps at SS, the ``fab_clk`` latencies (-15.8 and -9.1 ps at SS, +8.6 and +13.9 ps at FF) and the engine's IR at 13.65 mV on VDD and 12.21 mV on VSS. Every bad case failed as it should.
+
+Together the two runs cover every step of the overlapped target on 5caad77's inputs, but not in one clean run, so a clean ``make signoff`` of main that runs to the end is still to come. CI passed on clean clones with an empty HOME at 5caad77 (1,492 s) and at 6833865 (991 s).

@@ -8,7 +8,7 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, commit d
 
 **Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). The commits after d23f64c change only documents and run records.
 
-**Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main was stopped after the partition, which it rebuilt with release 1.0's figures, and has yet to run to the end (runs/clean_checkout_signoff.rst).
+**Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main has yet to run to the end. The one at 5caad77 rebuilt the partition and the top through its second ECO round with release 1.0's figures, then rebuilt the top from synthesis because the partition's views stage had outdated its stages, and was stopped. 6833865 fixes that, and the remaining steps, run on a kept build, gave release 1.0's figures (runs/clean_checkout_signoff.rst).
 
 ## Outlines
 
@@ -73,6 +73,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
-- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. The top is built on the committed partition views beside the partition, whose sign-off holds those views to the ones built from it, and the own checks that read no sign-off run go beside the top's sign-off. Before that overlap it ran to the end, one step after another, from a clean checkout of d23f64c in 5 h 13 min, and again from one of 5603ad7 for the release; in both the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds (runs/clean_checkout_signoff.rst).
+- `make signoff` rebuilds every level to GDS, runs `signoff run` on both and then the project's own checks (`scan-shift`, `reset-x`, `layout-checks`, `flat-timing`, `ir-maps`, `ir-engine`, `fab-latency` and their bad cases). It takes hours and runs outside CI. The top is built on the committed partition views beside the partition, whose sign-off holds those views to the ones built from it, and the own checks that read no sign-off run go beside the top's sign-off. Before that overlap it ran to the end, one step after another, from a clean checkout of d23f64c in 5 h 13 min, and again from one of 5603ad7 for the release; in both the only failing step was `layout-checks`, on the top's strip utilization, which `signoff/pending` holds. With the overlap it has not yet run to the end from a clean checkout (runs/clean_checkout_signoff.rst).
 - `make lanes3` and `make lanes3-synth` build the three-lane variant in a copy.
 - `make sce-strip-demand SCE_DEMAND_DB=... SCE_DEMAND_OUT=...` counts the nets that cross each 10 um of the top's strip by bundle, against the free east-west tracks, on a placed or routed database of the top.
