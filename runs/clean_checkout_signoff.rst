@@ -240,7 +240,7 @@ We cloned 5caad77 into an empty folder with the lock folder beside it and starte
       after the ECO, slow: setup WNS 13.1 ps, TNS 0.0 ps; hold WNS 14.3 ps, TNS 0.0 ps
       after the ECO, fast: setup WNS 235.3 ps, TNS 0.0 ps; hold WNS 6.0 ps, TNS 0.0 ps
 
-The run did not reach the top's sign-off. At 13:37 the partition's views stage (``sce abstract: done in 529 s``) removed the top's stage hashes, as it must where the top is built on those views, and ``sce-final`` then found no synthesis hash and built the top again from synthesis::
+The run did not reach the top's sign-off. At 13:35 the partition's views stage (``sce abstract: done in 529 s``) removed the top's stage hashes as it started, as it must where the top is built on those views, and ``sce-final`` then found no synthesis hash and built the top again from synthesis::
 
     build/sce/lib/fakeram_256x64.lib.new: removed 7 power groups
     sce synth: done in 113 s
