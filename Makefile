@@ -55,7 +55,7 @@ lanes3:
 	cd $(BUILD)/lanes3 && verilator --binary --timing -j 4 -O2 -Wno-fatal --top-module sce_tb --Mdir obj \
 	  $(shell python3 -c 'import json; d=json.load(open("designs/sce.json")); print(" ".join(d["files"] + d["bench"]["files"]))')\
 	  $(KIT_CELL_MODELS)
-	cd $(BUILD)/lanes3 && for run in +test=latency +test=workload; do \
+	cd $(BUILD)/lanes3 && for run in +test=latency +test=workload "+test=register_port +seed=11" "+test=cell_writes +seed=12"; do \
 	  obj/Vsce_tb $$run +period_ns=0.909 > run.log; cat run.log >> lanes3.log; grep -qx "BENCH PASS" run.log; ! grep -q "BENCH FAIL" run.log; done
 	grep FIGURE $(BUILD)/lanes3/lanes3.log
 

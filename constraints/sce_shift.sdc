@@ -84,8 +84,10 @@ set_input_delay {*}$fab -max 500 $fsbus_in
 set_input_delay {*}$fab -min 0 $fsbus_in
 set_output_delay {*}$fab -max 500 $fsbus_out
 set_output_delay {*}$fab -min 0 $fsbus_out
-set_output_delay {*}$cfg -max 2000 [get_ports reg_ack]
-set_output_delay {*}$cfg -min 0 [get_ports reg_ack]
+set_input_delay {*}$cfg -max 2000 $register_in
+set_input_delay {*}$cfg -min 0 $register_in
+set_output_delay {*}$cfg -max 2000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$cfg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # CROSSINGS AND ASYNCHRONOUS INPUTS
 # The reset pins stay asynchronous in scan test. Through the bypass they reach
@@ -97,21 +99,36 @@ set reset_pins [get_ports {core_rst_n fab_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 900 -from $reset_pins -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 set_false_path -hold -from $reset_pins
 
-# reg_req is sampled by its two-stage synchroniser on core_clk.
-set_max_delay -ignore_clock_latency 900 -from [get_ports reg_req] -to [get_clocks core_clk]
-set_false_path -hold -from [get_ports reg_req] -to [get_clocks core_clk]
+# The register port's link request is sampled by its two-stage synchroniser
+# on core_clk.
+set request_sync [get_pins {u_regport.u_request_sync.stage1*/D}]
+set_max_delay -ignore_clock_latency 900 -from [get_clocks cfg_clk] -to $request_sync
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
 
-# The address, write flag and data are held while reg_req is high and are
-# captured on core_clk only once the synchronised request has been seen.
-set request_fields [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
-set_max_delay -ignore_clock_latency 900 -from $request_fields -to [get_clocks core_clk]
-set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+# The write flag, address and data of an access are held in cfg_clk registers
+# from the cycle in which the link request rises until the link has returned.
+# They are captured on core_clk only once the synchronised request has been
+# seen, two core_clk cycles or more after they were launched with it.
+# Synthesis names some of the capture registers after the outputs that they
+# drive, so the bound starts at the held registers.
+set held_fields [get_cells {u_regport.field_*}]
+set_max_delay -ignore_clock_latency 900 -from $held_fields -to [get_clocks core_clk]
+set_false_path -hold -from $held_fields -to [get_clocks core_clk]
 
 # The done flag is sampled by the acknowledge synchroniser on cfg_clk.
 set done_sync [get_pins {u_regport.u_done_sync.stage1*/D}]
 set_max_delay -ignore_clock_latency 900 -from [get_clocks core_clk] -to $done_sync
 set_false_path -hold -from [get_clocks core_clk] -to $done_sync
 
-# reg_rdata comes from a core_clk register that holds while reg_ack is high.
-set_max_delay -ignore_clock_latency 900 -from [get_clocks core_clk] -to [get_ports {reg_rdata[*]}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_ports {reg_rdata[*]}]
+# The core reset reaches the register port's link on cfg_clk through a
+# two-stage synchroniser.
+set link_reset_sync [get_pins {u_regport.u_link_reset_sync.stage1*/D}]
+set_max_delay -ignore_clock_latency 900 -from [get_clocks core_clk] -to $link_reset_sync
+set_false_path -hold -from [get_clocks core_clk] -to $link_reset_sync
+
+# The read result is held in a core_clk register from the rise of the done
+# flag until the next access, and is taken on cfg_clk only once the
+# synchronised done flag has been seen.
+set read_result [get_cells {u_regport.read_data*}]
+set_max_delay -ignore_clock_latency 900 -from $read_result -to [get_clocks cfg_clk]
+set_false_path -hold -from $read_result -to [get_clocks cfg_clk]

@@ -92,7 +92,7 @@
       "+test=elastic +seed=8",
       "+test=first_swap +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=register_port +seed=11",
       "+test=cells +seed=12"
     ],
     "timescale": "1ns/1ps"

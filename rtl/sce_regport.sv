@@ -5,6 +5,7 @@ module sce_regport
   input  logic                      core_clk,
   input  logic                      cfg_clk,
   input  logic                      reset,            // registered core reset
+  input  logic                      core_rst_sync_n,  // core synchroniser output, cleared asynchronously
   input  logic                      cfg_rst_sync_n,   // cfg synchroniser output, cleared asynchronously
   input  logic                      scan_en,
 
@@ -49,6 +50,21 @@ module sce_regport
   localparam logic [2:0] HOLD_CYCLES = 3'd4;
 
   state_t      state;
+  logic        port_reset;
+  logic        link_reset;
+  logic        core_ready_cfg;
+  logic        pending;
+  logic        acknowledge;
+  logic        issue;
+  logic        link_request;
+  logic        link_return;
+  logic        link_free;
+  logic        link_done;
+  logic        field_clk;
+  logic        field_we;
+  logic [15:0] field_addr;
+  logic [31:0] field_wdata;
+  logic        result_clk;
   logic        request;
   logic        done;
   logic        done_cfg;
@@ -68,17 +84,120 @@ module sce_regport
   logic [2:0]  hold_count;
   logic        read_load;
   logic [31:0] read_next;
+  logic [31:0] read_data;
   logic        read_clk;
 
-  // REQUEST CROSSING
+  // CFG RESETS
+  // The port side is cleared by a cfg reset. The link to the core side is
+  // cleared by a core reset instead, so that an access that the core is
+  // still serving after a cfg reset is finished and returns before the
+  // next one is passed on.
+  always_ff @(posedge cfg_clk) begin
+    port_reset <= !cfg_rst_sync_n;
+  end
+
+  sce_sync u_link_reset_sync (
+    .clk      (cfg_clk),
+    .async_in (core_rst_sync_n),
+    .sync_out (core_ready_cfg)
+  );
+
+  assign link_reset = !core_ready_cfg;
+
+  // PORT HANDSHAKE
+  // The request and its fields are inputs on cfg_clk. A request is taken
+  // once the link is free, and acknowledged only after its own access.
+  assign link_free = !link_request && !link_return && !link_reset && !done_cfg;
+
+  assign issue = reg_req && !port_reset && !pending && !acknowledge && link_free;
+
+  always_ff @(posedge cfg_clk) begin
+    if (port_reset) begin
+      pending <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (issue) begin
+      pending <= 1'b1;
+    end else if (pending && link_done) begin
+      pending <= 1'b0;
+      acknowledge <= 1'b1;
+    end else if (acknowledge && !reg_req) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  assign reg_ack = acknowledge & cfg_rst_sync_n;
+
+  // Not opened by the cfg reset. The core side may still be taking the
+  // fields of an access that it serves across that reset.
+  sce_clock_gate u_field_gate (
+    .clk       (cfg_clk),
+    .enable    (issue),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_we <= reg_we;
+    field_addr <= reg_addr;
+    field_wdata <= reg_wdata;
+  end
+
+  // LINK TO THE CORE SIDE
+  // A four-phase handshake of its own. A request dropped by a core reset
+  // is raised again while the port still waits for it.
+  always_ff @(posedge cfg_clk) begin
+    if (link_reset) begin
+      link_request <= 1'b0;
+      link_return <= 1'b0;
+    end else if (link_request) begin
+      if (done_cfg) begin
+        link_request <= 1'b0;
+        link_return <= 1'b1;
+      end
+    end else if (link_return) begin
+      if (!done_cfg) begin
+        link_return <= 1'b0;
+      end
+    end else if ((issue || pending) && !done_cfg) begin
+      link_request <= 1'b1;
+    end
+  end
+
+  assign link_done = link_request && done_cfg && !link_reset;
+
   sce_sync u_request_sync (
     .clk      (core_clk),
-    .async_in (reg_req),
+    .async_in (link_request),
     .sync_out (request)
   );
 
-  // The address, write flag and data are stable while the request is high,
-  // so they are sampled on core_clk once the synchronised request is seen.
+  sce_sync u_done_sync (
+    .clk      (cfg_clk),
+    .async_in (done),
+    .sync_out (done_cfg)
+  );
+
+  // READ RESULT
+  sce_clock_gate u_result_gate (
+    .clk       (cfg_clk),
+    .enable    (pending && link_done),
+    .reset     (port_reset),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (port_reset) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  // CORE CAPTURE
+  // The fields are held from the issue until the link has returned, so
+  // they are settled once the synchronised request is seen.
   assign capture = (state == WAIT_REQUEST) && request && !done;
 
   sce_clock_gate u_capture_gate (
@@ -95,9 +214,9 @@ module sce_regport
       access_addr <= '0;
       access_wdata <= '0;
     end else begin
-      access_we <= reg_we;
-      access_addr <= reg_addr;
-      access_wdata <= reg_wdata;
+      access_we <= field_we;
+      access_addr <= field_addr;
+      access_wdata <= field_wdata;
     end
   end
 
@@ -227,7 +346,6 @@ module sce_regport
   end
 
   // READ DATA
-  // Held in a core register and read on cfg_clk only while reg_ack is high.
   always_comb begin
     read_load = 1'b0;
     read_next = '0;
@@ -246,29 +364,18 @@ module sce_regport
     end
   end
 
+  // Not opened by the core reset. The result must outlast a core reset
+  // that falls while its done flag is still crossing to cfg_clk.
   sce_clock_gate u_read_gate (
     .clk       (core_clk),
     .enable    (read_load),
-    .reset     (reset),
+    .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (reset) begin
-      reg_rdata <= '0;
-    end else begin
-      reg_rdata <= read_next;
-    end
+    read_data <= read_next;
   end
-
-  // ACKNOWLEDGE CROSSING
-  sce_sync u_done_sync (
-    .clk      (cfg_clk),
-    .async_in (done),
-    .sync_out (done_cfg)
-  );
-
-  assign reg_ack = done_cfg & cfg_rst_sync_n;
 
 endmodule

@@ -68,6 +68,8 @@ module sce_replay
   logic [7:0]             y_rem;
   logic                   y_negative;
   logic                   y_saturated;
+  logic [22:0]            frame_x_recip;
+  logic [22:0]            frame_y_recip;
   logic                   origin;
   logic                   last;
   logic                   product_valid;
@@ -134,25 +136,29 @@ module sce_replay
   end
 
   sce_coord u_coord (
-    .clk         (clk),
-    .reset       (reset),
-    .advance     (advance),
-    .x_wrap      (x_wrap),
-    .x_start     (x_start),
-    .x_last      (x_last),
-    .y_wrap      (y_wrap),
-    .y_start     (y_start),
-    .y_last      (y_last),
-    .x_node      (x_node),
-    .x_rem       (x_rem),
-    .x_negative  (x_negative),
-    .x_saturated (x_saturated),
-    .y_node      (y_node),
-    .y_rem       (y_rem),
-    .y_negative  (y_negative),
-    .y_saturated (y_saturated),
-    .origin      (origin),
-    .last        (last)
+    .clk           (clk),
+    .reset         (reset),
+    .advance       (advance),
+    .x_recip       (x_recip),
+    .x_wrap        (x_wrap),
+    .x_start       (x_start),
+    .x_last        (x_last),
+    .y_recip       (y_recip),
+    .y_wrap        (y_wrap),
+    .y_start       (y_start),
+    .y_last        (y_last),
+    .frame_x_recip (frame_x_recip),
+    .frame_y_recip (frame_y_recip),
+    .x_node        (x_node),
+    .x_rem         (x_rem),
+    .x_negative    (x_negative),
+    .x_saturated   (x_saturated),
+    .y_node        (y_node),
+    .y_rem         (y_rem),
+    .y_negative    (y_negative),
+    .y_saturated   (y_saturated),
+    .origin        (origin),
+    .last          (last)
   );
 
   // CREDITS
@@ -235,11 +241,11 @@ module sce_replay
     .x_rem         (x_rem),
     .x_negative    (x_negative),
     .x_saturated   (x_saturated),
-    .x_recip       (x_recip),
+    .x_recip       (frame_x_recip),
     .y_rem         (y_rem),
     .y_negative    (y_negative),
     .y_saturated   (y_saturated),
-    .y_recip       (y_recip),
+    .y_recip       (frame_y_recip),
     .weight        (slice_weight)
   );
 

@@ -49,20 +49,31 @@ reason = "test_mode bypasses the reset synchronisers in scan test, so the tester
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_regport.link_request"]
 to = ["u_regport.u_request_sync.stage1"]
-reason = "the four-phase request is sampled by a two-stage synchroniser on core_clk"
+reason = "the register port's link request is sampled by a two-stage synchroniser on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.done"]
 to = ["u_regport.u_done_sync.stage1"]
-reason = "the done flag returns to cfg_clk through a two-stage synchroniser and raises reg_ack"
+reason = "the done flag returns to cfg_clk through a two-stage synchroniser and completes the link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2_n"]
+to = ["u_regport.u_link_reset_sync.stage1"]
+reason = "the core reset clears the register port's link on cfg_clk through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_we", "reg_wdata"]
-reason = "address, write flag and data are held while reg_req is high, and the capture gate opens only once the synchronised request is seen"
+from = ["u_regport.field_we", "u_regport.field_addr", "u_regport.field_wdata"]
+reason = "the write flag, address and data are held in cfg_clk registers from the rise of the link request until the link has returned, and the core's capture gate opens only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_data"]
+reason = "the read result is held in a core_clk register from the rise of the done flag until the next access, and the cfg_clk result gate opens only once the synchronised done flag is seen"
 
 [[macro]]
 name = "sce_part"

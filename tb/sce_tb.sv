@@ -15,10 +15,10 @@ module sce_tb;
   longint fab_phase_ps;
   longint cfg_period_ps;
   longint cfg_phase_ps;
+  real    cfg_period_ns;
+  longint period_request_ps[3];           // core, fab, cfg; each clock takes its own at a rising edge
 
-  localparam real CORE_RESET_NS = 15.0;   // 4 core_clk and 3 cfg_clk cycles
   localparam real FAB_RESET_NS = 4.0;     // 4 fab_clk cycles
-  localparam real CFG_RESET_NS = 20.0;    // 4 cfg_clk cycles
   localparam int  CLEAR_CYCLES = 128;     // bank clear after a core reset, one write a cycle
   localparam int  OPEN_CYCLES = 400;      // the clear takes about 135 cycles
   localparam int  LATENCY_BOUND = (MAC_LANES == 4) ? 16 : 17;
@@ -141,6 +141,9 @@ module sce_tb;
     bit        cfg_reset_during;
     bit        ack_before_reset;    // acknowledge seen and request lowered before a reset fell
     bit        applied;             // a write surely took effect and stands
+    longint    req_ps;
+    longint    ack_ps;
+    longint    release_ps;
   } access_t;
 
   typedef struct {
@@ -196,8 +199,12 @@ module sce_tb;
   bit        core_in_reset = 0;
   int        core_fall_edges = 0;           // core_clk edges since the pin fell
   int        core_release_edges = 1000000;  // core_clk edges since the pin rose
-  int        cfg_edges_in_core_reset = 0;
+  int        cfg_edges_in_core_reset = 0;   // counted from the second core_clk edge of the reset
   int        cfg_resets = 0;
+  longint    core_fall_ps = -1;
+  longint    core_rise_ps = -1;
+  longint    cfg_fall_ps = -1;
+  longint    cfg_rise_ps = -1;
   enable_t   enable_state = ENABLE_OFF;
   longint    enable_on_cycle = 0;
   bit        ports_opened = 0;
@@ -213,6 +220,15 @@ module sce_tb;
   bit        reg_lock = 0;
   bit        reg_is_write = 0;
   bit        reg_was_ack = 0;
+  bit        req_was_high = 0;
+  bit        req_answered = 0;        // reg_ack has risen since reg_req was last seen low
+  int        ack_after_request = 0;   // cfg_clk edges with reg_ack high after reg_req was seen low
+  bit        rdata_cleared = 0;
+  bit        fields_late = 0;         // reg_req early, the other fields as late as the input budget allows
+  int        ack_hold_max = 0;        // cfg_clk cycles that reg_req may stay high after reg_ack
+  bit        hold_through_cfg_reset = 0;
+  bit        reads_checked = 0;
+  longint    reg_free_ps = -1;
   bit        rdata_known = 0;
   bit [31:0] rdata_result = 0;
   longint    bank_read_end = -1;
@@ -246,8 +262,11 @@ module sce_tb;
     return $urandom_range(99, 0) < percent;
   endfunction
 
+  // In an integer cast the simulator takes $realtime as whole nanoseconds, so it goes through a real first
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // CLOCKS
@@ -255,16 +274,19 @@ module sce_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.909;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns)) cfg_period_ns = 5.0;
     void'($urandom(seed));
     model = new();
 
     core_period_ps = longint'(core_period_ns * 1000.0);
     fab_period_ps = 1000;
-    cfg_period_ps = 5000;
+    cfg_period_ps = longint'(cfg_period_ns * 1000.0);
+    period_request_ps = '{core_period_ps, fab_period_ps, cfg_period_ps};
     core_phase_ps = 200 + $urandom_range(int'(core_period_ps) - 1, 0);
     fab_phase_ps = 200 + $urandom_range(int'(fab_period_ps) - 1, 0);
     cfg_phase_ps = 200 + $urandom_range(int'(cfg_period_ps) - 1, 0);
-    $display("sce_tb: test %s, seed %0d, core_clk %0d ps, phases %0d/%0d/%0d ps", test_name, seed, core_period_ps, core_phase_ps, fab_phase_ps, cfg_phase_ps);
+    $display("sce_tb: test %s, seed %0d, core_clk %0d ps, cfg_clk %0d ps, phases %0d/%0d/%0d ps", test_name, seed, core_period_ps, cfg_period_ps,
+             core_phase_ps, fab_phase_ps, cfg_phase_ps);
 
     fork
       run_clock(0);
@@ -277,11 +299,22 @@ module sce_tb;
     longint period;
     longint phase;
     longint high;
-    period = which == 0 ? core_period_ps : (which == 1 ? fab_period_ps : cfg_period_ps);
+    period = period_request_ps[which];
     phase = which == 0 ? core_phase_ps : (which == 1 ? fab_phase_ps : cfg_phase_ps);
-    high = period / 2;
     #(real'(phase) / 1000.0);
     forever begin
+      // A new period starts at a rising edge, which becomes the phase reference
+      if (period_request_ps[which] != period) begin
+        period = period_request_ps[which];
+        if (which == 0) begin
+          core_period_ps = period;
+          core_phase_ps = now_ps();
+        end else if (which == 2) begin
+          cfg_period_ps = period;
+          cfg_phase_ps = now_ps();
+        end
+      end
+      high = period / 2;
       if (which == 0) core_clk = 1;
       else if (which == 1) fab_clk = 1;
       else cfg_clk = 1;
@@ -292,6 +325,26 @@ module sce_tb;
       #(real'(period - high) / 1000.0);
     end
   endtask
+
+  task automatic set_clocks(longint core_ps, longint cfg_ps);
+    period_request_ps[0] = core_ps;
+    period_request_ps[2] = cfg_ps;
+    while (core_period_ps != core_ps || cfg_period_ps != cfg_ps) #1;
+    core_period_ns = real'(core_ps) / 1000.0;
+    cfg_period_ns = real'(cfg_ps) / 1000.0;
+    $display("sce_tb: core_clk %0d ps, cfg_clk %0d ps from %0.3f ns", core_ps, cfg_ps, $realtime);
+  endtask
+
+  // Minimum reset lengths at the running clocks
+  function automatic real core_reset_ns();
+    longint length_ps;
+    length_ps = 4 * core_period_ps > 3 * cfg_period_ps ? 4 * core_period_ps : 3 * cfg_period_ps;
+    return real'(length_ps) / 1000.0;
+  endfunction
+
+  function automatic real cfg_reset_ns();
+    return real'(4 * cfg_period_ps) / 1000.0;
+  endfunction
 
   // Distance in ps from time t to the nearest rising edge of a clock
   function automatic longint edge_distance(longint t, longint period, longint phase);
@@ -335,10 +388,13 @@ module sce_tb;
     if (core) core_rst_n = 0;
     if (fab) fab_rst_n = 0;
     if (cfg) cfg_rst_n = 0;
+    if (core) core_fall_ps = now_ps();
+    if (cfg) cfg_fall_ps = now_ps();
     fork
       if (core) begin
         #(real'(start + core_ps - now_ps()) / 1000.0);
         core_rst_n = 1;
+        core_rise_ps = now_ps();
       end
       if (fab) begin
         #(real'(start + fab_ps - now_ps()) / 1000.0);
@@ -347,6 +403,7 @@ module sce_tb;
       if (cfg) begin
         #(real'(start + cfg_ps - now_ps()) / 1000.0);
         cfg_rst_n = 1;
+        cfg_rise_ps = now_ps();
       end
     join
   endtask
@@ -362,7 +419,6 @@ module sce_tb;
     out_known = 0;
     out_was_valid = 0;
     live_ready_expected = 0;
-    rdata_known = 0;
     enable_state = ctrl_write_open ? ENABLE_UNKNOWN : ENABLE_OFF;
     #0.001;
     if (judge && (live_tready || replay_tready)) fail("stream tready not cleared with the core reset pin");
@@ -372,11 +428,6 @@ module sce_tb;
     core_in_reset = 0;
     core_release_edges = 0;
     ports_opened = 0;
-    if (judge && cfg_rst_n && reg_ack) fail("reg_ack high when the core reset ends");
-    if (!(reg_req && !reg_ack)) begin
-      rdata_result = 0;
-      rdata_known = 1;
-    end
   end
 
   always @(negedge cfg_rst_n) begin
@@ -416,6 +467,26 @@ module sce_tb;
     out_tready <= !out_hold && chance(out_ready_pct);
     scan_in <= SCAN_CHAINS'({$urandom, $urandom});
   end
+
+  // CELL SIZE OF EACH PORT
+  // Each port takes CELL_SIZE at the first sample of each of its sub-frames, so the model
+  // counts and weighs a port's samples at the size of that port's sub-frame in flight.
+  int port_cell[2][2];    // replay, live; width and height
+  int register_cell[2];
+
+  function automatic void use_port_cell(bit live);
+    bit in_frame;
+    in_frame = live ? model.live_in_frame() : model.replay_in_frame();
+    register_cell = '{model.cfg.cell_w, model.cfg.cell_h};
+    if (!in_frame) port_cell[live] = register_cell;
+    model.cfg.cell_w = port_cell[live][0];
+    model.cfg.cell_h = port_cell[live][1];
+  endfunction
+
+  function automatic void use_register_cell();
+    model.cfg.cell_w = register_cell[0];
+    model.cfg.cell_h = register_cell[1];
+  endfunction
 
   // CORE-CLOCK MONITOR
   always @(posedge core_clk) begin
@@ -458,7 +529,9 @@ module sce_tb;
     // Live transfers
     if (live_tvalid && live_tready) begin
       if (live_queue.size() == 0) fail("live transfer with no sample presented");
+      use_port_cell(1);
       model.live_accept(live_queue[0].data, live_queue[0].user);
+      use_register_cell();
       if (window_open) begin
         if (window_live_first < 0) window_live_first = core_cycle;
         window_live_last = core_cycle;
@@ -478,7 +551,9 @@ module sce_tb;
         fail($sformatf("replay transfers %0d cycles apart, the port takes one every %0d", core_cycle - last_replay_cycle, SLICE_CYCLES));
       end
       last_replay_cycle = core_cycle;
+      use_port_cell(0);
       pair = model.replay_accept(replay_queue[0].data, replay_queue[0].user, replay_queue[0].last, expected);
+      use_register_cell();
       if (pair == PAIR_AMBIGUOUS) fail("bench: first replayed sub-frame started too close to the end of the first live sub-frame");
       if (pair == PAIR_NO_LAYERS) fail("replayed sub-frame accepted before the swap that gives its layers");
       entry.expected = expected;
@@ -540,8 +615,10 @@ module sce_tb;
   endfunction
 
   // REGISTER PORT MONITOR
+  // Pins are seen as they stood before each rising edge of cfg_clk, so a change of
+  // reg_ack seen at one edge was launched at the edge before, from reg_req as seen there.
   always @(posedge cfg_clk) begin
-    if (core_in_reset) cfg_edges_in_core_reset++;
+    if (core_in_reset && core_fall_edges >= 2) cfg_edges_in_core_reset++;
     if (judge) cfg_edge();
   end
 
@@ -549,39 +626,85 @@ module sce_tb;
     if (!cfg_rst_n) begin
       if (reg_ack) fail("reg_ack high during cfg reset");
       reg_was_ack = 0;
+      req_answered = 0;
       rdata_known = 0;
+      rdata_cleared = 1;
+      req_was_high = reg_req;
       return;
     end
+    if (rdata_cleared) begin
+      rdata_result = 0;
+      rdata_known = 1;
+      rdata_cleared = 0;
+    end
+
+    // Four-phase rule
     if (reg_ack && !reg_was_ack) begin
-      if (!reg_req) fail("reg_ack rose with reg_req low");
+      if (!req_was_high) fail("reg_ack rose with reg_req low");
+      if (req_answered) fail("reg_ack rose a second time for one request");
       if (core_in_reset && cfg_edges_in_core_reset > 3) fail("reg_ack rose while the core domain was in reset");
+      req_answered = 1;
       rdata_result = reg_rdata;
       rdata_known = 1;
       if (reg_is_write && reg_rdata != 0) fail($sformatf("reg_rdata %h after a write, expected zero", reg_rdata));
-    end else if (rdata_known && !(reg_req && !reg_ack) && reg_rdata != rdata_result) begin
-      fail($sformatf("reg_rdata changed to %h between accesses, last result %h", reg_rdata, rdata_result));
+    end else if (rdata_known && reg_rdata != rdata_result) begin
+      fail($sformatf("reg_rdata changed to %h without an acknowledge, last result %h", reg_rdata, rdata_result));
     end
-    if (!reg_ack && reg_was_ack && reg_req && !core_in_reset) fail("reg_ack fell while reg_req was high");
+    if (!reg_ack && reg_was_ack && req_was_high) fail("reg_ack fell while reg_req was high");
+    ack_after_request = reg_ack && !req_was_high ? ack_after_request + 1 : 0;
+    if (ack_after_request >= 3) fail("reg_ack still high 3 cfg_clk cycles after reg_req was seen low");
+    if (!reg_req) req_answered = 0;
+    req_was_high = reg_req;
     reg_was_ack = reg_ack;
   endfunction
 
   // REGISTER PORT DRIVER
+  // Every pin is launched from a rising edge of cfg_clk and settles within the input budget
+  function automatic real input_budget_ns();
+    real limit;
+    limit = real'(cfg_period_ps - 100) / 1000.0;
+    return limit < 2.0 ? limit : 2.0;
+  endfunction
+
+  function automatic real launch_delay_ns(real earliest_ns);
+    return earliest_ns + real'($urandom_range(1000, 0)) / 1000.0 * (input_budget_ns() - earliest_ns);
+  endfunction
+
+  // Registers that the model can answer for at any time
+  function automatic bit model_answers(bit [15:0] addr);
+    if (addr == 16'h0001) return 0;
+    if (addr <= 16'h000A) return 1;
+    if (addr >= 16'h0010 && addr <= 16'h002F) return 1;
+    return addr < 16'h2000 && !model.is_mapped(addr);
+  endfunction
+
   task automatic reg_access(input bit write, input bit [15:0] addr, input bit [31:0] data, output access_t info);
-    int     waited;
-    int     core_resets_at_req;
-    int     cfg_resets_at_req;
-    int     core_resets_at_ack;
-    bit     bank;
-    while (reg_lock) @(negedge cfg_clk);
+    int        waited;
+    int        core_resets_at_req;
+    int        cfg_resets_at_req;
+    int        core_resets_at_ack;
+    int        cfg_resets_at_ack;
+    bit        bank;
+    bit [31:0] expected_before;
+    bit [31:0] expected_after;
+    real       req_ns;
+    real       fields_ns;
+    while (reg_lock) @(posedge cfg_clk);
     reg_lock = 1;
     info = '{default: 0};
 
+    // The next request goes up at the edge at which the last one saw reg_ack low
     waited = 0;
+    if (now_ps() != reg_free_ps) @(posedge cfg_clk);
     while (reg_ack || !cfg_rst_n) begin
       @(posedge cfg_clk);
       if (++waited > 2000) fail("reg_ack stays high after reg_req fell");
     end
-    @(negedge cfg_clk);
+    req_ns = fields_late ? 0.04 : launch_delay_ns(0.04);
+    fields_ns = req_ns;
+    if (fields_late) fields_ns = chance(50) ? launch_delay_ns(input_budget_ns() - 0.2) : launch_delay_ns(0.04);
+    #(req_ns);
+
     bank = !write && addr >= 16'h2000 && addr <= 16'h3FFF;
     if (bank) begin
       live_ready_expected = 0;
@@ -593,12 +716,24 @@ module sce_tb;
       live_ready_expected = 0;
     end
     reg_is_write = write;
-    reg_we = write;
-    reg_addr = addr;
-    reg_wdata = data;
+    if (!fields_late) begin
+      reg_we = write;
+      reg_addr = addr;
+      reg_wdata = data;
+    end
     reg_req = 1;
+    info.req_ps = now_ps();
     core_resets_at_req = core_resets;
     cfg_resets_at_req = cfg_resets;
+    expected_before = model.read(addr, 1);
+
+    // Late fields: the pins hold the last access until they settle
+    if (fields_late) begin
+      #(fields_ns - req_ns);
+      reg_we = write;
+      reg_addr = addr;
+      reg_wdata = data;
+    end
 
     waited = 0;
     do begin
@@ -606,16 +741,40 @@ module sce_tb;
       if (++waited > 4000) fail($sformatf("no reg_ack for the access to %h", addr));
     end while (!reg_ack);
     info.result = reg_rdata;
+    info.ack_ps = now_ps();
     info.ack_in_core_reset = core_in_reset;
     info.core_reset_during = core_resets != core_resets_at_req;
     info.cfg_reset_during = cfg_resets != cfg_resets_at_req;
     core_resets_at_ack = core_resets;
+    cfg_resets_at_ack = cfg_resets;
+    expected_after = model.read(addr, 1);
 
-    @(negedge cfg_clk);
+    // Read result: the value before a core reset, or one served after it
+    if (reads_checked && !write && model_answers(addr)) begin
+      if (!info.core_reset_during || info.ack_in_core_reset) begin
+        if (info.result != expected_before && info.core_reset_during) begin
+          fail($sformatf("read of %h acknowledged in a core reset returned %h, expected %h", addr, info.result, expected_before));
+        end
+        if (info.result != expected_before) fail($sformatf("read of %h returned %h, expected %h", addr, info.result, expected_before));
+      end else if (info.result != expected_before && info.result != expected_after) begin
+        fail($sformatf("read of %h across a core reset returned %h, expected %h or %h", addr, info.result, expected_before, expected_after));
+      end
+    end
+
+    // Hold reg_req for a while, or until a cfg reset that started in the hold has ended
+    if (ack_hold_max > 0) repeat ($urandom_range(ack_hold_max, 0)) @(posedge cfg_clk);
+    if (hold_through_cfg_reset && cfg_resets != cfg_resets_at_ack) begin
+      while (!cfg_rst_n) @(posedge cfg_clk);
+    end
+
+    #(launch_delay_ns(0.04));
     reg_req = 0;
-    reg_we = 1'($urandom);
-    reg_addr = 16'($urandom);
-    reg_wdata = $urandom;
+    info.release_ps = now_ps();
+    if (!fields_late) begin
+      reg_we = 1'($urandom);
+      reg_addr = 16'($urandom);
+      reg_wdata = $urandom;
+    end
     info.ack_before_reset = core_resets == core_resets_at_req && cfg_resets == cfg_resets_at_req;
 
     // Served after a core reset when acknowledged once it had ended
@@ -635,6 +794,7 @@ module sce_tb;
       @(posedge cfg_clk);
       if (++waited > 4000) fail("reg_ack does not fall after reg_req");
     end while (reg_ack);
+    reg_free_ps = now_ps();
     if (bank) bank_read_end = core_cycle + 16;
     reg_lock = 0;
   endtask
@@ -842,6 +1002,22 @@ module sce_tb;
     push_part(0, pattern, 0, model.cfg.frame_samples());
   endfunction
 
+  // A whole sub-frame at a given cell size, which need not be the programmed one
+  function automatic void push_sized(bit live, pattern_t pattern, int cell_w, int cell_h);
+    int width;
+    int height;
+    sample_t s;
+    width = COLS * cell_w;
+    height = ROWS * cell_h;
+    run_length = 0;
+    for (int k = 0; k < width * height; k++) begin
+      s = make_sample(k % width, k / width, width, height, pattern);
+      if (live) live_queue.push_back(s);
+      else replay_queue.push_back(s);
+    end
+    if (live) live_ready_expected = 0;
+  endfunction
+
   // WAITING
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -935,14 +1111,16 @@ module sce_tb;
   // All three resets together at their minimum lengths from an unknown state
   task automatic power_up();
     #0.05;
-    reset_pulse(1, 1, 1, CORE_RESET_NS, FAB_RESET_NS, CFG_RESET_NS, 0);
+    reset_pulse(1, 1, 1, core_reset_ns(), FAB_RESET_NS, cfg_reset_ns(), 0);
+    rdata_result = 0;
+    rdata_known = 1;
     judge = 1;
     fsbus_judge = 1;
     last_progress = core_cycle;
   endtask
 
   task automatic core_reset_alone();
-    reset_pulse(1, 0, 0, CORE_RESET_NS, 0, 0);
+    reset_pulse(1, 0, 0, core_reset_ns(), 0, 0);
   endtask
 
   // SUB-FRAME PAIRS
@@ -1017,7 +1195,25 @@ module sce_tb;
       "elastic": run_elastic();
       "first_swap": run_first_swap();
       "random": run_random();
-      "cells": run_cells();
+      "cells": begin
+        run_cells();
+        run_cell_writes(5);
+      end
+      "cell_writes": run_cell_writes(8);
+      "handshake_core": begin
+        power_up();
+        handshake_sweep(1, 0, 40);
+      end
+      "handshake_cfg": begin
+        power_up();
+        handshake_sweep(0, 1, 40);
+      end
+      "handshake_both": begin
+        power_up();
+        handshake_sweep(1, 1, 40);
+      end
+      "input_budget": run_input_budget(20000.0);
+      "register_port": run_register_port();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
@@ -1120,11 +1316,11 @@ module sce_tb;
       end
       begin
         @(posedge reg_req);
-        reset_pulse(0, 0, 1, 0, 0, CFG_RESET_NS, 12000);
+        reset_pulse(0, 0, 1, 0, 0, cfg_reset_ns(), 12000);
       end
     join
     fork
-      reset_pulse(0, 0, 1, 0, 0, CFG_RESET_NS);
+      reset_pulse(0, 0, 1, 0, 0, cfg_reset_ns());
       begin
         @(posedge cfg_rst_n);
         expect_reg(16'h0003, 6, "EST_SHIFT after a cfg reset");
@@ -1166,7 +1362,7 @@ module sce_tb;
       push_live(PAT_RANDOM);
       wait_cycles($urandom_range(9000, 300));
       fork
-        reset_pulse(1, 1, 1, CORE_RESET_NS, FAB_RESET_NS, CFG_RESET_NS);
+        reset_pulse(1, 1, 1, core_reset_ns(), FAB_RESET_NS, cfg_reset_ns());
         if (chance(50)) begin
           bit [31:0] ignored;
           read_reg(16'h0001, ignored);
@@ -1227,7 +1423,7 @@ module sce_tb;
       // Cfg, with an access in the first cycle after it
       write_reg(16'h0003, 32'(mode + 3));
       fork
-        reset_pulse(0, 0, 1, 0, 0, CFG_RESET_NS);
+        reset_pulse(0, 0, 1, 0, 0, cfg_reset_ns());
         begin
           @(posedge cfg_rst_n);
           expect_reg(16'h0003, 32'(mode + 3), "EST_SHIFT after a cfg reset");
@@ -1257,8 +1453,8 @@ module sce_tb;
         begin
           @(posedge reg_req);
           #(real'(d) * 5.0 + real'($urandom_range(4000, 300)) / 1000.0);
-          if (core) reset_pulse(1, 0, 0, CORE_RESET_NS, 0, 0, 0);
-          else reset_pulse(0, 0, 1, 0, 0, CFG_RESET_NS, 0);
+          if (core) reset_pulse(1, 0, 0, core_reset_ns(), 0, 0, 0);
+          else reset_pulse(0, 0, 1, 0, 0, cfg_reset_ns(), 0);
         end
       join
       read_reg(16'h0003, value);
@@ -1647,6 +1843,258 @@ module sce_tb;
       end
     join
     check_idle(16);
+  endtask
+
+  // REGISTER PORT AROUND RESETS
+  // Registers read and written around the resets. Their values differ from each other and
+  // from the reset values, so a stale, repeated or cleared result shows.
+  bit [15:0] probe_addr[4] = '{16'h0024, 16'h0004, 16'h0022, 16'h0008};
+
+  function automatic bit [31:0] probe_value(bit [15:0] addr);
+    bit [31:0] value;
+    bit [31:0] reset_value;
+    case (addr)
+      16'h0024: reset_value = {4'd0, 12'd989, 4'd0, 12'd1638};
+      16'h0022: reset_value = 12;
+      default: reset_value = 512 * (addr - 16'h0003);
+    endcase
+    do begin
+      case (addr)
+        16'h0024: value = {4'd0, 12'($urandom), 4'd0, 12'($urandom)};
+        16'h0022: value = $urandom_range(15, 0);
+        default: value = $urandom_range(4095, 1);
+      endcase
+    end while (value == reset_value || value == model.read(addr, 1));
+    return value;
+  endfunction
+
+  task automatic program_probes();
+    foreach (probe_addr[k]) write_reg(probe_addr[k], probe_value(probe_addr[k]));
+  endtask
+
+  // A reset falling at a swept point of an access and of the access that follows it. The
+  // request is held for a few cycles after reg_ack, in half of the rounds until a cfg reset
+  // ends, and the next request goes up as soon as reg_ack is low.
+  task automatic handshake_sweep(bit core, bit cfg, int rounds);
+    access_t   info;
+    access_t   next_info;
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] reset_value;
+    bit        write;
+    bit        settled;
+    longint    span_ps;
+    longint    offset_ps;
+    longint    slow_ps;
+    real       core_ns;
+    real       cfg_ns;
+    reads_checked = 1;
+    ack_hold_max = 5;
+    span_ps = 16 * cfg_period_ps;
+    slow_ps = core_period_ps > cfg_period_ps ? core_period_ps : cfg_period_ps;
+    for (int round = 0; round < rounds; round++) begin
+      hold_through_cfg_reset = chance(50);
+      program_probes();
+      write = round % 3 == 1;
+      addr = probe_addr[round % 4];
+      data = probe_value(addr);
+      offset_ps = span_ps * round / rounds + $urandom_range(int'(span_ps / rounds), 0);
+      core_ns = core_reset_ns() + (chance(50) ? 0.0 : real'($urandom_range(3 * int'(slow_ps), 0)) / 1000.0);
+      cfg_ns = cfg_reset_ns() + (chance(50) ? 0.0 : real'($urandom_range(3 * int'(cfg_period_ps), 0)) / 1000.0);
+      fork
+        begin
+          reg_access(write, addr, data, info);
+          reg_access(0, probe_addr[(round + 1) % 4], 0, next_info);
+        end
+        begin
+          @(posedge reg_req);
+          #(real'(offset_ps) / 1000.0);
+          reset_pulse(core, 0, cfg, core_ns, 0, cfg_ns, 0);
+        end
+      join
+      if (!write) continue;
+
+      // A write stands unless every service of it came before the core reset. One
+      // acknowledged before the resets and held past the cfg reset may be served again.
+      reset_value = model.read(addr, 1);
+      settled = 1;
+      if (!core || info.ack_ps > core_rise_ps) model.write(addr, data);
+      else if (cfg && info.release_ps > cfg_rise_ps && cfg_rise_ps > core_fall_ps) settled = 0;
+      reads_checked = 0;
+      read_reg(addr, value);
+      reads_checked = 1;
+      if (settled && value != model.read(addr, 1)) begin
+        fail($sformatf("write of %h to %h requested at %0.3f ns, acknowledged at %0.3f ns, released at %0.3f ns, core reset %0.3f to %0.3f ns, cfg reset %0.3f to %0.3f ns: reads %h, expected %h",
+                       data, addr, real'(info.req_ps) / 1000.0, real'(info.ack_ps) / 1000.0, real'(info.release_ps) / 1000.0,
+                       real'(core_fall_ps) / 1000.0, real'(core_rise_ps) / 1000.0, real'(cfg_fall_ps) / 1000.0, real'(cfg_rise_ps) / 1000.0,
+                       value, model.read(addr, 1)));
+      end
+      if (!settled) begin
+        if (value != data && value != reset_value) begin
+          fail($sformatf("write of %h to %h across both resets: reads %h, expected it or %h", data, addr, value, reset_value));
+        end
+        model.write(addr, value);
+      end
+    end
+    ack_hold_max = 0;
+    hold_through_cfg_reset = 0;
+    reads_checked = 0;
+  endtask
+
+  // Accesses with reg_req early and the other fields settling up to the end of the input
+  // budget, holding the last access until then. At the nominal clocks the phase of core_clk
+  // to cfg_clk drifts by 1 ps every two cfg_clk cycles, so 10 us of accesses meet every phase.
+  task automatic run_input_budget(real length_ns);
+    bit [15:0] addr;
+    bit [31:0] value;
+    real       start_ns;
+    int        accesses;
+    if (!judge) power_up();
+    reads_checked = 1;
+    fields_late = 1;
+    write_reg(16'h0004, 32'h0000_0123);
+    write_reg(16'h0000, 32'h0000_0001);
+    expect_reg(16'h0000, 1, "CTRL written after a write of THRESHOLD1");
+    expect_reg(16'h0004, 32'h0000_0123, "THRESHOLD1");
+
+    start_ns = $realtime;
+    accesses = 0;
+    while ($realtime - start_ns < length_ns) begin
+      do addr = 16'($urandom_range(16'h002F, 16'h0002));
+      while (!model.is_writable(addr));
+      if (chance(50)) begin
+        value = $urandom;
+        if (addr == 16'h0002) value[6:0] = 7'($urandom_range(127, 2));
+        write_reg(addr, value);
+      end else begin
+        read_reg(addr, value);
+      end
+      accesses++;
+    end
+    for (int a = 0; a < 16'h0030; a++) begin
+      if (model.is_writable(16'(a))) expect_reg(16'(a), model.read(16'(a), 1), "register after accesses with late fields");
+    end
+    $display("sce_tb: %0d accesses with late fields over %0.0f ns", accesses, length_ns);
+    fields_late = 0;
+    reads_checked = 0;
+  endtask
+
+  // Resets around accesses, late fields, then the same with cfg_clk faster than core_clk
+  task automatic run_register_port();
+    power_up();
+    handshake_sweep(1, 0, 30);
+    handshake_sweep(0, 1, 30);
+    handshake_sweep(1, 1, 30);
+    run_input_budget(20000.0);
+
+    set_clocks(2000, 909);
+    power_up();
+    fields_late = 1;
+    handshake_sweep(1, 0, 24);
+    handshake_sweep(0, 1, 24);
+    handshake_sweep(1, 1, 24);
+    fields_late = 0;
+    run_input_budget(2000.0);
+  endtask
+
+  // CELL_SIZE WRITTEN WHILE BUSY
+  // A chain of sub-frame pairs, replayed sub-frame n beside live sub-frame n + 1. Each new size
+  // is written while both are in flight, then the base size is written back in the next pair.
+  // A live sub-frame is sent only once the replayed one beside it has started, so that the
+  // elastic buffer holds few samples and the splat unit counts about what the port has taken.
+  task automatic wait_port_count(bit live, int index, int count);
+    longint start;
+    start = core_cycle;
+    while (live ? !(model.swaps() == index && model.live_in_frame() && model.live_count >= count)
+                : !(model.replay_index == index + 1 && model.replay_in_frame() && model.replay_count >= count)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 200000) fail($sformatf("%s sub-frame %0d does not reach sample %0d", live ? "live" : "replayed", index, count));
+    end
+  endtask
+
+  task automatic write_cell_in_flight(int cell_w, int cell_h, int index);
+    snapshot_t at_request;
+    snapshot_t at_ack;
+    at_request = snapshot();
+    if (!(model.swaps() == index + 1 && model.live_count >= 200 && model.replay_index == index + 1 && model.replay_count >= 16)) begin
+      fail($sformatf("bench: live sub-frame %0d at %0d and replayed sub-frame %0d at %0d for the CELL_SIZE write",
+                     model.swaps(), model.live_count, model.replay_index - 1, model.replay_count));
+    end
+    write_reg(16'h0002, {17'd0, 7'(cell_h), 1'b0, 7'(cell_w)});
+    at_ack = snapshot();
+    if (at_ack.live_done != at_request.live_done || at_ack.replay_done != at_request.replay_done || at_ack.replay_index != at_request.replay_index) begin
+      fail("bench: a sub-frame ended during the CELL_SIZE write");
+    end
+    $display("sce_tb: CELL_SIZE %0dx%0d written at live sample %0d of %0d and replayed sample %0d of %0d", cell_w, cell_h,
+             at_request.live_count, at_ack.live_count, at_request.replay_count, at_ack.replay_count);
+  endtask
+
+  // 2x2 at live sample 1,034 and at replayed sample 1,195, 6x5 at replayed sample 536 and 5x4 come
+  // first, then 5x3, 4x4, 4x7 and 8x3 in an order drawn from the seed, each at a sample between
+  // 300 and 1,200 of either port.
+  task automatic run_cell_writes(int count);
+    int sizes[8][2];
+    int on_live[8];
+    int at[8];
+    int size[2];
+    int last[2];
+    int pairs;
+    int frame;
+    sizes = '{'{2, 2}, '{2, 2}, '{6, 5}, '{5, 4}, '{5, 3}, '{4, 4}, '{4, 7}, '{8, 3}};
+    on_live = '{1, 0, 0, -1, -1, -1, -1, -1};
+    at = '{1034, 1195, 536, -1, -1, -1, -1, -1};
+    for (int k = 4; k < 8; k++) begin
+      int other;
+      int swap[2];
+      other = $urandom_range(7, 4);
+      swap = sizes[k];
+      sizes[k] = sizes[other];
+      sizes[other] = swap;
+    end
+    power_up();
+    start_core(4, 3, $urandom_range(9, 4));
+    random_blur();
+    live_valid_pct = 45;
+    replay_valid_pct = 100;
+    out_ready_pct = 95;
+    push_sized(1, PAT_RANDOM, 4, 3);
+    wait_layers_valid();
+
+    // Each size is written in a pair at the base size, which is written back in the pair after
+    last = '{4, 3};
+    push_sized(0, PAT_RANDOM, 4, 3);
+    push_sized(1, PAT_RANDOM, 4, 3);
+    pairs = 0;
+    for (int k = 0; k < 2 * count - 1; k++) begin
+      bit live;
+      int sample;
+      if (k % 2 == 0) size = sizes[k / 2];
+      else size = '{4, 3};
+      frame = COLS * ROWS * last[0] * last[1];
+      if (k % 2 == 0 && on_live[k / 2] >= 0) begin
+        live = 1'(on_live[k / 2]);
+        sample = at[k / 2];
+      end else begin
+        live = chance(50);
+        sample = $urandom_range(frame / 2 < 1200 ? frame / 2 : 1200, 300);
+      end
+      wait_port_count(live, live ? pairs + 1 : pairs, sample);
+      write_cell_in_flight(size[0], size[1], pairs);
+
+      // Next pair at the new size, the replayed sub-frame right behind the one in flight
+      push_sized(0, PAT_RANDOM, size[0], size[1]);
+      wait_port_count(0, pairs + 1, 1);
+      push_sized(1, PAT_RANDOM, size[0], size[1]);
+      pairs++;
+      last = size;
+    end
+    wait_sent(200000);
+    if (model.swaps() != pairs + 2 || model.replay_done != pairs + 1) begin
+      fail($sformatf("%0d swaps and %0d replayed sub-frames, expected %0d and %0d", model.swaps(), model.replay_done, pairs + 2, pairs + 1));
+    end
+    check_idle(16);
+    expect_reg(16'h0002, {17'd0, 7'(last[1]), 1'b0, 7'(last[0])}, "CELL_SIZE after the writes in flight");
   endtask
 
 endmodule

@@ -188,7 +188,7 @@ foreach {clock latency} $::env(SCE_PART_LATENCY) {
 # multiplexer missed setup by 54 ps at global route. The read gate's clock
 # gets buffers until the two groups of registers are clocked together.
 set read_clock [get_pins u_regport.u_read_gate.u_icg/CLK]
-set read_pins [get_pins -of_objects [get_cells u_regport.reg_rdata*] -filter "name == CLK"]
+set read_pins [get_pins -of_objects [get_cells u_regport.read_data*] -filter "name == CLK"]
 set address_pins [get_pins -of_objects [get_cells u_regport.access_addr*] -filter "name == CLK"]
 if {[llength $read_pins] != 32 || [llength $address_pins] != 16} {
     utl::error FLW 947 "expected 32 read data and 16 address registers, found [llength $read_pins] and [llength $address_pins]"
