@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8, and the reviews of the strip plan after release 1.0 added T1 to T10. Each row gives the fix and the test or run that covers it. The strip plan was withdrawn after its attempt, so T1 to T10 describe that attempt and not the design on main.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan added cases S1 to S3, a review of the first routed pass, read from its records, pictures and constraints, added P1 to P8, the reviews of the strip plan after release 1.0 added T1 to T10, and a review of the repaired register port, from its specification, constraints and RTL with directed simulations, added U1 to U3. Each row gives the fix and the test or run that covers it. The strip plan was withdrawn after its attempt, so T1 to T10 describe that attempt and not the design on main.
 
 .. list-table::
    :header-rows: 1
@@ -192,5 +192,20 @@ The plan for the top's strip after release 1.0 was reviewed twice before its RTL
      - medium
      - The pair adds and the two-way add stay in one cycle, and a register after them is not used. Pairs in carry-save form would be as wide as the two sums they carry, so they gain nothing in the demand table.
      - bench run ``latency`` and ``make lanes3``
+   * - U1
+     - Both resets fall while a ``CELL_SIZE`` write is in its divide, the core reset held 3 ``cfg_clk`` cycles. With 0.8 ns on the core reset's way into the link's synchroniser and on the link request's way into the core's, both within their 900 ps bounds, the core leaves reset still seeing the dropped request and performs the write again. A read then returns 0x1010 for 0x5050, at 6 of 9 ``core_clk`` phases.
+     - medium
+     - The core reset's minimum is 4 ``core_clk`` cycles, and 3 ``cfg_clk`` cycles plus 2 ns, derived in the specification from the two bounds. A core side that ignores the request after a reset until it has seen it low would remove the bound from the minimum, and is not in this pass.
+     - bench runs ``register_port``, ``handshake_core`` and ``handshake_both`` at that minimum, at the nominal clocks and with ``cfg_clk`` at 909 ps and ``core_clk`` at 2 ns. The bench has no wire delays, so the bound itself rests on the constraints.
+   * - U2
+     - A write of ``CTRL`` is served, ``done`` is taken by the acknowledge synchroniser, and ``core_rst_n`` falls 0.1 ns later. The link's reset comes one ``cfg_clk`` edge after ``done``, so ``reg_ack`` rises inside the reset and the reset then clears ``CTRL``. The interface note said that a request not acknowledged when the reset starts is served after it.
+     - medium
+     - The interface note states that such an access can be acknowledged up to 3 ``cfg_clk`` cycles after the pin falls, that its write is undone by the reset, and that software programs the registers again after every core reset. Any handshake between two asynchronous clocks keeps such a window.
+     - the bench's port monitor, which allows an acknowledge in a core reset only in its first 3 ``cfg_clk`` edges, in every run
+   * - U3
+     - The host raises a write of ``CTRL`` 1 ns after a ``cfg_clk`` edge and ``cfg_rst_n`` falls 2 ns later. At the next edge the port's registered reset is still low, so the port takes the request and passes it on. The host lowers ``reg_req`` in the reset, the core performs the write, and no acknowledge follows, although no port should accept a transfer while its logic is in reset.
+     - low
+     - The interface note states it. The repair, open for the next pass of the top, gates the port's take of a request with the reset synchroniser's output and raises the link request one cycle after the port takes a request, so that only one flip-flop sees the falling reset.
+     - not covered by a bench run; shown by the review's directed simulation
 
 The attempt missed global routing in all nine of its floorplan candidates (runs/top_strip_floorplan.rst), so the plan was withdrawn and main carries release 1.0's design again. The fixes above were made and covered on the attempt's commits: the specification at 2aacc2f, the RTL at 797cf49 and the extra bench at 48ca19b, whose runs passed there. The extra bench left main with the RTL that it was written for. Its eight runs also pass on the release RTL, run once by hand. T6 and T8 were judged only at placement and after the tree, since no candidate was routed.

@@ -17,7 +17,7 @@ The pins as the LEF abstract of the rebuilt top has them (commit d23f64c), group
 Clocks and resets
 -----------------
 
-- ``core_clk`` (1.1 GHz), ``fab_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other. Every crossing inside the block is synchronised, so no timing relation between them is needed outside.
+- ``core_clk`` (1.1 GHz), ``fab_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other. Every crossing inside the block is synchronised, and every register-port pin is timed on ``cfg_clk`` with the budget below, so no timing relation between the clocks is needed outside.
 - The three resets are asynchronous at the pins and are synchronised inside. Their minimum low times are in the interface note.
 - ``test_mode`` must be tied low in functional operation. In scan shift all three clocks run at 10 ns from their own pins.
 

@@ -137,11 +137,11 @@ Sample formats
 Stream ports
 ------------
 
-All three stream ports follow AXI4-Stream: a transfer takes place on a rising edge of ``core_clk`` at which ``tvalid`` and ``tready`` are both high. ``out_tvalid`` never falls and ``out_tdata``, ``out_tuser`` and ``out_tlast`` never change while a sample waits for ``out_tready``, except when ``core_rst_n`` is asserted. The block does not require ``tvalid`` to stay high on its inputs. While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast`` keep the values of the last sample sent.
+All three stream ports follow AXI4-Stream: a transfer takes place on a rising edge of ``core_clk`` at which ``tvalid`` and ``tready`` are both high. ``out_tvalid`` never falls and ``out_tdata``, ``out_tuser`` and ``out_tlast`` never change while a sample waits for ``out_tready``, except when ``core_rst_n`` is asserted. The block does not require ``tvalid`` to stay high on its inputs. While ``out_tvalid`` is low, ``out_tdata``, ``out_tuser`` and ``out_tlast`` keep the values of the last sample sent. A core reset sets them to zero.
 
 - ``live_tready`` is high whenever ``CTRL.ENABLE`` is set, the core domain is out of reset, the clear after reset has finished, and the elastic buffer has room. The buffer holds 1,024 samples and accepts one sample in every cycle until it is full.
 - The splat unit takes one sample from the buffer every two cycles, so 550 Msample/s are sustained at 1.1 GHz. It stops at the end of each live sub-frame and resumes once the blur, the buffer swap and the clear of the new splat buffer are done.
-- ``replay_tready`` is high for at most one cycle in every two with four MAC lanes, and one in every three with three, whether or not ``replay_tvalid`` is high, so a source that waits for ``tready`` before raising ``tvalid`` can lose a cycle. It is low while the replay port is closed (see Sub-frame sequence), while ``CTRL.ENABLE`` is clear, and while the output queue has no free place for another sample. Every accepted replayed sample gives exactly one output sample, in order.
+- ``replay_tready`` is high for at most one cycle in every two with four MAC lanes, and one in every three with three, whether or not ``replay_tvalid`` is high, so a source that waits for ``tready`` before raising ``tvalid`` can lose a cycle. It is low while the replay port is closed (see Sub-frame sequence), while ``CTRL.ENABLE`` is clear, and while 16 accepted replayed samples have not yet been sent. Every accepted replayed sample gives exactly one output sample, in order.
 - With ``out_tready`` held high, the first output sample of a replayed sample appears at most 18 cycles after its transfer (16 with four lanes, 17 with three). The count starts at the cycle of the handshake and ends at the cycle in which ``out_tvalid`` is high with that sample.
 
 Sub-frame sequence
@@ -166,14 +166,14 @@ Each reset is asynchronous at its pin and clears only its own domain. Its minimu
      - Minimum low time
      - Effect
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles and 3 ``cfg_clk`` cycles (15 ns at the nominal clocks)
-     - Drops every sample in flight, the elastic buffer and the output queue, resets every register of the register map, and clears all eight banks of every partition. ``live_tready`` and ``replay_tready`` fall in the cycle in which the pin falls. ``out_tvalid`` falls within 3 cycles. ``reg_ack`` is low before the reset ends. The stream ports stay closed after the reset until the bank clear is done (about 135 cycles) and ``CTRL.ENABLE`` is set again.
+     - 4 ``core_clk`` cycles, and 3 ``cfg_clk`` cycles plus 2 ns (17 ns at the nominal clocks)
+     - Drops every sample in flight, the elastic buffer and the output queue, resets every register of the register map, and clears all eight banks of every partition. ``live_tready`` and ``replay_tready`` fall in the cycle in which the pin falls. ``out_tvalid`` falls at the second rising edge of ``core_clk`` after the pin falls. A register access that has not been acknowledged is served after the reset (see Register port). The stream ports stay closed after the reset until the bank clear is done (about 135 cycles) and ``CTRL.ENABLE`` is set again.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
-     - Forces the control bits of the pass-through to zero. The data bits keep their values.
+     - Forces the control bits of the pass-through to zero. ``fsbus_out_ctrl`` is zero from the third rising edge of ``fab_clk`` after the pin falls. The data bits are not reset and keep moving.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - ``reg_ack`` falls in the cycle in which the pin falls and stays low during the reset. Registers keep their values.
+     - ``reg_ack`` falls in the cycle in which the pin falls and stays low during the reset. ``reg_rdata`` is cleared to zero. Registers keep their values.
 
 After a core reset each stream port accepts samples up to the next one with ``tuser`` high, without counting them. Live samples before it are dropped. Replayed samples before it are passed unchanged, in order. The sample with ``tuser`` high is the first of a sub-frame on that port. This lets the block resume at the next sub-frame when the sources are not reset with it.
 
@@ -184,13 +184,14 @@ With ``test_mode`` high the synchronisers are bypassed and each domain is held i
 Register port
 -------------
 
-The register port is a four-phase handshake on ``cfg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls afterwards. The next request may start once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. It changes only while a request waits for its acknowledge, so it keeps the result of the last access (zero after a write) from the rise of ``reg_ack`` until the next request. A core reset clears it to zero. An access takes about 3 ``cfg_clk`` cycles and 4 ``core_clk`` cycles each way.
+The register port is a four-phase handshake on ``cfg_clk``. Every register-port pin is sampled or launched at rising edges of ``cfg_clk``, and each input may settle up to 2.0 ns after the edge that launches it. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls at the first edge that samples ``reg_req`` low. The next request may start once ``reg_ack`` is low. ``reg_ack`` rises once for each request, and only while that request is high and not yet acknowledged. ``reg_rdata`` is valid while ``reg_ack`` is high. It changes only as ``reg_ack`` rises, so it keeps the result of the last access (zero after a write) until the next acknowledge. An access takes about 4 ``cfg_clk`` cycles and 4 ``core_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``.
 
 - A write to an address that is not in the map, or to a read-only register, is acknowledged and has no effect. A read of such an address returns zero.
-- A request that is high while the core domain is in reset is served after that reset ends. A write that was pending when a core reset started can therefore be performed twice. Every register write is idempotent.
-- During a cfg reset ``reg_ack`` is low. If ``reg_req`` is still high after it, the access is acknowledged again without being repeated.
-- Configuration registers (``CELL_SIZE``, ``EST_SHIFT``, thresholds and blur registers) take effect in the cycle after the write reaches the core domain. A write while ``STATUS.IDLE`` is clear changes the result for an unspecified part of the sub-frame in flight, so software writes them only while the block is idle. ``CTRL`` and the read-only registers may be accessed at any time.
-- A bank read while ``STATUS.IDLE`` is clear returns zero and does not disturb the engine. While a bank read is in progress the stream ports hold ``tready`` low for a few cycles.
+- A request that has not been acknowledged when a core reset starts is served after that reset ends. A write that was pending then can therefore be performed twice, and a read returns the register's value after the reset. Every register write is idempotent. An acknowledge that was given before the reset stays high until ``reg_req`` falls, with its ``reg_rdata``. An access that the core domain finished just before the reset can still be acknowledged up to 3 ``cfg_clk`` cycles after the pin falls. A write acknowledged so is undone by the reset, and a read carries the value from before it, so software programs the registers again after every core reset.
+- During a cfg reset ``reg_ack`` is low. An access that had already been passed to the core domain is finished there but not acknowledged. If ``reg_req`` is still high after the reset, the request is served again and then acknowledged. If it is low, no acknowledge follows. A request first sampled at the first rising edge of ``cfg_clk`` after the pin falls can still be passed to the core domain, where it is performed without an acknowledge.
+- ``CELL_SIZE`` is in effect once its write is acknowledged. Each stream port counts and weights a whole sub-frame at the size in effect when it takes the first sample of that sub-frame (on the live port, when the splat unit takes it from the elastic buffer). A write during a sub-frame therefore applies from the next sub-frame of each port, and the sub-frame in flight still ends where its source's ends.
+- The other configuration registers (``EST_SHIFT``, thresholds and blur registers) take effect in the cycle after the write reaches the core domain. A write while ``STATUS.IDLE`` is clear changes the result for an unspecified part of the sub-frame in flight, so software writes them, and ``CELL_SIZE``, only while the block is idle. ``CTRL`` and the read-only registers may be accessed at any time.
+- A bank read while ``STATUS.IDLE`` is clear returns zero and does not disturb the engine. While a bank read is in progress the stream ports hold ``tready`` low for at most 16 ``core_clk`` cycles.
 
 Register map
 ------------
@@ -248,7 +249,7 @@ Register map
    * - 0x0030 + *b*
      - ``WEIGHT_TOTAL``\ [*b*]
      - RO
-     - [31:0] sum of the weight fields of bin *b* at its last blur
+     - [31:0] sum of the weight fields of bin *b* at its last blur. During a blur a read returns the old or the new total.
      - 0
    * - 0x2000 to 0x3FFF
      - ``BANK``
@@ -279,7 +280,7 @@ Register map
      - 0
    * - 3
      - ``LIVE_BUSY``
-     - a live sub-frame is in progress or waits for its blur
+     - a live sub-frame is in progress or waits for its blur, clear from the start of its blur
      - 0
    * - 4
      - ``REPLAY_OPEN``

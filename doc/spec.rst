@@ -57,9 +57,11 @@ The partition's registers are clocked well after its clock pins: on the routed p
 
 Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a registered synchronous reset. ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
 
-Every clock-gate enable is ORed with the distributed reset of its domain. A synchronous reset then reaches flip-flops behind an idle gate.
+Every clock-gate enable is ORed with the distributed reset of its domain. A synchronous reset then reaches flip-flops behind an idle gate. Two gates of the register port are the exception, described below.
 
-Minimum reset lengths follow from this structure. A core reset of 4 ``core_clk`` cycles gives every flip-flop at least 4 reset edges. It must also last 3 ``cfg_clk`` cycles so that the acknowledge synchroniser on ``cfg_clk`` sees the core's handshake state cleared before the reset ends, and ``reg_ack`` is low then. A fab or cfg reset needs 4 cycles of its own clock.
+The register port's pins are registers on ``cfg_clk``. The port side takes a request, holds its write flag, address and data in ``cfg_clk`` registers, and passes it to the core domain over a four-phase link of its own: a link request synchronised onto ``core_clk``, and a done flag synchronised back. The acknowledge and the read result are ``cfg_clk`` registers loaded only when the link returns for the request that the port is waiting on. A cfg reset clears the port side and leaves the link alone, so an access that the core is still serving finishes and returns before the port passes on another. A core reset clears the link, through a two-stage synchroniser onto ``cfg_clk``, and the port raises the link request again while it still waits. The gates of the held fields and of the core's read-result register are not opened by reset, since the core may still be taking the fields across a cfg reset, and a result whose done flag is crossing must outlast a core reset. The rules that a host sees are in the interface note (section Register port).
+
+Minimum reset lengths follow from this structure. A core reset of 4 ``core_clk`` cycles gives every flip-flop at least 4 reset edges. The core side must also have seen the link request low before it leaves reset, 3 ``core_clk`` edges after the pin rises, or it would serve a request that the port has already dropped. The link's reset synchroniser clears the request at the third ``cfg_clk`` edge after the core reset reaches it, and the core side sees it low two ``core_clk`` edges after it arrives. Both crossings on that path are bounded at 900 ps, so the core reset must last 3 ``cfg_clk`` cycles plus 2 ns. Together with the 4 ``core_clk`` cycles this holds at every ratio of the clocks. A fab or cfg reset needs 4 cycles of its own clock.
 
 With ``test_mode`` high the synchronisers pass their pins straight through, so the resets are controlled from the pins during scan test.
 
@@ -82,7 +84,7 @@ A sub-frame has ``W = 16 * CELL_W`` samples per line and ``H = 12 * CELL_H`` lin
 
 Nodes sit at cell centres. The upper-left node is clamped to columns 0 to 14 and rows 0 to 10, and the fraction saturates to 0 or 1.0 beyond the outer nodes. The four corners then always have four different x/y parities and no address leaves the grid.
 
-The hardware forms fx by multiplying rem by a reciprocal of ``CELL_W`` computed when ``CELL_SIZE`` is written. The result equals the floor above for every rem and every cell size from 2 to 127.
+The hardware forms fx by multiplying rem by a reciprocal of ``CELL_W`` computed when ``CELL_SIZE`` is written. The result equals the floor above for every rem and every cell size from 2 to 127. Each stream's coordinate counter keeps its own copy of the cell size and both reciprocals, taken at the end of each sub-frame and while it waits for the first sample of the next. A ``CELL_SIZE`` write during a sub-frame therefore applies from the next sub-frame of each stream, and the sub-frame in progress ends after the number of samples that its source sends.
 
 Weights
 ~~~~~~~

@@ -338,7 +338,7 @@ module sce_tb;
   // Minimum reset lengths at the running clocks
   function automatic real core_reset_ns();
     longint length_ps;
-    length_ps = 4 * core_period_ps > 3 * cfg_period_ps ? 4 * core_period_ps : 3 * cfg_period_ps;
+    length_ps = 4 * core_period_ps > 3 * cfg_period_ps + 2000 ? 4 * core_period_ps : 3 * cfg_period_ps + 2000;
     return real'(length_ps) / 1000.0;
   endfunction
 
