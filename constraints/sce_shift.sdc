@@ -120,11 +120,9 @@ set done_sync [get_pins {u_regport.u_done_sync.stage1*/D}]
 set_max_delay -ignore_clock_latency 900 -from [get_clocks core_clk] -to $done_sync
 set_false_path -hold -from [get_clocks core_clk] -to $done_sync
 
-# The core reset reaches the register port's link on cfg_clk through a
-# two-stage synchroniser.
-set link_reset_sync [get_pins {u_regport.u_link_reset_sync.stage1*/D}]
-set_max_delay -ignore_clock_latency 900 -from [get_clocks core_clk] -to $link_reset_sync
-set_false_path -hold -from [get_clocks core_clk] -to $link_reset_sync
+# The register port's link takes the core reset through a synchroniser on
+# cfg_clk. With the bypass it comes straight from core_rst_n, under the reset
+# pins' bound above.
 
 # The read result is held in a core_clk register from the rise of the done
 # flag until the next access, and is taken on cfg_clk only once the
