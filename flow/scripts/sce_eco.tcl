@@ -321,7 +321,18 @@ utl::info FLW 993 [lindex $lines end]
 
 # ROUTING
 # With nothing changed the routed wires stand, and the router is not run.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+# On the top with the cfg_clk register port, the incremental route of the
+# first round's 3,446 changed nets stopped on GRT-0232, while a full global
+# route of the same database ended without overflow after three extra
+# iterations. The first round reroutes every signal net anyway, so its
+# guides are built again in full, as in the global-route stage.
+if {$round == 1} {
+    global_route -end_incremental -allow_congestion
+    grt::clear
+    global_route -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt -verbose
+} else {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+}
 if {[dict size $touched] > 0 && $round == 2} {
     # Should the partial reroute stop or stall, every signal net is routed
     # again from its guide, as in the first round.
