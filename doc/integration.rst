@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top has been routed and taken through its first ECO round but not yet signed off, so the layout figures below, and the engine's views in ``views/``, are still those of release 1.0 (runs/top_register_port.rst).
 
 Outline and pins
 ----------------
@@ -81,7 +81,7 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
      - each chain's clock, in ``shift``
      - 3.0 ns
 
-The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The clock tree places them 60 ps after the mean arrival at the partitions' registers at the slow corner. Balanced to the partitions instead, the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. The bus outputs have over 90 ps of hold slack and can spare the 60 ps. A driver that meets the 0 ps minimum input delay against that reference therefore meets hold.
+The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The partition's registers are clocked 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` at SS, on average. The flow aims the top's ``fab_clk`` registers about 27 ps after the partitions' registers, because balanced to them the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. Where they came on the last routed top is in the table below.
 
 The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the rebuilt top (commit d23f64c) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
 

@@ -70,3 +70,10 @@ Release 1.1
 There is no release 1.1. It was to bring the top's strip to 54% and its die within the 89,400 um2 goal, with both levels signed off. The attempt changed the strip's east-west demand as the demand table asked (runs/top_strip_demand.rst): the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. None of nine floorplan candidates cleared global routing. On the ninth, 672 to 800 nets cross each of the two middle SRAMs against 632 free tracks, and the broadcast, the returns and the chain alone take 414 to 572 of them (runs/top_strip_floorplan.rst).
 
 Main went back to release 1.0's design, floorplan and pins at db8d2b5. Its RTL, constraints, sign-off configuration, views and tests equal 5603ad7's, and so do its flow scripts apart from the order of the sign-off steps. The Makefile adds the demand table's target, from abe7553 on ``make signoff`` overlaps the top's flow with the partition's and the own checks with the top's sign-off, and from 6833865 on the partition's views stage outdates the top's stages only where the top is built on those views. A clean ``make signoff`` of main has not yet run to the end. The one at 5caad77 rebuilt the partition byte-identical to the db8d2b5 run, with release 1.0's figures and views, and signed it off, and built the top through its second ECO round with release 1.0's figures. The partition's views stage then outdated the top's stages, and the top was being built again from synthesis when the run was stopped. The steps after the top's flow then ran to the end on a kept build of 5caad77 and gave release 1.0's figures at both levels and in every own check (runs/clean_checkout_signoff.rst). Release 1.0 stays the current release, and its open items above stand, the strip and the die area among them.
+
+After release 1.0
+-----------------
+
+Main has changed the top's RTL since release 1.0, so it is not a release. The register port's handshake is on ``cfg_clk``, with its pins registered there against their 2.0 ns budgets, and it takes each request once and passes it to the core domain over a link of its own. A reset of either side can no longer repeat an acknowledge, give one that belongs to an earlier access, or acknowledge a read with zero. Each stream port keeps the cell size for a whole sub-frame, so a ``CELL_SIZE`` write in flight no longer stops the engine or leaves a port out of step with its source. The core reset's minimum is now 4 ``core_clk`` cycles, and 3 ``cfg_clk`` cycles plus 2 ns. The bench covers each fault, and every run passes at four and three lanes.
+
+The partition was rebuilt byte-identical to its views and gives SIGNOFF PASS. The repaired top has been routed and taken through its first ECO round, but not yet signed off (runs/top_register_port.rst), so release 1.0 stays the current release. A request sampled at the first ``cfg_clk`` edge after ``cfg_rst_n`` falls can still be performed without an acknowledge (design review U3).

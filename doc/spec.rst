@@ -53,7 +53,7 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other. Every level is timed with 5% on-chip variation on cells and wires. The top times each partition through its timing views, whose setup and hold arcs are measured on the partition with that derate, so that the top sees the partition's own clock and data paths as a flat run does.
 
-The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 338 ps after ``core_clk`` and 150 ps after ``fab_clk``. The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers matches the partition's pins plus that latency. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the top's four registers are put 60 ps after the partitions' registers instead. They only set the reference of the frame-store budgets, and the later reference gives the bus inputs their hold time at ``u_part0`` without hold buffers in the 3 um west margin. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
+The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` (``make layout-checks-sce_part``). The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers comes within 8 ps of the partition's pins plus a latency from the flow's settings, 327 ps on ``core_clk``. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the setting is 164 ps and the top's four spine registers are aimed 60 ps later, which puts them about 27 ps after the partitions' registers. They only set the reference of the frame-store budgets, and the later reference keeps hold buffers for the bus inputs out of the 3 um west margin. Measured flat on the last routed top (release 1.0, ``make fab-latency``), the reference lies 15.8 and 9.1 ps after the mean of the bus's capture registers in ``u_part0`` and launch registers in ``u_part3`` at SS, and 8.6 and 13.9 ps before them at FF, and flat timing leaves the bus inputs 6.9 ps of hold at FF. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
 
 Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a registered synchronous reset. ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
 
