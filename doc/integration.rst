@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top has been routed and taken through its first ECO round but not yet signed off, so the layout figures below, and the engine's views in ``views/``, are still those of release 1.0 (runs/top_register_port.rst).
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top has been routed and taken through its first ECO round, but its second round did not route clean and it is not signed off, so the layout figures below, and the engine's views in ``views/``, are still those of release 1.0 (runs/top_register_port.rst).
 
 Outline and pins
 ----------------

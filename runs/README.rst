@@ -368,11 +368,11 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - clean_checkout_signoff.rst
    * - top with the register port on ``cfg_clk`` and the cell size kept per sub-frame, on ``views/``; the partition rebuilt beside it
      - fc43820 to 2f27808
-     - partition sign-off; the top's second ECO round in its full reroute
+     - partition sign-off; the top's second ECO round, failed with 54 routing violations
      - top -19.4 routed, +5.3 after the first ECO round; partition +5.5 at sign-off
      - -250.0 routed, 0 after the first round
      - top -15.9 routed, -3.7 after the first round (FF); partition +6.9 at sign-off
      - 0 at global routing, also in the first round's full global route
-     - 0 after detailed routing
+     - 0 after routing and the first round; 54 after the second round's full reroute
      - release 1.0's outlines
      - top_register_port.rst

@@ -60,7 +60,14 @@ The second run's global route ended without overflow and detailed routing withou
     [INFO FLW-0993] cells added 583, resized 0, reconnected 681, removed 0, swapped to another Vt 12; 3446 nets changed, 25093 nets rerouted
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-A full global route of the same repaired database, in a scratch session, ended with no overflow after three extra iterations. The first round reroutes every signal net in detail anyway, so it now takes its guides from a full global route (2f27808), and the round then completed. The second round's partial reroute of its 158 nets stopped on DRT-1231, and the round fell back to rerouting all 25,512 nets. That reroute was still running when the session ended, so the top has no final database, sign-off, flat timing, hand-off views or own checks on the layout yet.
+A full global route of the same repaired database, in a scratch session, ended with no overflow after three extra iterations. The first round reroutes every signal net in detail anyway, so it now takes its guides from a full global route (2f27808), and the round then completed. The second round added 54 cells (6 slew and 23 hold buffers among them), and its partial reroute of 158 nets stopped on a pin without access, so it fell back to rerouting all 25,512 nets. That reroute stalled at 54 violations from its eighth iteration on and the stage failed::
+
+    [ERROR DRT-1231] Pin u_live.u_ebuf.stage_index\[1\]\[9\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0979] the partial reroute ended with DRT-1231, so 25512 nets were routed again
+    [INFO DRT-0199]   Number of violations = 54.
+    [ERROR FLW-0994] 54 routing violations left, see 5_5_eco_drc.rpt
+
+The 54 are 16 shorts, 15 cut-spacing, 11 metal-spacing, 9 recheck and 3 end-of-line violations, all between 175 and 250 um north, in the strip and along the partitions' north edge. Most of the metal-spacing ones are M3 wires against the rails, and the shorts are on M2, two of them on the write data of elastic-buffer SRAM ``g_ram[0]``. The first round's routed database has none of them, so they follow from where the second round put its cells, which is what the next run must read. The top therefore has no final database, sign-off, flat timing, hand-off views or own checks on its layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -79,16 +86,16 @@ A full global route of the same repaired database, in a scratch session, ended w
      - +5.3 / -3.7 ps (one endpoint), 24 slew misses
    * - after the second ECO round
      - +13.1 / +6.0 ps
-     - not finished (full reroute)
+     - +5.3 / +6.1 ps on estimates, 19 slew misses; full reroute left 54 violations
 
-The 24 slew misses after the first round are at most 25.3 ps over the 320 ps limit: the scan-enable pins of output-queue entries in ``u_correct``, two spine clock-gate enables and three ``u_replay`` registers. The second round's repair left 19 on its estimates, so these are the first thing to read when its reroute ends.
+The 24 slew misses after the first round are at most 25.3 ps over the 320 ps limit: the scan-enable pins of output-queue entries in ``u_correct``, two spine clock-gate enables and three ``u_replay`` registers. The second round's repair left 19 on its estimates.
 
 After the layout run, the early sign-off in CI failed the shift constraints on a bound that matched no path (the link's reset synchroniser, which in scan test takes ``core_rst_n`` through the bypass). The fix (9c37af3) changes only ``constraints/sce_shift.sdc``, which the flow reads only in its synthesis check, but it is an input of the synthesis stage, so make would have rebuilt the top from synthesis. Synthesis and floorplan, run again in a scratch clone of 9c37af3, gave ``1_synth.odb``, ``1_2_yosys.v`` and ``2_floorplan.odb`` byte-identical to the run's, so the stage hashes of synthesis to routing were written from the committed inputs by the flow's own hash command (the two that the scratch clone wrote matched), and make then kept those databases and ran the ECO rounds itself.
 
 Unchecked
 ---------
 
-- The top's second ECO round, final stage, sign-off, flat timing, hand-off views, scan shift, layout figures, ``fab_clk`` latencies and IR maps on the repaired design. The README, the integration notes and ``views/`` still give release 1.0's layout.
+- A second ECO round that routes clean, the final stage, sign-off, flat timing, hand-off views, scan shift, layout figures, ``fab_clk`` latencies and IR maps on the repaired design. The README, the integration notes and ``views/`` still give release 1.0's layout.
 - The review's U3 (a request sampled at the first ``cfg_clk`` edge of a cfg reset) is stated, not repaired, and no bench run covers it.
 - The bench is zero-delay, so the 900 ps crossing bounds on which the core reset's minimum rests are held by the constraints alone.
 - The top's mutant draw on the repaired RTL passes at 27 of 30 and 15 of 20 (sign-off ``mutants``). Its survivors (8, 12 and 22 of the whole draw, 90, 94, 97, 101 and 109 of the control draw) have not yet been given better tests. Survivor 109 holds the register file's clock gate open, which changes no register, since every register there loads only on its own write or update.

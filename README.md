@@ -8,7 +8,7 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, commit d
 
 **Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). The commits after d23f64c change only documents and run records.
 
-**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. New bench runs cover each fault, fail on the previous RTL and pass now at four and three lanes (runs/top_register_port.rst). The partition is unchanged, was rebuilt byte-identical to its views and gives SIGNOFF PASS again. The repaired top has been routed and taken through its first ECO round (+5.3 ps setup at SS, -3.7 ps hold at FF on one endpoint, 24 slew misses), and its second round was still in a full reroute at the end of the last run, so it is not signed off, and the layout figures below and the engine's views in `views/` are release 1.0's.
+**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. New bench runs cover each fault, fail on the previous RTL and pass now at four and three lanes (runs/top_register_port.rst). The partition is unchanged, was rebuilt byte-identical to its views and gives SIGNOFF PASS again. The repaired top has been routed and taken through its first ECO round (+5.3 ps setup at SS, -3.7 ps hold at FF on one endpoint, 24 slew misses), and its second round's full reroute stalled at 54 routing violations in the strip, so it is not signed off, and the layout figures below and the engine's views in `views/` are release 1.0's.
 
 **Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main has yet to run to the end. The one at 5caad77 rebuilt the partition and the top through its second ECO round with release 1.0's figures, then rebuilt the top from synthesis because the partition's views stage had outdated its stages, and was stopped. 6833865 fixes that, and the remaining steps, run on a kept build, gave release 1.0's figures (runs/clean_checkout_signoff.rst).
 
@@ -47,7 +47,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal. Upright SRAMs need a 42 um strip with a 16 um routing band, and none of four further attempts cleared global routing, the last with turned SRAMs, a chained elastic buffer and combined returns (runs/top_floorplan_attempts.rst, runs/top_strip_floorplan.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- The repaired top still needs its second ECO round, sign-off, flat timing, hand-off views and own checks. A request sampled at the first `cfg_clk` edge after `cfg_rst_n` falls can still be performed without an acknowledge (design review U3); the interface note states it, and the repair is for the next pass of the top.
+- The repaired top still needs a second ECO round that routes clean, sign-off, flat timing, hand-off views and own checks. A request sampled at the first `cfg_clk` edge after `cfg_rst_n` falls can still be performed without an acknowledge (design review U3); the interface note states it, and the repair is for the next pass of the top.
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
