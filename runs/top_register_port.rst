@@ -60,14 +60,14 @@ The second run's global route ended without overflow and detailed routing withou
     [INFO FLW-0993] cells added 583, resized 0, reconnected 681, removed 0, swapped to another Vt 12; 3446 nets changed, 25093 nets rerouted
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-A full global route of the same repaired database, in a scratch session, ended with no overflow after three extra iterations. The first round reroutes every signal net in detail anyway, so it now takes its guides from a full global route (2f27808), and the round then completed. The second round added 54 cells (6 slew and 23 hold buffers among them), and its partial reroute of 158 nets stopped on a pin without access, so it fell back to rerouting all 25,512 nets. That reroute stalled at 54 violations from its eighth iteration on and the stage failed::
+A full global route of the same repaired database, in a scratch session, ended with no overflow after three extra iterations. The first round reroutes every signal net in detail anyway, so it now takes its guides from a full global route (2f27808), and the round then completed. The second round added 54 cells, 48 hold buffers and 6 slew buffers, and its partial reroute of 158 nets stopped on a pin without access, so it fell back to rerouting all 25,512 nets. That reroute stalled at 54 violations from its eighth iteration on and the stage failed::
 
     [ERROR DRT-1231] Pin u_live.u_ebuf.stage_index\[1\]\[9\]$_DFFE_PP_/SE does not have access point
     [WARNING FLW-0979] the partial reroute ended with DRT-1231, so 25512 nets were routed again
     [INFO DRT-0199]   Number of violations = 54.
     [ERROR FLW-0994] 54 routing violations left, see 5_5_eco_drc.rpt
 
-The 54 are 16 shorts, 15 cut-spacing, 11 metal-spacing, 9 recheck and 3 end-of-line violations, all between 175 and 250 um north, in the strip and along the partitions' north edge. Most of the metal-spacing ones are M3 wires against the rails, and the shorts are on M2, two of them on the write data of elastic-buffer SRAM ``g_ram[0]``. The first round's routed database has none of them, so they follow from where the second round put its cells, which is what the next run must read. The top therefore has no final database, sign-off, flat timing, hand-off views or own checks on its layout yet.
+The 54 are 16 shorts, 15 cut-spacing, 11 metal-spacing, 9 recheck and 3 end-of-line violations, all between 175 and 250 um north, in the strip and along the partitions' north edge. Most of the metal-spacing ones are M3 wires against the rails, and the shorts are on M2, two of them on the write data of elastic-buffer SRAM ``g_ram[0]``. The first round's routed database has none of them. Read again in a scratch session up to its legalization, the second round puts most of its hold buffers within 10 um of the die's west end between 230 and 249 um north, beside ``g_ram[0]``, and its slew buffers (``BUFx4f`` to ``BUFx16f``) along the partitions' north edge at 197 to 200 um north, under the metal-spacing violations there. Those places are what the next run must change. The top therefore has no final database, sign-off, flat timing, hand-off views or own checks on its layout yet.
 
 .. list-table::
    :header-rows: 1
