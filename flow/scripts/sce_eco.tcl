@@ -213,6 +213,74 @@ foreach object $held {
 }
 utl::info FLW 991 "[llength $held] clock nets and buffers held"
 
+# ROUTED SLEW
+# The estimate from placement misses the resistance of the kit's lower
+# metals on a routed net. After the first round on the top with the cfg_clk
+# register port, the scan enable net of 69 flip-flops in the correction queue
+# read 120 ps of slew at its far loads on the estimate and 333 ps on the
+# extracted wires, against the limit of 320 ps, so repair_design, which judges
+# the estimate, found 6 of the 24 misses. The second round therefore
+# rebuffers here every signal net with a standard-cell load within 5% of that
+# limit on the extracted wires. A driver whose own slew is over half the limit
+# gets a buffer beside it, and a net with more than 16 loads is cut into
+# groups of 16 along its longer side, each behind a buffer at its centre.
+# Every standard-cell input in the kit's slow Liberty has the 320 ps limit.
+if {$round == 2} {
+    set slew_nets [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 0.95 * 320.0} continue
+        if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        dict set slew_nets [$net getName] [get_nets -of_objects $pin]
+        utl::info FLW 986 [format "%s reads %.1f ps of slew on the extracted wires" [get_full_name $pin] $slew]
+    }
+    set slew_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
+    set slew_index 0
+    dict for {name net} $slew_nets {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list $pin $x $y]
+        }
+        set box [[$block findNet $name] getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set driver_slew [expr {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]
+        if {$driver_slew > 0.5 * 320.0} {
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+            insert_buffer -buffer_cell $slew_buffer -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name sce_eco2_slew${slew_index}_buffer -net_name sce_eco2_slew$slew_index
+            utl::info FLW 985 [format "%s, driven by %s at %.1f ps, gets a buffer beside its driver" $name [get_full_name $driver] $driver_slew]
+            incr slew_index
+        }
+        if {[llength $loads] <= 16} continue
+        set groups [expr {([llength $loads] + 15) / 16}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load pin x y
+                lappend pins $pin
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+            set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+            insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
+                -buffer_name sce_eco2_slew${slew_index}_buffer -net_name sce_eco2_slew$slew_index
+            utl::info FLW 984 [format "%d loads of %s get a buffer at (%.1f, %.1f)" [llength $group] $name $x $y]
+            incr slew_index
+        }
+    }
+}
+
 # REPAIR
 # Slew first, then setup at the slow corner and hold at the fast one. The
 # margins cover the step from global-route estimates on the changed nets to
@@ -227,12 +295,31 @@ utl::info FLW 991 "[llength $held] clock nets and buffers held"
 # uncertainty on a pin replaces the clock's, so its setup part is given too.
 set ebuf_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
 if {[llength $ebuf_clock_pins] != 4} { utl::error FLW 981 "[llength $ebuf_clock_pins] elastic-buffer SRAM clock pins, not 4" }
-set_clock_uncertainty -setup 27.3 $ebuf_clock_pins
-set_clock_uncertainty -hold 24.0 $ebuf_clock_pins
+# In the second round most of these inputs keep their extracted wires. On the
+# top with the cfg_clk register port they all read at least 7.1 ps of hold
+# slack there, yet the added uncertainty gave 48 of them hold buffers, which
+# crowded g_ram[0]'s pins. The second round therefore adds it only at an SRAM
+# with an input under the hold margin.
+if {$round == 2} {
+    set close_pins {}
+    foreach clock_pin $ebuf_clock_pins {
+        set inputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"]
+        set worst [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_min }]]
+        utl::info FLW 983 [format "%s: worst input hold slack %.1f ps" [get_full_name [get_cells -of_objects $clock_pin]] $worst]
+        if {$worst < 6.0} { lappend close_pins $clock_pin }
+    }
+    set ebuf_clock_pins $close_pins
+}
+if {[llength $ebuf_clock_pins] > 0} {
+    set_clock_uncertainty -setup 27.3 $ebuf_clock_pins
+    set_clock_uncertainty -hold 24.0 $ebuf_clock_pins
+}
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 6 -verbose
-unset_clock_uncertainty -setup -hold $ebuf_clock_pins
+if {[llength $ebuf_clock_pins] > 0} {
+    unset_clock_uncertainty -setup -hold $ebuf_clock_pins
+}
 lappend lines {*}[sce_eco::figures "repaired, estimated"]
 foreach object $held {
     $object setDoNotTouch 0
@@ -334,9 +421,32 @@ if {$round == 1} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 }
 if {[dict size $touched] > 0 && $round == 2} {
-    # Should the partial reroute stop or stall, every signal net is routed
-    # again from its guide, as in the first round.
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    # The partial reroute of the top with the cfg_clk register port stopped
+    # on DRT-1231 at a scan enable pin of an elastic-buffer flip-flop whose net
+    # it had not touched. Such a pin's net loses its wires too, and the
+    # reroute runs again. Should it stop otherwise or stall, every signal net
+    # is routed again from its guide, as in the first round.
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
+        if {!$failed || $message ne "DRT-1231" || ![file exists $log_file]} break
+        set input [open $log_file r]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $input]]
+        close $input
+        set net "NULL"
+        set pin [lindex $pins end]
+        foreach name [list $pin [string map {\\ {}} $pin]] {
+            set iterm [expr {$name eq "" ? "NULL" : [$block findITerm $name]}]
+            if {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+                break
+            }
+        }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} break
+        odb::dbWire_destroy [$net getWire]
+        lappend lines "the partial reroute stopped on DRT-1231 at $pin, so [$net getName] was rerouted too"
+        utl::warn FLW 978 [lindex $lines end]
+    }
     if {$failed || [drt::detailed_route_num_drvs] > 0} {
         set cause [expr {$failed ? $message : "[drt::detailed_route_num_drvs] violations left"}]
         set rerouted 0
