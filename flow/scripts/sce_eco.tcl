@@ -179,22 +179,91 @@ dict for {name master} $swapped {
     utl::info FLW 999 "$name swapped from $master to its SLVT twin"
 }
 
-# Port registers clocked early get a tree buffer of their own beside the
-# clock pin, which delays them by about one buffer. On the top rebuilt on
-# derated partition views, sign-off found six output registers of u_outq
-# clocked up to 46.9 ps before the mean of its own set of port registers,
-# against its limit of 45.5 ps. This script's set also holds the scan ports'
-# registers, and from its mean on the first round's database those six were
-# only 26.4 to 27.8 ps early, so every port register over 25 ps early is
-# buffered.
-# The first round reroutes the clock nets as well, so this is done in the
-# second only.
-if {$round == 2} {
-    foreach pin $port_pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival >= $mean - 25.0} continue
-        sce_eco::own_clock_buffer $pin [format "%.1f ps before the mean" [expr {$mean - $arrival}]]
+# PORT REGISTERS AS SIGN-OFF READS THEM
+# Sign-off holds the core_clk registers on port paths, in func mode, to 5%
+# of the period from the mean clock arrival of all the clock's registers,
+# each taken midway between its early and late arrival. On the top with the
+# cfg_clk register port it found 17 of 141 over by up to 1.6 ps: the replay
+# port's data registers early, and u_replay's sample_valid and ready_q late
+# behind three repair buffers on their leaf's clock net. The mean above is
+# taken over this script's own set of port registers, with the scan ports'
+# ones, at the late arrival, so the second round reads both the reference and
+# each register's latency by the constraints' own helper at the slow corner.
+# Registers on one leaf net that lie over 35 ps early share a new tree buffer
+# on that net. Those over 35 ps late share one fed from their leaf buffer's
+# input, which skips that buffer. The first round reroutes the clock nets as
+# well, so this is done in the second only.
+proc sce_eco::regroup_clock_pins {pins why skip} {
+    upvar block block clock_buffer clock_buffer buffer_prefix prefix buffered index
+    set groups [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$iterm getNet] getName] $iterm
     }
+    dict for {leaf_name iterms} $groups {
+        set leaf [$block findNet $leaf_name]
+        set feed $leaf
+        if {$skip} {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                utl::warn FLW 977 "$leaf_name has no leaf buffer to skip"
+                continue
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set net [odb::dbNet_create $block ${prefix}_clock_leaf$index]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $clock_buffer ${prefix}_clock_leaf${index}_buffer]
+        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        utl::info FLW 976 "[llength $iterms] port registers on $leaf_name ($why) get [$buffer getName] on [$feed getName]"
+        incr index
+    }
+}
+
+if {$round == 2} {
+    set func_inputs [get_ports {live_tvalid live_tdata[*] live_tlast live_tuser replay_tvalid replay_tdata[*] replay_tlast replay_tuser out_tready}]
+    set func_outputs [get_ports {live_tready replay_tready out_tvalid out_tdata[*] out_tlast out_tuser}]
+    set func_registers [dict create]
+    foreach path [find_timing_paths -from $func_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set func_registers [get_full_name [get_cells -of_objects [$path pin]]] 1
+    }
+    foreach path [find_timing_paths -to $func_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} continue
+        dict set func_registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+    lassign [::clock_arrival::measure core_clk] clock_name latencies means
+    set reference [sta::time_sta_ui [dict get $means slow]]
+    set early {}
+    set late {}
+    set counted 0
+    dict for {pin corners} $latencies {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $func_registers [get_full_name $cell]]} continue
+        if {![string match {SDF*} [get_property $cell ref_name]]} continue
+        set latency [sta::time_sta_ui [dict get $corners slow]]
+        incr counted
+        if {$latency < $reference - 35.0} { lappend early $pin }
+        if {$latency > $reference + 35.0} { lappend late $pin }
+    }
+    utl::info FLW 975 [format "%d core_clk registers on stream port paths against a mean clock arrival of %.1f ps at the slow corner: %d early, %d late" \
+        $counted $reference [llength $early] [llength $late]]
+    sce_eco::regroup_clock_pins $early "over 35 ps early" 0
+    sce_eco::regroup_clock_pins $late "over 35 ps late" 1
 }
 
 # CLOCK TREE HELD
