@@ -238,8 +238,10 @@ if {$round == 2} {
     set func_inputs [get_ports {live_tvalid live_tdata[*] live_tlast live_tuser replay_tvalid replay_tdata[*] replay_tlast replay_tuser out_tready}]
     set func_outputs [get_ports {live_tready replay_tready out_tvalid out_tdata[*] out_tlast out_tuser}]
     set func_registers [dict create]
+    set input_registers {}
     foreach path [find_timing_paths -from $func_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         dict set func_registers [get_full_name [get_cells -of_objects [$path pin]]] 1
+        lappend input_registers [get_cells -of_objects [$path pin]]
     }
     foreach path [find_timing_paths -to $func_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
         set start [get_property $path startpoint]
@@ -383,11 +385,28 @@ if {[llength $ebuf_clock_pins] > 0} {
     set_clock_uncertainty -setup 27.3 $ebuf_clock_pins
     set_clock_uncertainty -hold 24.0 $ebuf_clock_pins
 }
+
+# Sign-off times the stream inputs from the register nearest the mean clock
+# arrival at its one corner, and this session from the one nearest it at both
+# corners. On the top with the cfg_clk register port sign-off read hold at
+# the replay port's regrouped data registers 5.7 ps worse than this round had
+# left it (-0.7 ps at FF, replay_tlast to u_replay.sample_data[33]), so in the
+# second round the registers that the stream inputs reach carry 6 ps more
+# hold uncertainty while repair runs.
+set input_clock_pins {}
+if {$round == 2} {
+    set input_clock_pins [get_pins -of_objects [lsort -unique $input_registers] -filter "name == CLK"]
+    set_clock_uncertainty -setup 27.3 $input_clock_pins
+    set_clock_uncertainty -hold 14.0 $input_clock_pins
+}
 repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 6 -verbose
 if {[llength $ebuf_clock_pins] > 0} {
     unset_clock_uncertainty -setup -hold $ebuf_clock_pins
+}
+if {[llength $input_clock_pins] > 0} {
+    unset_clock_uncertainty -setup -hold $input_clock_pins
 }
 lappend lines {*}[sce_eco::figures "repaired, estimated"]
 foreach object $held {
