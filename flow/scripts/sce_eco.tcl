@@ -190,10 +190,25 @@ dict for {name master} $swapped {
 # ones, at the late arrival, so the second round reads both the reference and
 # each register's latency by the constraints' own helper at the slow corner.
 # Registers on one leaf net that lie over 35 ps early share a new tree buffer
-# on that net. Those over 35 ps late share one fed from their leaf buffer's
-# input, which skips that buffer. The first round reroutes the clock nets as
-# well, so this is done in the second only.
-proc sce_eco::regroup_clock_pins {pins why skip} {
+# on that net. Those over 35 ps late share one fed from the nearest net up
+# the tree whose latency is at least 10 ps under the mean, and the buffer
+# stands beside that net's driver. Fed from their leaf buffer's input and
+# placed at the registers, sample_valid and ready_q came out 1.5 ps later
+# still, because the new buffer's long input wire loaded the trunk, and one
+# level higher the same wire delayed the trunk's other leaves, so that an
+# elastic-buffer SRAM on one of them lost 6 ps of hold.
+# The first round reroutes the clock nets as well, so this is done in the
+# second only.
+proc sce_eco::sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+        set pin [get_pins -quiet $form]
+        if {[llength $pin] == 1} { return $pin }
+    }
+    utl::error FLW 974 "pin $name not found"
+}
+
+proc sce_eco::regroup_clock_pins {pins why ceiling} {
     upvar block block clock_buffer clock_buffer buffer_prefix prefix buffered index
     set groups [dict create]
     foreach pin $pins {
@@ -203,13 +218,18 @@ proc sce_eco::regroup_clock_pins {pins why skip} {
     dict for {leaf_name iterms} $groups {
         set leaf [$block findNet $leaf_name]
         set feed $leaf
-        if {$skip} {
-            set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                utl::warn FLW 977 "$leaf_name has no leaf buffer to skip"
-                continue
-            }
-            set feed [[[$driver getInst] findITerm A] getNet]
+        for {set level 0} {$ceiling ne "" && $level < 8} {incr level} {
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set input [[$driver getInst] findITerm A]
+            set feed [$input getNet]
+            set times [::clock_arrival::at_vertex [lindex [[sce_eco::sta_pin $input] vertices] 0] rise]
+            set latency [sta::time_sta_ui [dict get $times core_clk slow]]
+            if {$latency <= $ceiling} break
+        }
+        if {$feed eq $leaf && $ceiling ne ""} {
+            utl::warn FLW 977 "$leaf_name has no tree buffer to skip"
+            continue
         }
         set sum_x 0
         set sum_y 0
@@ -218,10 +238,15 @@ proc sce_eco::regroup_clock_pins {pins why skip} {
             incr sum_x $x
             incr sum_y $y
         }
+        set x [expr {$sum_x / [llength $iterms]}]
+        set y [expr {$sum_y / [llength $iterms]}]
+        if {$feed ne $leaf} {
+            lassign [[$feed getFirstOutput] getAvgXY] found x y
+        }
         set net [odb::dbNet_create $block ${prefix}_clock_leaf$index]
         $net setSigType CLOCK
         set buffer [odb::dbInst_create $block $clock_buffer ${prefix}_clock_leaf${index}_buffer]
-        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
@@ -264,8 +289,8 @@ if {$round == 2} {
     }
     utl::info FLW 975 [format "%d core_clk registers on stream port paths against a mean clock arrival of %.1f ps at the slow corner: %d early, %d late" \
         $counted $reference [llength $early] [llength $late]]
-    sce_eco::regroup_clock_pins $early "over 35 ps early" 0
-    sce_eco::regroup_clock_pins $late "over 35 ps late" 1
+    sce_eco::regroup_clock_pins $early "over 35 ps early" ""
+    sce_eco::regroup_clock_pins $late "over 35 ps late" [expr {$reference - 10.0}]
 }
 
 # CLOCK TREE HELD
