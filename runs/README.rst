@@ -376,3 +376,13 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 after routing and the first round; 54 after the second round's full reroute
      - release 1.0's outlines
      - top_register_port.rst
+   * - repaired top, second ECO round rebuffering extracted slew misses, port registers held to sign-off's reference
+     - ccc5444 to 36b274b
+     - sign-off of the top, flat timing and own checks
+     - +5.3 (sign-off SS)
+     - 0
+     - +4.5 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - release 1.0's outlines; top strip 26.0% (fails, listed)
+     - top_register_port.rst

@@ -4,11 +4,11 @@ Pyroxenite-SCE is the depth scatter compensation engine of an indirect time-of-f
 
 <img src="runs/sce_routed.png" width="400" alt="routed top, M3 and M4">
 
-The routed top on the partition at its frozen outline (400 x 252.99 um, commit d23f64c, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
+The repaired top, routed on the partition at its frozen outline (400 x 252.99 um, commit 36b274b, M3 green and M4 blue): four partitions along the south edge, the strip with the elastic-buffer SRAMs and a routing band along the north edge. The partition alone is in runs/sce_part_routed.png.
 
-**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and every figure below comes from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). The commits after d23f64c change only documents and run records.
+**Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and the figures below that are not marked as the repaired top's come from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). That describes release 1.0. The top's RTL has changed since, as the next paragraph says.
 
-**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. New bench runs cover each fault, fail on the previous RTL and pass now at four and three lanes (runs/top_register_port.rst). The partition is unchanged, was rebuilt byte-identical to its views and gives SIGNOFF PASS again. The repaired top has been routed and taken through its first ECO round (+5.3 ps setup at SS, -3.7 ps hold at FF on one endpoint, 24 slew misses), and its second round's full reroute stalled at 54 routing violations in the strip, so it is not signed off, and the layout figures below and the engine's views in `views/` are release 1.0's.
+**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. New bench runs cover each fault, fail on the previous RTL and pass now at four and three lanes (runs/top_register_port.rst). The partition is unchanged, was rebuilt byte-identical to its views and gives SIGNOFF PASS again. The repaired top was rebuilt from synthesis on `views/` and closed in two ECO rounds. The second round now rebuffers the slew misses that the extracted wires show, holds the port registers to sign-off's own clock reference and reroutes only what it changes. Its sign-off passes every check but the die-area goal, as release 1.0's did, and flat timing and the own checks pass but for the strip's utilization. The figures marked "repaired top" below come from that build (commit 36b274b, runs/top_register_port.rst), the engine's views in `views/` are its own, and the rest are still release 1.0's. It was built stage by stage on a kept build folder, not by one clean `make signoff`.
 
 **Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main has yet to run to the end. The one at 5caad77 rebuilt the partition and the top through its second ECO round with release 1.0's figures, then rebuilt the top from synthesis because the partition's views stage had outdated its stages, and was stopped. 6833865 fixes that, and the remaining steps, run on a kept build, gave release 1.0's figures (runs/clean_checkout_signoff.rst).
 
@@ -21,33 +21,33 @@ The routed top on the partition at its frozen outline (400 x 252.99 um, commit d
 
 ## Targets and results
 
-Every figure is from `make signoff` on a clean checkout of commit d23f64c, which rebuilt both levels from their RTL. Its partition databases are byte-identical to those of the earlier runs at 5b1cfaf, and its top's ECO figures equal those of the build at ace723b.
+Figures of the partition, and those not marked otherwise, are from `make signoff` on a clean checkout of commit d23f64c, which rebuilt both levels from their RTL. Figures marked "repaired top" are from the top with the `cfg_clk` register port, built on `views/` through commit 36b274b (runs/top_register_port.rst).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Live throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay throughput | 550 Msample/s | 550.06 | bench run `workload` |
 | Replay-to-output latency | at most 18 cycles | 16 (17 at three lanes) | bench run `latency`; `make lanes3` |
-| Setup slack, slow corner | 0 | partition +5.5 ps; top +9.1 ps | sign-off `slack` |
-| Hold slack | 0 | partition +6.9 ps at FF; top +6.0 ps at FF | sign-off `slack` |
-| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8%; top strip 25.4% | `make layout-checks-sce_part`, `make layout-checks-sce` |
-| SLVT share | at most 35% per level | partition 21.9%; top 7.7% | same |
+| Setup slack, slow corner | 0 | partition +5.5 ps; repaired top +5.3 ps | sign-off `slack` |
+| Hold slack | 0 | partition +6.9 ps at FF; repaired top +4.5 ps at FF | sign-off `slack` |
+| Utilization | partition 52%, top 54% (within 2 points) | partition 51.8%; repaired top's strip 26.0% | `make layout-checks-sce_part`, `make layout-checks-sce` |
+| SLVT share | at most 35% per level | partition 21.9%; repaired top 8.0% | same |
 | Die area goal | partition 18,274 um2, top 89,400 um2 | partition 18,273.6 um2; top 101,196 um2 | sign-off `goals` |
 | Channels | at most 12 um | 6 um (3 um at the die edges) | `make layout-checks-sce` |
 | Clock tree, partition at SS | flip-flops within 100 ps, mean at most 350 ps, port-path flip-flops within 50 ps | 92.2, 328.5 and 44.1 ps | `make layout-checks-sce_part` |
-| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW; top 1.52% (9.57 mV) at 286.8 mW (banks at 3.0 mW), estimates | sign-off `ir` |
-| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | 13.65 mV VDD (in `u_part0`, 11.96 mV of it the top's), 12.21 mV VSS, on the sign-off runs of both levels, banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
+| Static IR at power-virus power | partition 0.5%, top 1.9% | partition 0.21% (1.35 mV) at 65.9 mW; repaired top 1.50% (9.46 mV) at 283.9 mW (banks at 3.0 mW), estimates | sign-off `ir` |
+| Static IR of the engine at 1.25 times power-virus power | 19 mV on each rail | repaired top: 13.51 mV VDD (in `u_part0`, 11.82 mV of it the top's), 12.08 mV VSS, on the sign-off runs of both levels, banks at 3.0 mW, estimates | `make ir-engine`; runs/ir_engine_VDD.png, runs/ir_engine_VSS.png |
 | Coverage | 90% of lines and branches | 100% / 100% at both levels | sign-off `coverage`, in CI |
-| Scan shift | every chain | 5 partition chains and all 25 chains of the top pass | `make scan-shift` |
-| Flat timing | both levels, both modes, slow and fast | setup +9.1 ps and hold +6.5 ps in `func`, +520.9 and +6.5 ps in `shift`, worst of SS and FF | `make flat-timing` |
-| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885; top 15,918 logic cells, buffers and ties aside, 22,758 placed | sign-off `size` |
+| Scan shift | every chain | 5 partition chains and all 25 chains of the repaired top pass | `make scan-shift` |
+| Flat timing | both levels, both modes, slow and fast | repaired top: setup +5.3 ps and hold +5.8 ps in `func`, +522.8 and +5.8 ps in `shift`, worst of SS and FF | `make flat-timing` |
+| Cells | ceilings of 48,000 and 24,000, times 1.5 | partition 43,885; repaired top 16,572 logic cells, buffers and ties aside, 23,901 placed | sign-off `size` |
 
 The IR and power figures rest on typical-only SRAM views and the specification's estimated SRAM power, so they are estimates. The main open items:
 
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal. Upright SRAMs need a 42 um strip with a 16 um routing band, and none of four further attempts cleared global routing, the last with turned SRAMs, a chained elastic buffer and combined returns (runs/top_floorplan_attempts.rst, runs/top_strip_floorplan.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- The repaired top still needs a second ECO round that routes clean, sign-off, flat timing, hand-off views and own checks. A request sampled at the first `cfg_clk` edge after `cfg_rst_n` falls can still be performed without an acknowledge (design review U3); the interface note states it, and the repair is for the next pass of the top.
+- The repaired top has not yet been rebuilt by one clean `make signoff`: its stages ran one by one on a kept build folder, and the hashes of its ECO and final stages were written after a rerun of the first ECO round gave a byte-identical database (runs/top_register_port.rst). A request sampled at the first `cfg_clk` edge after `cfg_rst_n` falls can still be performed without an acknowledge (design review U3); the interface note states it, and the repair is for the next pass of the top.
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
