@@ -51,6 +51,8 @@ module sce_regport
 
   state_t      state;
   logic        port_reset;
+  logic        reset_seen;
+  logic        request_held;
   logic        link_reset;
   logic        core_ready_cfg;
   logic        pending;
@@ -88,12 +90,27 @@ module sce_regport
   logic        read_clk;
 
   // CFG RESETS
-  // The port side is cleared by a cfg reset. The link to the core side is
-  // cleared by a core reset instead, so that an access that the core is
-  // still serving after a cfg reset is finished and returns before the
-  // next one is passed on.
+  // The port side is cleared by a cfg reset, from the synchroniser output
+  // itself so that the port takes nothing at the first edge after the pin
+  // falls. The link to the core side is cleared by a core reset instead, so
+  // that an access that the core is still serving after a cfg reset is
+  // finished and returns before the next one is passed on.
+  assign port_reset = !cfg_rst_sync_n;
+
   always_ff @(posedge cfg_clk) begin
-    port_reset <= !cfg_rst_sync_n;
+    reset_seen <= port_reset;
+  end
+
+  // A request still high at the first edge of a cfg reset may already have
+  // been served or acknowledged, and the host may lower it at any time. It
+  // is not taken until reg_req has been seen low, so that no later
+  // acknowledge can answer it.
+  always_ff @(posedge cfg_clk) begin
+    if (!reg_req) begin
+      request_held <= 1'b0;
+    end else if (port_reset && !reset_seen) begin
+      request_held <= 1'b1;
+    end
   end
 
   sce_sync u_link_reset_sync (
@@ -109,7 +126,7 @@ module sce_regport
   // once the link is free, and acknowledged only after its own access.
   assign link_free = !link_request && !link_return && !link_reset && !done_cfg;
 
-  assign issue = reg_req && !port_reset && !pending && !acknowledge && link_free;
+  assign issue = reg_req && !request_held && !port_reset && !pending && !acknowledge && link_free;
 
   always_ff @(posedge cfg_clk) begin
     if (port_reset) begin
@@ -159,7 +176,7 @@ module sce_regport
       if (!done_cfg) begin
         link_return <= 1'b0;
       end
-    end else if ((issue || pending) && !done_cfg) begin
+    end else if ((issue || pending) && !port_reset && !done_cfg) begin
       link_request <= 1'b1;
     end
   end
