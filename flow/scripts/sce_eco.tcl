@@ -111,6 +111,103 @@ foreach {pin slew} $far_pins {
     sce_eco::own_clock_buffer $pin [format "%.1f ps of slew" $slew]
 }
 
+# SETUP AGAINST CLOCK SKEW
+# On the top rebuilt with the repaired register port, a leaf of the top's
+# tree stood about 180 um from its parent behind three repeaters, so four
+# u_coord registers on it were clocked 64 ps after their neighbours on other
+# leaves and 57 ps after the u_weights registers that capture from them, and
+# repair left those paths at -8.5 ps. Where a setup miss at the slow corner
+# is launched over 40 ps after it is captured, and the launch register's own
+# inputs have the setup slack to spare, that register moves to the leaf of a
+# register within 20 um on the same tree that is clocked early enough to
+# clear the miss. Where the capture comes over 60 ps before the launch and
+# every output of the capture register has over 40 ps of setup slack, the
+# failing capture registers of one leaf share a new tree buffer on it, which
+# clocks them about 20 ps later. Hold repair follows. The misses are read
+# before any clock buffer is swapped, and their pins are taken off the paths
+# before the timer is asked anything else, since a path kept past a timing
+# update crashes it.
+proc sce_eco::sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+        set pin [get_pins -quiet $form]
+        if {[llength $pin] == 1} { return $pin }
+    }
+    utl::error FLW 974 "pin $name not found"
+}
+
+proc sce_eco::leaf_tree {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[$driver getInst] getName] -> tree]} { return "" }
+    return $tree
+}
+
+set misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max 0.0] {
+    lappend misses [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]
+}
+set skew_pins {}
+set moved [dict create]
+foreach {start end slack} $misses {
+    if {[$start is_top_level_port] || [$end is_top_level_port]} continue
+    set launch_cell [get_cells -of_objects $start]
+    set capture_cell [get_cells -of_objects $end]
+    if {![string match {SDF*} [get_property $capture_cell ref_name]]} continue
+    set launch_clock [get_pins -quiet -of_objects $launch_cell -filter "name == CLK"]
+    set capture_clock [get_pins -quiet -of_objects $capture_cell -filter "name == CLK"]
+    if {[llength $launch_clock] != 1 || [llength $capture_clock] != 1} continue
+    set launch_time [get_property $launch_clock arrival_max_rise]
+    set skew [expr {$launch_time - [get_property $capture_clock arrival_max_rise]}]
+
+    # Late launch
+    if {$skew > 40.0 && [string match {SDF*} [get_property $launch_cell ref_name]] && ![dict exists $moved [get_full_name $launch_cell]]} {
+        set input_slack 1e9
+        foreach input [get_pins -of_objects $launch_cell -filter "direction == input"] {
+            if {[get_property $input name] eq "CLK"} continue
+            set input_slack [expr {min($input_slack, [get_property $input slack_max])}]
+        }
+        set iterm [sta::sta_to_db_pin $launch_clock]
+        set tree [sce_eco::leaf_tree $iterm]
+        lassign [$iterm getAvgXY] found x y
+        set reach [ord::microns_to_dbu 20.0]
+        set best ""
+        set best_shift 1e9
+        if {$tree ne ""} {
+            foreach inst [$block getInsts] {
+                if {![string match {SDF*} [[$inst getMaster] getName]]} continue
+                lassign [$inst getLocation] other_x other_y
+                if {abs($other_x - $x) > $reach || abs($other_y - $y) > $reach} continue
+                set other [$inst findITerm CLK]
+                if {$other eq "NULL" || [$other getNet] eq "NULL" || [$other getNet] eq [$iterm getNet]} continue
+                if {[sce_eco::leaf_tree $other] ne $tree} continue
+                set shift [expr {$launch_time - [get_property [sce_eco::sta_pin $other] arrival_max_rise]}]
+                if {$shift < 3.0 - $slack || $shift > $input_slack - 15.0 || $shift >= $best_shift} continue
+                set best [$other getNet]
+                set best_shift $shift
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect $best
+            dict set moved [get_full_name $launch_cell] 1
+            utl::info FLW 969 [format "%s (setup slack %.1f ps at %s) moves to %s, %.1f ps earlier" \
+                [get_full_name $launch_cell] $slack [get_full_name $end] [$best getName] $best_shift]
+            continue
+        }
+    }
+
+    # Early capture
+    if {$skew <= 60.0} continue
+    set spare 1
+    foreach output [get_pins -of_objects $capture_cell -filter "direction == output"] {
+        if {[get_property $output slack_max] < 40.0} { set spare 0 }
+    }
+    if {!$spare} continue
+    utl::info FLW 973 [format "%s: setup slack %.1f ps, captured %.1f ps before launch" [get_full_name $end] $slack $skew]
+    lappend skew_pins [get_full_name $capture_clock]
+}
+
 # PORT REGISTER SKEW
 # The tree builder does not balance gated branches against the ungated ones.
 # On the routed top the first flip-flop of scan chain 22, in an entry of the
@@ -199,14 +296,6 @@ dict for {name master} $swapped {
 # elastic-buffer SRAM on one of them lost 6 ps of hold.
 # The first round reroutes the clock nets as well, so this is done in the
 # second only.
-proc sce_eco::sta_pin {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
-        set pin [get_pins -quiet $form]
-        if {[llength $pin] == 1} { return $pin }
-    }
-    utl::error FLW 974 "pin $name not found"
-}
 
 proc sce_eco::regroup_clock_pins {pins why ceiling} {
     upvar block block clock_buffer clock_buffer buffer_prefix prefix buffered index
@@ -254,7 +343,7 @@ proc sce_eco::regroup_clock_pins {pins why ceiling} {
             $iterm disconnect
             $iterm connect $net
         }
-        utl::info FLW 976 "[llength $iterms] port registers on $leaf_name ($why) get [$buffer getName] on [$feed getName]"
+        utl::info FLW 976 "[llength $iterms] registers on $leaf_name ($why) get [$buffer getName] on [$feed getName]"
         incr index
     }
 }
@@ -291,6 +380,36 @@ if {$round == 2} {
         $counted $reference [llength $early] [llength $late]]
     sce_eco::regroup_clock_pins $early "over 35 ps early" ""
     sce_eco::regroup_clock_pins $late "over 35 ps late" [expr {$reference - 10.0}]
+}
+
+set skew_clock_pins {}
+foreach name [lsort -unique $skew_pins] {
+    foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+        set pin [get_pins -quiet $form]
+        if {[llength $pin] == 1} break
+    }
+    if {[llength $pin] != 1} { utl::error FLW 971 "clock pin $name not found" }
+    lappend skew_clock_pins $pin
+}
+sce_eco::regroup_clock_pins $skew_clock_pins "captured over 60 ps before launch" ""
+
+# BUS INPUT HOLD
+# u_part0 captures the bus inputs at its fab_clk pin. On the top rebuilt with
+# the repaired register port the trunk from the root to the west pair was
+# routed on other layers, the pin came 6.6 ps later at the fast corner, and
+# the hold repair of the 272 bus inputs doubled. Its buffers overflowed the
+# 3 um west margin in global routing. In the first round the buffers of the
+# fab_clk trunk are swapped to their SLVT twins, which keep their footprint
+# and wires, so that the four partition pins come earlier together.
+if {$round == 1} {
+    foreach inst [$block getInsts] {
+        if {![string match fab_clk_part_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
+        if {$twin eq "NULL" || [$twin getName] eq $master} continue
+        $inst swapMaster $twin
+        utl::info FLW 972 "[$inst getName] swapped from $master to its SLVT twin"
+    }
 }
 
 # CLOCK TREE HELD
