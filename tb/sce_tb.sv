@@ -141,8 +141,11 @@ module sce_tb;
     bit        cfg_reset_during;
     bit        ack_before_reset;    // acknowledge seen and request lowered before a reset fell
     bit        applied;             // a write surely took effect and stands
+    int        repeats;             // requests met by a cfg reset before their acknowledge, then raised again
     longint    req_ps;
+    longint    req_edge;            // cfg_clk edges before the last request went up
     longint    ack_ps;
+    longint    ack_edge;
     longint    release_ps;
   } access_t;
 
@@ -223,14 +226,23 @@ module sce_tb;
   bit        req_was_high = 0;
   bit        req_answered = 0;        // reg_ack has risen since reg_req was last seen low
   int        ack_after_request = 0;   // cfg_clk edges with reg_ack high after reg_req was seen low
-  bit        rdata_cleared = 0;
   bit        fields_late = 0;         // reg_req early, the other fields as late as the input budget allows
   int        ack_hold_max = 0;        // cfg_clk cycles that reg_req may stay high after reg_ack
   bit        hold_through_cfg_reset = 0;
+  bit        raise_in_reset = 0;      // the next request may go up while cfg_rst_n is low
+  bit        port_trace = 0;          // +port_trace: print the register-port pins at every cfg_clk edge
+  int        reg_repeats = 0;         // requests raised again after a cfg reset met them
   bit        reads_checked = 0;
   longint    reg_free_ps = -1;
   bit        rdata_known = 0;
   bit [31:0] rdata_result = 0;
+  bit        req_held = 0;            // reg_req high at the first edge of a cfg reset and not seen low since
+  bit        ack_pulse = 0;           // reg_ack rose since the last cfg_clk edge
+  longint    cfg_edges = 0;
+  int        cfg_low_edges = 0;       // edges seen with cfg_rst_n low in the current reset
+  int        cfg_high_edges = 1000000;
+  bit        port_reset_edge = 0;     // register port in reset at the last edge
+  bit        port_reset_before = 0;   // and at the edge before it
   longint    bank_read_end = -1;
   bit        live_ready_expected = 0;
 
@@ -275,6 +287,7 @@ module sce_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.909;
     if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns)) cfg_period_ns = 5.0;
+    port_trace = $test$plusargs("port_trace");
     void'($urandom(seed));
     model = new();
 
@@ -432,7 +445,6 @@ module sce_tb;
 
   always @(negedge cfg_rst_n) begin
     cfg_resets++;
-    rdata_known = 0;
     #0.001;
     if (judge && reg_ack) fail("reg_ack high during cfg reset");
   end
@@ -617,31 +629,58 @@ module sce_tb;
   // REGISTER PORT MONITOR
   // Pins are seen as they stood before each rising edge of cfg_clk, so a change of
   // reg_ack seen at one edge was launched at the edge before, from reg_req as seen there.
+  // The port is in a cfg reset from the first edge that sees cfg_rst_n low to the second
+  // edge that sees it high, or only while it is low with test_mode high.
   always @(posedge cfg_clk) begin
     if (core_in_reset && core_fall_edges >= 2) cfg_edges_in_core_reset++;
+    cfg_edges++;
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+    end else begin
+      cfg_low_edges = 0;
+      cfg_high_edges++;
+    end
+    port_reset_before = port_reset_edge;
+    port_reset_edge = !cfg_rst_n || (!test_mode && cfg_high_edges <= 2);
+    if (port_trace) begin
+      $display("sce_tb: cfg_clk edge %0d at %0.3f ns: cfg_rst_n %0d reg_req %0d reg_we %0d reg_addr %h reg_ack %0d reg_rdata %h", cfg_edges, $realtime,
+               cfg_rst_n, reg_req, reg_we, reg_addr, reg_ack, reg_rdata);
+    end
     if (judge) cfg_edge();
+    ack_pulse = 0;
+  end
+
+  // An acknowledge launched just before cfg_rst_n falls is cut short by the pin, so the
+  // edges alone may not see it.
+  always @(posedge reg_ack) begin
+    ack_pulse = 1;
+    if (judge && port_reset_edge) fail("reg_ack rose after an edge at which the register port was in a cfg reset");
   end
 
   function automatic void cfg_edge();
-    if (!cfg_rst_n) begin
-      if (reg_ack) fail("reg_ack high during cfg reset");
-      reg_was_ack = 0;
-      req_answered = 0;
-      rdata_known = 0;
-      rdata_cleared = 1;
-      req_was_high = reg_req;
-      return;
-    end
-    if (rdata_cleared) begin
+    bit first_reset_edge;
+    bit ack_rose;
+    first_reset_edge = !cfg_rst_n && cfg_low_edges == 1;
+    ack_rose = !reg_was_ack && (reg_ack || ack_pulse);
+
+    // Cfg reset
+    if (!cfg_rst_n && reg_ack) fail("reg_ack high during cfg reset");
+    if (port_reset_before && reg_ack) fail($sformatf("reg_ack high %0d cfg_clk edges after cfg_rst_n rose", cfg_high_edges));
+    if (ack_pulse && !reg_ack && !reg_was_ack && !first_reset_edge) fail("reg_ack rose and fell between two cfg_clk edges");
+
+    // Read data: zero after every edge of a cfg reset, otherwise changed only as reg_ack rises
+    if (port_reset_before) begin
+      if (reg_rdata != 0) begin
+        fail($sformatf("reg_rdata %h with reg_ack low after an edge of a cfg reset, expected zero (%0d edges low, %0d high)",
+                       reg_rdata, cfg_low_edges, cfg_rst_n ? cfg_high_edges : 0));
+      end
       rdata_result = 0;
       rdata_known = 1;
-      rdata_cleared = 0;
-    end
-
-    // Four-phase rule
-    if (reg_ack && !reg_was_ack) begin
+    end else if (ack_rose) begin
       if (!req_was_high) fail("reg_ack rose with reg_req low");
       if (req_answered) fail("reg_ack rose a second time for one request");
+      if (req_held) fail("reg_ack rose for a request that was high at the first edge of a cfg reset");
       if (core_in_reset && cfg_edges_in_core_reset > 3) fail("reg_ack rose while the core domain was in reset");
       req_answered = 1;
       rdata_result = reg_rdata;
@@ -650,10 +689,14 @@ module sce_tb;
     end else if (rdata_known && reg_rdata != rdata_result) begin
       fail($sformatf("reg_rdata changed to %h without an acknowledge, last result %h", reg_rdata, rdata_result));
     end
-    if (!reg_ack && reg_was_ack && req_was_high) fail("reg_ack fell while reg_req was high");
+
+    // Four-phase rule
+    if (!reg_ack && reg_was_ack && req_was_high && cfg_rst_n) fail("reg_ack fell while reg_req was high");
     ack_after_request = reg_ack && !req_was_high ? ack_after_request + 1 : 0;
     if (ack_after_request >= 3) fail("reg_ack still high 3 cfg_clk cycles after reg_req was seen low");
     if (!reg_req) req_answered = 0;
+    if (!reg_req) req_held = 0;
+    else if (first_reset_edge) req_held = 1;
     req_was_high = reg_req;
     reg_was_ack = reg_ack;
   endfunction
@@ -678,10 +721,16 @@ module sce_tb;
     return addr < 16'h2000 && !model.is_mapped(addr);
   endfunction
 
+  // A request that a cfg reset meets before its acknowledge is never served after that
+  // reset, so it is lowered at a random edge of the reset or of the cycles after it, held
+  // low for at least one edge and raised again.
   task automatic reg_access(input bit write, input bit [15:0] addr, input bit [31:0] data, output access_t info);
     int        waited;
     int        core_resets_at_req;
     int        cfg_resets_at_req;
+    int        cfg_resets_at_first;
+    bit        reset_at_req;
+    bit        met;
     int        core_resets_at_ack;
     int        cfg_resets_at_ack;
     bit        bank;
@@ -696,14 +745,10 @@ module sce_tb;
     // The next request goes up at the edge at which the last one saw reg_ack low
     waited = 0;
     if (now_ps() != reg_free_ps) @(posedge cfg_clk);
-    while (reg_ack || !cfg_rst_n) begin
+    while (reg_ack || (!cfg_rst_n && !raise_in_reset)) begin
       @(posedge cfg_clk);
       if (++waited > 2000) fail("reg_ack stays high after reg_req fell");
     end
-    req_ns = fields_late ? 0.04 : launch_delay_ns(0.04);
-    fields_ns = req_ns;
-    if (fields_late) fields_ns = chance(50) ? launch_delay_ns(input_budget_ns() - 0.2) : launch_delay_ns(0.04);
-    #(req_ns);
 
     bank = !write && addr >= 16'h2000 && addr <= 16'h3FFF;
     if (bank) begin
@@ -716,35 +761,68 @@ module sce_tb;
       live_ready_expected = 0;
     end
     reg_is_write = write;
-    if (!fields_late) begin
-      reg_we = write;
-      reg_addr = addr;
-      reg_wdata = data;
-    end
-    reg_req = 1;
-    info.req_ps = now_ps();
-    core_resets_at_req = core_resets;
-    cfg_resets_at_req = cfg_resets;
-    expected_before = model.read(addr, 1);
+    cfg_resets_at_first = cfg_resets;
 
-    // Late fields: the pins hold the last access until they settle
-    if (fields_late) begin
-      #(fields_ns - req_ns);
-      reg_we = write;
-      reg_addr = addr;
-      reg_wdata = data;
-    end
+    forever begin
+      req_ns = fields_late ? 0.04 : launch_delay_ns(0.04);
+      fields_ns = req_ns;
+      if (fields_late) fields_ns = chance(50) ? launch_delay_ns(input_budget_ns() - 0.2) : launch_delay_ns(0.04);
+      #(req_ns);
+      if (!fields_late) begin
+        reg_we = write;
+        reg_addr = addr;
+        reg_wdata = data;
+      end
+      reg_req = 1;
+      info.req_ps = now_ps();
+      info.req_edge = cfg_edges;
+      core_resets_at_req = core_resets;
+      cfg_resets_at_req = cfg_resets;
+      reset_at_req = !cfg_rst_n && cfg_low_edges > 0;
+      expected_before = model.read(addr, 1);
 
-    waited = 0;
-    do begin
-      @(posedge cfg_clk);
-      if (++waited > 4000) fail($sformatf("no reg_ack for the access to %h", addr));
-    end while (!reg_ack);
+      // Late fields: the pins hold the last access until they settle
+      if (fields_late) begin
+        #(fields_ns - req_ns);
+        reg_we = write;
+        reg_addr = addr;
+        reg_wdata = data;
+      end
+
+      // A reset whose first edge came before the request does not meet it
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        if (++waited > 4000) fail($sformatf("no reg_ack for the access to %h", addr));
+        if (cfg_rst_n) reset_at_req = 0;
+        met = !cfg_rst_n && !reset_at_req;
+      end while (!reg_ack && !met);
+      if (reg_ack) break;
+
+      // Met by a cfg reset
+      info.repeats++;
+      reg_repeats++;
+      repeat ($urandom_range(10, 0)) @(posedge cfg_clk);
+      #(launch_delay_ns(0.04));
+      reg_req = 0;
+      if (!fields_late) begin
+        reg_we = 1'($urandom);
+        reg_addr = 16'($urandom);
+        reg_wdata = $urandom;
+      end
+      repeat ($urandom_range(3, 1)) @(posedge cfg_clk);
+      waited = 0;
+      while (reg_ack) begin
+        @(posedge cfg_clk);
+        if (++waited > 4000) fail("reg_ack stays high after a cfg reset");
+      end
+    end
     info.result = reg_rdata;
     info.ack_ps = now_ps();
+    info.ack_edge = info.req_edge + waited;
     info.ack_in_core_reset = core_in_reset;
     info.core_reset_during = core_resets != core_resets_at_req;
-    info.cfg_reset_during = cfg_resets != cfg_resets_at_req;
+    info.cfg_reset_during = cfg_resets != cfg_resets_at_first || info.repeats != 0;
     core_resets_at_ack = core_resets;
     cfg_resets_at_ack = cfg_resets;
     expected_after = model.read(addr, 1);
@@ -761,10 +839,11 @@ module sce_tb;
       end
     end
 
-    // Hold reg_req for a while, or until a cfg reset that started in the hold has ended
+    // Hold reg_req for a while, or until a cfg reset that started in the hold has ended and a few edges more
     if (ack_hold_max > 0) repeat ($urandom_range(ack_hold_max, 0)) @(posedge cfg_clk);
     if (hold_through_cfg_reset && cfg_resets != cfg_resets_at_ack) begin
       while (!cfg_rst_n) @(posedge cfg_clk);
+      repeat ($urandom_range(5, 0)) @(posedge cfg_clk);
     end
 
     #(launch_delay_ns(0.04));
@@ -777,10 +856,10 @@ module sce_tb;
     end
     info.ack_before_reset = core_resets == core_resets_at_req && cfg_resets == cfg_resets_at_req;
 
-    // Served after a core reset when acknowledged once it had ended
-    info.applied = info.ack_before_reset ||
-                   (info.core_reset_during && !info.ack_in_core_reset && core_resets == core_resets_at_ack &&
-                    cfg_resets == cfg_resets_at_req);
+    // Served after a core reset when acknowledged once it had ended. A cfg reset after
+    // the acknowledge changes nothing, as the request is not served again.
+    info.applied = core_resets == core_resets_at_req ||
+                   (info.core_reset_during && !info.ack_in_core_reset && core_resets == core_resets_at_ack);
     if (write && addr == 16'h0000) begin
       ctrl_write_open = 0;
       if (info.applied) begin
@@ -1213,13 +1292,23 @@ module sce_tb;
         handshake_sweep(1, 1, 40);
       end
       "input_budget": run_input_budget(20000.0);
-      "register_port": run_register_port();
+      "register_port": begin
+        run_register_port();
+        set_clocks(909, 5000);
+        run_cfg_reset_port(1, 1, 1);
+      end
+      "cfg_reset_port": run_cfg_reset_port(1, 1, 1);
+      "cfg_reset_held": run_cfg_reset_port(1, 0, 0);
+      "cfg_reset_first": run_cfg_reset_port(0, 1, 0);
+      "cfg_reset_last": run_cfg_reset_port(0, 0, 1);
+      "cfg_reset_gap": run_cfg_reset_gap();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
     if (scoreboard.size() != 0) fail("outputs outstanding at the end of the run");
     $display("sce_tb: %0d live and %0d replayed samples accepted, %0d outputs checked, %0d frame-store words checked",
              live_accepted, replay_accepted, out_sent, u_fsbus.words_checked);
+    $display("sce_tb: %0d cfg resets, %0d register requests raised again after one", cfg_resets, reg_repeats);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
@@ -1473,11 +1562,9 @@ module sce_tb;
         start_core(3, 2, int'(value));
         check_idle(0);
       end else begin
-        // Registers keep their values; the write in flight may or may not land
-        if (info.ack_before_reset && !info.cfg_reset_during) begin
-          if (value != written) fail($sformatf("write completed before a cfg reset lost: EST_SHIFT %0d", value));
-        end else if (value != previous && value != written) begin
-          fail($sformatf("write across a cfg reset (cycle %0d): EST_SHIFT %0d, expected %0d or %0d", d, value, previous, written));
+        // Registers keep their values, and a write met by the reset is repeated until acknowledged
+        if (value != written) begin
+          fail($sformatf("write across a cfg reset (cycle %0d, %0d repeats): EST_SHIFT %0d, expected %0d", d, info.repeats, value, written));
         end
         model.write(16'h0003, value);
         expect_reg(16'h0002, 32'h0203, "CELL_SIZE kept through a cfg reset");
@@ -1874,16 +1961,14 @@ module sce_tb;
 
   // A reset falling at a swept point of an access and of the access that follows it. The
   // request is held for a few cycles after reg_ack, in half of the rounds until a cfg reset
-  // ends, and the next request goes up as soon as reg_ack is low.
+  // ends and a few edges more, and the next request goes up as soon as reg_ack is low.
   task automatic handshake_sweep(bit core, bit cfg, int rounds);
     access_t   info;
     access_t   next_info;
     bit [15:0] addr;
     bit [31:0] data;
     bit [31:0] value;
-    bit [31:0] reset_value;
     bit        write;
-    bit        settled;
     longint    span_ps;
     longint    offset_ps;
     longint    slow_ps;
@@ -1915,26 +2000,18 @@ module sce_tb;
       join
       if (!write) continue;
 
-      // A write stands unless every service of it came before the core reset. One
-      // acknowledged before the resets and held past the cfg reset may be served again.
-      reset_value = model.read(addr, 1);
-      settled = 1;
+      // A write stands when its last request was acknowledged after the core reset. A request
+      // met by a cfg reset was repeated, and one held through a cfg reset after its
+      // acknowledge is not served again, so the outcome is known in every case.
       if (!core || info.ack_ps > core_rise_ps) model.write(addr, data);
-      else if (cfg && info.release_ps > cfg_rise_ps && cfg_rise_ps > core_fall_ps) settled = 0;
       reads_checked = 0;
       read_reg(addr, value);
       reads_checked = 1;
-      if (settled && value != model.read(addr, 1)) begin
-        fail($sformatf("write of %h to %h requested at %0.3f ns, acknowledged at %0.3f ns, released at %0.3f ns, core reset %0.3f to %0.3f ns, cfg reset %0.3f to %0.3f ns: reads %h, expected %h",
-                       data, addr, real'(info.req_ps) / 1000.0, real'(info.ack_ps) / 1000.0, real'(info.release_ps) / 1000.0,
+      if (value != model.read(addr, 1)) begin
+        fail($sformatf("write of %h to %h requested at %0.3f ns (%0d repeats), acknowledged at %0.3f ns, released at %0.3f ns, core reset %0.3f to %0.3f ns, cfg reset %0.3f to %0.3f ns: reads %h, expected %h",
+                       data, addr, real'(info.req_ps) / 1000.0, info.repeats, real'(info.ack_ps) / 1000.0, real'(info.release_ps) / 1000.0,
                        real'(core_fall_ps) / 1000.0, real'(core_rise_ps) / 1000.0, real'(cfg_fall_ps) / 1000.0, real'(cfg_rise_ps) / 1000.0,
                        value, model.read(addr, 1)));
-      end
-      if (!settled) begin
-        if (value != data && value != reset_value) begin
-          fail($sformatf("write of %h to %h across both resets: reads %h, expected it or %h", data, addr, value, reset_value));
-        end
-        model.write(addr, value);
       end
     end
     ack_hold_max = 0;
@@ -1996,6 +2073,306 @@ module sce_tb;
     handshake_sweep(1, 1, 24);
     fields_late = 0;
     run_input_budget(2000.0);
+  endtask
+
+  // CFG RESET AT THE REGISTER PORT
+  // A cfg reset at an exact time, as close to an edge as 1 ps
+  task automatic cfg_reset_at(longint fall_ps, real length_ns);
+    if (fall_ps <= now_ps()) fail("bench: cfg reset time already passed");
+    #(real'(fall_ps - now_ps()) / 1000.0);
+    cfg_rst_n = 0;
+    cfg_fall_ps = now_ps();
+    #(length_ns);
+    cfg_rst_n = 1;
+    cfg_rise_ps = now_ps();
+  endtask
+
+  function automatic longint cfg_edge_ps();
+    longint now;
+    now = now_ps();
+    return now - (now - cfg_phase_ps) % cfg_period_ps;
+  endfunction
+
+  // Edges that cover the return of the last access across both clocks
+  function automatic int idle_edges();
+    return 6 + int'(12 * core_period_ps / cfg_period_ps);
+  endfunction
+
+  task automatic wait_port_idle();
+    while (reg_ack || !cfg_rst_n) @(posedge cfg_clk);
+    repeat (idle_edges()) @(posedge cfg_clk);
+  endtask
+
+  // Register contents after a write, from the model, which is left as it was
+  function automatic bit [31:0] stored_value(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] kept;
+    bit [31:0] stored;
+    kept = model.read(addr, 1);
+    model.write(addr, data);
+    stored = model.read(addr, 1);
+    model.write(addr, kept);
+    return stored;
+  endfunction
+
+  // Data that reads back as neither the present value nor zero
+  function automatic bit [31:0] fresh_value(bit [15:0] addr);
+    bit [31:0] value;
+    do value = $urandom;
+    while (stored_value(addr, value) == model.read(addr, 1) || stored_value(addr, value) == 0);
+    return value;
+  endfunction
+
+  // Pins driven by a directed case, from the edge that has just passed
+  task automatic raise_request(bit write, bit [15:0] addr, bit [31:0] data, real delay_ns);
+    #(delay_ns);
+    reg_is_write = write;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1;
+  endtask
+
+  task automatic lower_request();
+    #(launch_delay_ns(0.04));
+    reg_req = 0;
+    reg_we = 1'($urandom);
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  // An access to THRESHOLD1 is acknowledged and cfg_rst_n falls just after, with reg_req still
+  // high. The request is lowered just after edge j of the reset, counted from 0, and the next
+  // access, to BLUR_COEF_HI[5], goes up as soon as reg_ack is seen low, inside the reset or
+  // after it. A held read is followed by a write and a held write by a read, so that an
+  // acknowledge of the held request shows in the next one's result. No acknowledge may
+  // answer the held request, and the next access must be performed and acknowledged.
+  task automatic held_request_sweep(int last_edge, bit held_write);
+    bit [31:0] data;
+    bit [31:0] value;
+    int        waited;
+    string     what;
+    for (int j = 0; j <= last_edge; j++) begin
+      what = $sformatf("BLUR_COEF_HI[5] after a %s of THRESHOLD1 held to edge %0d of a cfg reset", held_write ? "write" : "read", j);
+      if (held_write) write_reg(16'h0025, fresh_value(16'h0025));
+      data = fresh_value(held_write ? 16'h0004 : 16'h0025);
+      while (reg_lock) @(posedge cfg_clk);
+      reg_lock = 1;
+      wait_port_idle();
+      raise_request(held_write, 16'h0004, data, launch_delay_ns(0.04));
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        if (++waited > 4000) fail("no reg_ack for the access to THRESHOLD1");
+      end while (!reg_ack);
+      if (held_write) model.write(16'h0004, data);
+      else if (reg_rdata != model.read(16'h0004, 1)) fail($sformatf("read of THRESHOLD1 returned %h, expected %h", reg_rdata, model.read(16'h0004, 1)));
+
+      fork
+        cfg_reset_at(now_ps() + $urandom_range(200, 1), cfg_reset_ns());
+      join_none
+      repeat (j + 1) @(posedge cfg_clk);
+      lower_request();
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        if (++waited > 4000) fail("reg_ack does not fall after the request held through a cfg reset");
+      end while (reg_ack);
+      reg_free_ps = now_ps();
+      reg_lock = 0;
+
+      raise_in_reset = 1;
+      if (held_write) begin
+        read_reg(16'h0025, value);
+        if (value != model.read(16'h0025, 1)) fail($sformatf("read of %s returned %h, expected %h", what, value, model.read(16'h0025, 1)));
+      end else begin
+        write_reg(16'h0025, data);
+      end
+      raise_in_reset = 0;
+      expect_reg(16'h0025, model.read(16'h0025, 1), what);
+      expect_reg(16'h0004, model.read(16'h0004, 1), $sformatf("THRESHOLD1 after it was held to edge %0d of a cfg reset", j));
+    end
+  endtask
+
+  // A write of BLUR_COEF_LO[4] goes up just after an edge, and cfg_rst_n falls in the cycle
+  // before the edge that first samples it (anywhere, from 1 ps after the edge to 1 ps before
+  // the next), or in one of the two cycles after that edge. The host lowers reg_req at a random
+  // edge of the reset or after it, reads the register back and then repeats the write. A
+  // write first sampled in the reset is never performed, and one that an idle port sampled
+  // before the reset is. In the last rounds the write goes up as soon as the last access
+  // ends, so it may wait for the link and the read-back settles the model.
+  task automatic first_edge_sweep();
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit        idle;
+    int        cycle;
+    int        sampled;
+    int        outcomes[3];
+    longint    edge_ps;
+    longint    fall_ps;
+    real       raise_ns;
+    string     what;
+    addr = 16'h0020;
+    outcomes = '{0, 0, 0};
+    for (int round = 0; round < 52; round++) begin
+      idle = round < 40;
+      cycle = round < 24 ? 0 : (round < 32 ? 1 : (round < 40 ? 2 : round % 3));
+      data = fresh_value(addr);
+      previous = model.read(addr, 1);
+      while (reg_lock) @(posedge cfg_clk);
+      reg_lock = 1;
+      if (idle) wait_port_idle();
+      else if (now_ps() != reg_free_ps) @(posedge cfg_clk);
+
+      // Round 0 is a fall 8 ps after the request, the others spread over the cycle
+      edge_ps = now_ps();
+      raise_ns = launch_delay_ns(0.04);
+      if (round == 0) fall_ps = edge_ps + longint'(raise_ns * 1000.0) + 8;
+      else if (round < 24) fall_ps = edge_ps + 1 + (cfg_period_ps - 2) * round / 23;
+      else fall_ps = edge_ps + cycle * cfg_period_ps + $urandom_range(int'(cfg_period_ps) - 1, 1);
+      fork
+        cfg_reset_at(fall_ps, cfg_reset_ns());
+      join_none
+      raise_request(1, addr, data, raise_ns);
+
+      // Edges that sample the request before the reset
+      sampled = 0;
+      forever begin
+        @(posedge cfg_clk);
+        if (!cfg_rst_n) break;
+        if (reg_ack) fail("bench: write acknowledged before the cfg reset of its round");
+        sampled++;
+      end
+
+      repeat ($urandom_range(10, 0)) @(posedge cfg_clk);
+      lower_request();
+      repeat ($urandom_range(3, 1)) @(posedge cfg_clk);
+      while (reg_ack) @(posedge cfg_clk);
+      reg_free_ps = now_ps();
+      reg_lock = 0;
+
+      // Read-back, then the write repeated
+      what = $sformatf("write of %h to %h raised at %0.3f ns, cfg_rst_n low from %0.3f ns, sampled at %0d edges before the reset",
+                       data, addr, real'(edge_ps) / 1000.0 + raise_ns, real'(fall_ps) / 1000.0, sampled);
+      read_reg(addr, value);
+      outcomes[sampled == 0 ? 0 : (idle ? 1 : 2)]++;
+      if (sampled == 0) begin
+        if (value != previous) fail($sformatf("%s: performed, reads %h, expected %h", what, value, previous));
+      end else if (idle) begin
+        model.write(addr, data);
+        if (value != model.read(addr, 1)) fail($sformatf("%s: not performed, reads %h, expected %h", what, value, model.read(addr, 1)));
+      end else begin
+        if (value != previous && value != stored_value(addr, data)) begin
+          fail($sformatf("%s: reads %h, expected %h or %h", what, value, previous, stored_value(addr, data)));
+        end
+        model.write(addr, value);
+      end
+      write_reg(addr, data);
+      expect_reg(addr, model.read(addr, 1), "BLUR_COEF_LO[4] after the repeated write");
+    end
+    $display("sce_tb: writes met by a cfg reset at %0d ps cfg_clk: %0d first sampled in it, %0d sampled before it by an idle port, %0d behind the last access",
+             cfg_period_ps, outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
+  // A read of BLUR_COEF_HI[0] after a write has left reg_rdata at zero, with cfg_rst_n falling
+  // 1 ps before edge m of the read, swept from the first edge that samples the request to two
+  // edges after the one that launches reg_ack in an undisturbed read. The host repeats the
+  // read, which must return the register's value, and the monitor holds reg_rdata at zero
+  // through the reset.
+  task automatic last_edge_sweep();
+    access_t info;
+    int      launch;
+    write_reg(16'h0011, fresh_value(16'h0011));
+    wait_port_idle();
+    reg_access(0, 16'h0011, 0, info);
+    launch = int'(info.ack_edge - info.req_edge) - 1;
+    if (info.result != model.read(16'h0011, 1)) fail($sformatf("read of BLUR_COEF_HI[0] returned %h, expected %h", info.result, model.read(16'h0011, 1)));
+    $display("sce_tb: undisturbed read acknowledged from edge %0d after its request, %0d ps cfg_clk", launch, cfg_period_ps);
+
+    // The edge that would acknowledge first, then the edges before it, then the two after
+    for (int k = 0; k < launch + 2; k++) begin
+      int m;
+      m = k == 0 ? launch : (k < launch ? k : k + 1);
+      write_reg(16'h0012, fresh_value(16'h0012));
+      wait_port_idle();
+      fork
+        reg_access(0, 16'h0011, 0, info);
+        begin
+          @(posedge reg_req);
+          cfg_reset_at(cfg_edge_ps() + m * cfg_period_ps - 1, cfg_reset_ns());
+        end
+      join
+      if (info.result != model.read(16'h0011, 1)) begin
+        fail($sformatf("read of BLUR_COEF_HI[0] with cfg_rst_n falling 1 ps before its edge %0d (%0d repeats) returned %h, expected %h",
+                       m, info.repeats, info.result, model.read(16'h0011, 1)));
+      end
+    end
+  endtask
+
+  // Two cfg resets with cfg_rst_n high for gap edges between them. A read of THRESHOLD1 goes
+  // up in the first reset once reg_req has been seen low there, so it is high at the first
+  // edge of the second reset. The host holds it until just after edge j of the cycles after
+  // the second reset, then raises a write of BLUR_COEF_HI[5] as soon as reg_ack is low. No
+  // acknowledge may answer the read, and the write must be performed and acknowledged with zero.
+  task automatic gap_reset_case(int gap, int j);
+    bit [31:0] data;
+    int        waited;
+    data = fresh_value(16'h0025);
+    while (reg_lock) @(posedge cfg_clk);
+    reg_lock = 1;
+    wait_port_idle();
+    $display("sce_tb: cfg resets %0d edges apart from %0.3f ns, read lowered just after edge %0d that samples the second one's pin high", gap, $realtime, j + 1);
+    fork
+      cfg_reset_at(now_ps() + cfg_period_ps / 4, cfg_reset_ns());
+    join_none
+    repeat (2) @(posedge cfg_clk);
+    raise_request(0, 16'h0004, 0, launch_delay_ns(0.04));
+    while (!cfg_rst_n) @(posedge cfg_clk);
+    fork
+      cfg_reset_at(now_ps() + (gap - 1) * cfg_period_ps + cfg_period_ps / 2, cfg_reset_ns());
+    join_none
+    repeat (gap) @(posedge cfg_clk);
+    while (!cfg_rst_n) @(posedge cfg_clk);
+    repeat (j) @(posedge cfg_clk);
+    lower_request();
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > 4000) fail("reg_ack does not fall after the read held through two cfg resets");
+    end while (reg_ack);
+    reg_free_ps = now_ps();
+    reg_lock = 0;
+
+    write_reg(16'h0025, data);
+    expect_reg(16'h0025, model.read(16'h0025, 1), $sformatf("BLUR_COEF_HI[5] written after a read held through two cfg resets %0d edges apart", gap));
+  endtask
+
+  task automatic run_cfg_reset_gap();
+    power_up();
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int j = 0; j <= 8; j++) gap_reset_case(gap, j);
+    end
+  endtask
+
+  // Each set of cases at the nominal clocks and with cfg_clk faster than core_clk
+  task automatic run_cfg_reset_port(bit held, bit first, bit last);
+    power_up();
+    if (held) begin
+      held_request_sweep(11, 1);
+      held_request_sweep(11, 0);
+    end
+    if (first) first_edge_sweep();
+    if (last) last_edge_sweep();
+
+    set_clocks(2000, 909);
+    power_up();
+    if (held) begin
+      held_request_sweep(15, 1);
+      held_request_sweep(15, 0);
+    end
+    if (first) first_edge_sweep();
+    if (last) last_edge_sweep();
   endtask
 
   // CELL_SIZE WRITTEN WHILE BUSY
