@@ -120,7 +120,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - P7
      - The frame-store budgets count from the top's ``fab_clk`` registers, clocked 60 ps after the partitions', but the integrator needs the latency at the registers that capture and launch the bus.
      - medium
-     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset. In the clean run at d23f64c their mean lies 15.8 and 9.1 ps before the reference at SS and 8.6 and 13.9 ps after it at FF.
+     - The integration notes give the ``fab_clk`` latency at ``u_part0``'s capture and ``u_part3``'s launch registers at SS and FF, and the reason for the offset, measured on the routed top that the README's figures describe.
      - ``make fab-latency`` and its case
    * - P8
      - ``make signoff`` has never run in one go.
@@ -205,7 +205,7 @@ The plan for the top's strip after release 1.0 was reviewed twice before its RTL
    * - U3
      - The host raises a write of ``CTRL`` 1 ns after a ``cfg_clk`` edge and ``cfg_rst_n`` falls 2 ns later. At the next edge the port's registered reset is still low, so the port takes the request and passes it on. The host lowers ``reg_req`` in the reset, the core performs the write, and no acknowledge follows, although no port should accept a transfer while its logic is in reset.
      - low
-     - The interface note states it. The repair, open for the next pass of the top, gates the port's take of a request with the reset synchroniser's output and raises the link request one cycle after the port takes a request, so that only one flip-flop sees the falling reset.
-     - not covered by a bench run; shown by the review's directed simulation
+     - The port side is reset by the cfg synchroniser's output itself, so at the first edge after the pin falls it takes no request, raises no link request and loads neither the acknowledge nor the read result. A request that is high at that edge is not taken until ``reg_req`` has been sampled low, so an acknowledge given before the reset cannot be repeated for the host's next request.
+     - bench run ``register_port``, whose cfg-reset sweeps lower a held request at every edge of the reset and after it, and let the pin fall at every point of the cycle before a request is first sampled and 1 ps before a read's acknowledging edge, at the nominal clocks and with ``cfg_clk`` at 909 ps and ``core_clk`` at 2 ns, at four and three lanes
 
 The attempt missed global routing in all nine of its floorplan candidates (runs/top_strip_floorplan.rst), so the plan was withdrawn and main carries release 1.0's design again. The fixes above were made and covered on the attempt's commits: the specification at 2aacc2f, the RTL at 797cf49 and the extra bench at 48ca19b, whose runs passed there. The extra bench left main with the RTL that it was written for. Its eight runs also pass on the release RTL, run once by hand. T6 and T8 were judged only at placement and after the tree, since no candidate was routed.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top was rebuilt on the same partition views and floorplan, and its sign-off again passes every check but the die-area goal. The clock latencies, ``fab_clk`` latencies, scan chains, power and the top's own drop below are those of the repaired top (commit 36b274b, runs/top_register_port.rst), and so are the engine's views in ``views/``. The outline and pins did not change.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top was rebuilt on the same partition views and floorplan, and its sign-off again passes every check but the die-area goal. The clock latencies, ``fab_clk`` latencies, scan chains, power and the top's own drop below are those of the repaired top (commit 36b274b, runs/top_register_port.rst), and so are the engine's views in ``views/``. The outline and pins did not change. The register port has since been mended at cfg resets (interface note, Register port), and the top with that RTL is not yet laid out to the end, so every layout figure here is still 36b274b's.
 
 Outline and pins
 ----------------
@@ -81,7 +81,7 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
      - each chain's clock, in ``shift``
      - 3.0 ns
 
-The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The partition's registers are clocked 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` at SS, on average. The flow aims the top's ``fab_clk`` registers about 27 ps after the partitions' registers, because balanced to them the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. Where they came on the last routed top is in the table below.
+The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The partition's registers are clocked 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` at SS, on average. The flow aims the top's ``fab_clk`` registers about 27 ps after the partitions' registers, because balanced to them the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. Where they came on the top that the README's figures describe (commit 36b274b) is in the table below.
 
 The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the repaired top (commit 36b274b) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
 

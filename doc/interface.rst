@@ -173,7 +173,7 @@ Each reset is asynchronous at its pin and clears only its own domain. Its minimu
      - Forces the control bits of the pass-through to zero. ``fsbus_out_ctrl`` is zero from the third rising edge of ``fab_clk`` after the pin falls. The data bits are not reset and keep moving.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - ``reg_ack`` falls in the cycle in which the pin falls and stays low during the reset. ``reg_rdata`` is cleared to zero. Registers keep their values.
+     - ``reg_ack`` falls in the cycle in which the pin falls and stays low during the reset. From the first rising edge of ``cfg_clk`` after the pin falls the port takes no request and ``reg_rdata`` is zero. A request that is high at that edge is not served after the reset (see Register port). After the pin rises, the first rising edge of ``cfg_clk`` at which it is sampled high is edge 1, and the port can take a request from edge 3. The pin must stay high for at least 3 such edges before it falls again, since the port cannot tell a reset that comes sooner from the one before it. Registers keep their values.
 
 After a core reset each stream port accepts samples up to the next one with ``tuser`` high, without counting them. Live samples before it are dropped. Replayed samples before it are passed unchanged, in order. The sample with ``tuser`` high is the first of a sub-frame on that port. This lets the block resume at the next sub-frame when the sources are not reset with it.
 
@@ -188,7 +188,7 @@ The register port is a four-phase handshake on ``cfg_clk``. Every register-port 
 
 - A write to an address that is not in the map, or to a read-only register, is acknowledged and has no effect. A read of such an address returns zero.
 - A request that has not been acknowledged when a core reset starts is served after that reset ends. A write that was pending then can therefore be performed twice, and a read returns the register's value after the reset. Every register write is idempotent. An acknowledge that was given before the reset stays high until ``reg_req`` falls, with its ``reg_rdata``. An access that the core domain finished just before the reset can still be acknowledged up to 3 ``cfg_clk`` cycles after the pin falls. A write acknowledged so is undone by the reset, and a read carries the value from before it, so software programs the registers again after every core reset.
-- During a cfg reset ``reg_ack`` is low. An access that had already been passed to the core domain is finished there but not acknowledged. If ``reg_req`` is still high after the reset, the request is served again and then acknowledged. If it is low, no acknowledge follows. A request first sampled at the first rising edge of ``cfg_clk`` after the pin falls can still be passed to the core domain, where it is performed without an acknowledge.
+- During a cfg reset ``reg_ack`` is low, and from the first rising edge of ``cfg_clk`` after the pin falls the port takes no request and loads no result. An access that had already been passed to the core domain is finished there but not acknowledged. A request that is high at that first edge is not served after the reset, whether it had been acknowledged, was in progress or had not yet been taken. The port takes the next request only once it has sampled ``reg_req`` low at a rising edge of ``cfg_clk`` since that edge. After a cfg reset the host therefore keeps ``reg_req`` low for at least one ``cfg_clk`` cycle and then repeats any access that was not acknowledged before the reset. A request raised after ``reg_req`` was sampled low, during the reset or after it, is served once the port leaves reset. The port has no earlier edge to compare with at power-up, so the host holds ``reg_req`` low until the first cfg reset has ended.
 - ``CELL_SIZE`` is in effect once its write is acknowledged. Each stream port counts and weights a whole sub-frame at the size in effect when it takes the first sample of that sub-frame (on the live port, when the splat unit takes it from the elastic buffer). A write during a sub-frame therefore applies from the next sub-frame of each port, and the sub-frame in flight still ends where its source's ends.
 - The other configuration registers (``EST_SHIFT``, thresholds and blur registers) take effect in the cycle after the write reaches the core domain. A write while ``STATUS.IDLE`` is clear changes the result for an unspecified part of the sub-frame in flight, so software writes them, and ``CELL_SIZE``, only while the block is idle. ``CTRL`` and the read-only registers may be accessed at any time.
 - A bank read while ``STATUS.IDLE`` is clear returns zero and does not disturb the engine. While a bank read is in progress the stream ports hold ``tready`` low for at most 16 ``core_clk`` cycles.

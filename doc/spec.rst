@@ -53,13 +53,13 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to each other. Every level is timed with 5% on-chip variation on cells and wires. The top times each partition through its timing views, whose setup and hold arcs are measured on the partition with that derate, so that the top sees the partition's own clock and data paths as a flat run does.
 
-The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` (``make layout-checks-sce_part``). The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers comes within 8 ps of the partition's pins plus a latency from the flow's settings, 327 ps on ``core_clk``. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the setting is 164 ps and the top's four spine registers are aimed 60 ps later, which puts them about 27 ps after the partitions' registers. They only set the reference of the frame-store budgets, and the later reference keeps hold buffers for the bus inputs out of the 3 um west margin. Measured flat on the last routed top (release 1.0, ``make fab-latency``), the reference lies 15.8 and 9.1 ps after the mean of the bus's capture registers in ``u_part0`` and launch registers in ``u_part3`` at SS, and 8.6 and 13.9 ps before them at FF, and flat timing leaves the bus inputs 6.9 ps of hold at FF. The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
+The partition's registers are clocked well after its clock pins: on the routed partition the mean arrival at its registers at the slow corner is 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` (``make layout-checks-sce_part``). The top's tree is built in two parts so that its own registers meet them. Its registers, clock gates and elastic-buffer macros get the tree builder's tree, with the macros on ungated leaves. Each partition clock gets a trunk of its own from the port (a buffer at the middle of the row, one above each pair of partitions and one beside each clock pin), so the four pins see equal wire. The top's own tree is then delayed at its root, one buffer at a time beside the port, until the mean arrival at its spine registers comes within 8 ps of the partition's pins plus a latency from the flow's settings, 327 ps on ``core_clk``. The delay is common to every top register and adds no skew among them. On ``fab_clk`` the setting is 164 ps and the top's four spine registers are aimed 60 ps later, which puts them about 27 ps after the partitions' registers. They only set the reference of the frame-store budgets, and the later reference keeps hold buffers for the bus inputs out of the 3 um west margin. Where the reference lies against the bus's capture registers in ``u_part0`` and launch registers in ``u_part3``, measured flat on the routed top, and the hold that flat timing leaves the bus inputs are given in the integration notes (section Timing budgets). The trunks run 5 um above the partitions, clear of the global-route tiles that the partitions' blockages share. The first ECO round swaps the buffers of the ``fab_clk`` trunk to their SLVT twins, which brings the four partition pins earlier together and keeps the hold buffers of the bus inputs few enough for the 3 um west margin. The register port's read gate gets buffers at its clock pin until its registers are clocked with the address registers that feed them, since the tree builder does not balance gated branches against each other. If the tree builder were given the partition pins as macro sinks, it would balance gated against ungated registers with long delay-buffer chains, and about 8,700 hold buffers followed.
 
-Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a registered synchronous reset. ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
+Each reset pin feeds a synchroniser in the top with asynchronous assertion and a two-stage synchronous release. Its output is registered once more in the top for each partition and once inside the partition, so every flip-flop outside the synchronisers sees a synchronous reset, registered except in the register port's ``cfg_clk`` side, which takes the cfg synchroniser's output directly (see below). ASAP7 has no scan flip-flop with an asynchronous reset, which is why the distributed resets are synchronous. The stream ``tready`` outputs and ``reg_ack`` are ANDed with the asynchronously cleared synchroniser output of their domain, so they fall with the reset pin and not two or three cycles later.
 
 Every clock-gate enable is ORed with the distributed reset of its domain. A synchronous reset then reaches flip-flops behind an idle gate. Two gates of the register port are the exception, described below.
 
-The register port's pins are registers on ``cfg_clk``. The port side takes a request, holds its write flag, address and data in ``cfg_clk`` registers, and passes it to the core domain over a four-phase link of its own: a link request synchronised onto ``core_clk``, and a done flag synchronised back. The acknowledge and the read result are ``cfg_clk`` registers loaded only when the link returns for the request that the port is waiting on. A cfg reset clears the port side and leaves the link alone, so an access that the core is still serving finishes and returns before the port passes on another. A core reset clears the link, through a two-stage synchroniser onto ``cfg_clk``, and the port raises the link request again while it still waits. The gates of the held fields and of the core's read-result register are not opened by reset, since the core may still be taking the fields across a cfg reset, and a result whose done flag is crossing must outlast a core reset. The rules that a host sees are in the interface note (section Register port).
+The register port's pins are registers on ``cfg_clk``. The port side takes a request, holds its write flag, address and data in ``cfg_clk`` registers, and passes it to the core domain over a four-phase link of its own: a link request synchronised onto ``core_clk``, and a done flag synchronised back. The acknowledge and the read result are ``cfg_clk`` registers loaded only when the link returns for the request that the port is waiting on. A cfg reset clears the port side and leaves the link alone, so an access that the core is still serving finishes and returns before the port passes on another. The port side is reset by the cfg synchroniser's output itself, which falls with the pin, so at the first ``cfg_clk`` edge of the reset the port already takes no request, raises no link request and loads neither the acknowledge nor the read result. At that edge a flag is set if ``reg_req`` is high, and it is cleared only at an edge that samples ``reg_req`` low. The port takes no request while it is set, because a request held across the reset may already have been served or acknowledged and the host may lower it at any time after the reset, and an acknowledge that came later would then answer the host's next request. A core reset clears the link, through a two-stage synchroniser onto ``cfg_clk``, and the port raises the link request again while it still waits. The gates of the held fields and of the core's read-result register are not opened by reset, since the core may still be taking the fields across a cfg reset, and a result whose done flag is crossing must outlast a core reset. The rules that a host sees are in the interface note (section Register port).
 
 Minimum reset lengths follow from this structure. A core reset of 4 ``core_clk`` cycles gives every flip-flop at least 4 reset edges. The core side must also have seen the link request low before it leaves reset, 3 ``core_clk`` edges after the pin rises, or it would serve a request that the port has already dropped. The link's reset synchroniser clears the request at the third ``cfg_clk`` edge after the core reset reaches it, and the core side sees it low two ``core_clk`` edges after it arrives. Both crossings on that path are bounded at 900 ps, so the core reset must last 3 ``cfg_clk`` cycles plus 2 ns. Together with the 4 ``core_clk`` cycles this holds at every ratio of the clocks. A fab or cfg reset needs 4 cycles of its own clock.
 

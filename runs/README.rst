@@ -386,3 +386,23 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 (router and sign-off drc)
      - release 1.0's outlines; top strip 26.0% (fails, listed)
      - top_register_port.rst
+   * - top with the register port mended at cfg resets, from a clean clone; first ECO round before its fix
+     - f59174c
+     - first ECO round, stopped in its full global route
+     - -8.5 repaired, estimated; -23.0 routed
+     - -91.4 routed
+     - -18.5 routed
+     - 0 at global routing; 5,622 in the round's full global route
+     - 0 after routing
+     - release 1.0's outlines
+     - top_cfg_reset.rst
+   * - the same top, ECO rounds with late launch registers moved and the ``fab_clk`` partition trunk on SLVT
+     - dbb4aff
+     - second ECO round, failed on one routing violation
+     - -10.5 after the first round (extracted), +5.7 after the second (estimated)
+     - -20.6 after the first round
+     - -5.8 after the first round, +6.1 after the second (estimated)
+     - 0
+     - 0 after the first round; 1 after the second round's full reroute
+     - release 1.0's outlines
+     - top_cfg_reset.rst

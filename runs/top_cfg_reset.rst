@@ -1,0 +1,120 @@
+Top with the register port mended at cfg resets
+===============================================
+
+Two faults of the register port were found by driving the block from its ports at the nominal clocks on both lane counts. Both came from the start of a cfg reset.
+
+- The port side's reset was the cfg synchroniser's output registered once more, so it rose one ``cfg_clk`` edge after ``cfg_rst_n`` fell. At that edge the port still took a request, raised the link to the core domain and loaded the acknowledge and the read result. A write raised just before the pin fell was performed without an acknowledge in 24 of 24 trials, and a read whose acknowledging edge came 1 ps after the fall put its data on ``reg_rdata`` with ``reg_ack`` low.
+- A cfg reset cleared the port's record of which request it had answered. A request that the host held high across the reset was taken again afterwards, even one acknowledged before the reset. A host that lowered it after the reset and raised its next request got the repeated access's acknowledge for that next request, which was then lost (a write of BLUR_COEF_HI[5] acknowledged with the data of an earlier read of THRESHOLD1 and never performed).
+
+Fix
+---
+
+The port side is now reset by the synchroniser's output itself, which falls with the pin, so at the first edge of a cfg reset the port takes no request, raises no link request and loads neither register (f59174c). A flag is set at that edge if ``reg_req`` is high and cleared at any edge that samples it low, and no request is taken while it is set. A request held across a cfg reset is therefore never served, and the host lowers ``reg_req`` and raises it again. The interface note (Resets, Register port), the specification's register-port paragraph and the design review's U3 row state this.
+
+Tests
+-----
+
+The bench's host now follows the new rule. When a cfg reset meets a request that has not been acknowledged, it lowers ``reg_req`` at a random edge in the reset or up to 10 edges after it, keeps it low for 1 to 3 edges and raises the same access again. A write is settled against the model by a read back only where it may or may not have reached the core before the reset. The port monitor now requires ``reg_rdata`` to be zero after every edge of a cfg reset and ``reg_ack`` to stay low at the edge after one, and it fails an acknowledge for a request that was high at the first edge of a reset and has not been seen low since.
+
+The ``register_port`` run ends with three sweeps, each at the nominal clocks and again with ``cfg_clk`` at 909 ps and ``core_clk`` at 2 ns, checked against the register model:
+
+- Held request: an access acknowledged 1 to 200 ps before the pin falls, ``reg_req`` lowered just after each edge of the reset and of the cycles after it (edges 0 to 11, and 0 to 15 with the fast ``cfg_clk``), and the next access raised as soon as ``reg_ack`` is low, once with a held write followed by a read and once with a held read followed by a write.
+- First edge: a write raised just after an edge with the port idle, the pin falling 8 ps later and then at 23 more points spread over the cycle, 16 falls in the two cycles after the first sampling edge, and 12 writes raised right behind the previous access.
+- Last edge: a read after a write left ``reg_rdata`` at zero, with the pin falling 1 ps before its acknowledging edge, then before each earlier edge and the two after it.
+
+The sweeps are also runs of their own (``cfg_reset_held``, ``cfg_reset_first``, ``cfg_reset_last``), which sign-off does not list, since its bench takes twelve runs at most. On the previous RTL (3419420) each fails, the same at four and three lanes::
+
+    BENCH FAIL: read of BLUR_COEF_HI[5] after a write of THRESHOLD1 held to edge 7 of a cfg reset returned 00000000, expected 0a60003e
+    BENCH FAIL: write of 2ecc1da2 to 0020 raised at 56.996 ns, cfg_rst_n low from 57.004 ns, sampled at 0 edges before the reset: performed, reads 0ecc0da2, expected 03dd0666
+    BENCH FAIL: reg_rdata 0ecc0da2 with reg_ack low after an edge of a cfg reset, expected zero (2 edges low, 0 high)
+
+In the first, the held write was served again at the fourth edge after the release and its zero acknowledge answered the read. The updated ``register_port``, ``handshake_cfg``, ``handshake_both``, ``resets`` and ``reset_all`` runs also fail on the previous RTL. On the mended RTL every run passes at four lanes, and ``register_port``, ``latency``, ``workload`` and ``cell_writes`` at three.
+
+A further run, ``cfg_reset_gap``, lets ``cfg_rst_n`` fall again while the port is still leaving a reset, with the pin high for only 1 or 2 edges between the two. The port cannot see such a gap: its synchroniser output never rises, so it treats both as one reset. A read raised during the first reset, after ``reg_req`` was low there, is still high at the second reset's first edge, the port serves it once it leaves reset, and the host, which lowered it for the second reset and raised a write, gets the read's acknowledge::
+
+    BENCH FAIL: reg_rdata 00000200 after a write, expected zero (test cfg_reset_gap, seed 14, core cycle 541, 491.583 ns)
+
+The interface note therefore requires ``cfg_rst_n`` to stay high for at least 3 ``cfg_clk`` edges between two resets, and with 3 edges the port leaves reset between them. The run stays in the bench and fails. Sign-off does not list it.
+
+Layout
+------
+
+We cloned f59174c into an empty folder and ran ``make signoff THREADS=8`` there with an empty HOME. The top was rebuilt from synthesis on ``views/``. Global routing ended without overflow and detailed routing with 0 violations, but the first ECO round stopped in its full global route::
+
+    Total          3631461        634826           17.48%            18 / 23 / 5622
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 2,574 overflowed tiles lay between 60 and 120 um north and west of x = 40 um, on the bus inputs and their hold buffers. Read on the extracted wires of the routed database, ``u_part0``'s ``fab_clk`` pin came 6.6 ps later at FF than on the previous top (150.3 against 143.7 ps), because the partition trunk from the root to the west pair was routed on other layers (91 um on M6), and the hold repair of the 272 bus inputs doubled (routed hold at FF -18.5 ps, TNS -1,801 ps, against -15.9 and -848 ps). Setup after the round's repair stayed at -8.5 ps at SS: four ``u_coord.y_remainder`` registers hung on a leaf 180 um from its parent behind three repeaters, 64 ps after their neighbours, and their paths into ``u_weights.y_fraction`` missed by up to 23.0 ps.
+
+The first ECO round (dbb4aff) now swaps the buffers of the ``fab_clk`` partition trunk to their SLVT twins, which brings all four partition pins earlier together. A register that launches a setup miss over 40 ps after its capture, with slack to spare at its own inputs, moves to the leaf of a register within 20 um on the same tree that is clocked early enough, and a capture register over 60 ps early with slack on its outputs gets a tree buffer that clocks it later. The round moved ``y_remainder[2]``, ``[3]`` and ``[4]`` 56.4, 30.8 and 31.2 ps earlier and added 356 cells instead of 602, and its full global route ended without overflow.
+
+The round's figures, estimated after repair and then on the extracted wires of its full reroute (0 violations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+   * - routed (5_route)
+     - -23.0 ps, TNS -91.4 ps
+     - -18.5 ps, TNS -1,801 ps
+   * - first round, repaired, estimated
+     - +5.8 ps
+     - +6.0 ps
+   * - first round, extracted
+     - -10.5 ps, TNS -20.6 ps
+     - -5.8 ps, TNS -39.3 ps, one slew miss
+   * - second round, repaired, estimated
+     - +5.7 ps
+     - +6.1 ps, no slew miss
+
+The second round regrouped 34 early stream-port registers on four leaves and added 262 cells, 132 of them hold buffers (mostly at elastic-buffer SRAM ``g_ram[3]``, whose worst input read -5.8 ps). Its partial reroute of 669 nets stopped on DRT-1231 at a scan-enable pin of an output-queue entry, rerouted that net too, and ended with one violation, so it routed all 26,937 nets again. That ended with the same single violation after 64 iterations, and the stage failed::
+
+    violation type: Metal Spacing
+        srcs: net:fsbus_in_data[45] net:VSS
+        bbox = (0.2990, 91.2960) - (0.3120, 91.3590) on Layer M6
+    [ERROR FLW-0994] 1 routing violations left, see 5_5_eco_drc.rpt
+
+The violation lies at the bus input pin itself, on the die's west edge, against the VSS strap beside it. The routed database and the first round's have no violation there. Which change of the second round moved the access to that pin was not found.
+
+The partition's own ECO stage, running beside a trial of that round, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Previous top (36b274b)
+     - This top (f59174c, ECO rounds at dbb4aff)
+   * - global route, setup at SS / hold at FF
+     - -15.3 / -8.9 ps, no overflow
+     - -39.0 / -27.1 ps, no overflow
+   * - routed
+     - -19.4 / -15.9 ps, 0 violations
+     - -23.0 / -18.5 ps, 0 violations
+   * - after the first ECO round
+     - +5.3 / -3.7 ps
+     - first try stopped on 5,622 overflowed tiles; dbb4aff: -10.5 / -5.8 ps, 0 violations
+   * - after the second ECO round
+     - +5.3 / +5.8 ps, 0 violations
+     - +5.7 / +6.1 ps estimated, 1 routing violation left
+   * - sign-off
+     - open only on the die area, +5.3 / +4.5 ps
+     - not run
+
+The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views.
+
+Unchecked
+---------
+
+- The top with the mended port has no final database, so none of sign-off, flat timing, scan shift, the layout checks, the IR maps or the views were run on it, and the README's layout figures stay 36b274b's.
+- One clean ``make signoff`` of any top with the ``cfg_clk`` register port. This one was stopped when its first ECO round failed, and the ECO rounds then ran on the same build with the script of dbb4aff.
+- The first round's estimate read setup 16.3 ps better than its extracted wires (+5.8 against -10.5 ps). The paths behind the step were not read.
+- Resets closer together than 3 ``cfg_clk`` edges (``cfg_reset_gap``) fail and are excluded by the interface note, not mended.
+- At power-up the held-request flag has no earlier edge to compare with, so the interface note asks the host to hold ``reg_req`` low through the first cfg reset. The four-state reset simulation holds it low.
+- The bench is zero-delay, and a pin falling 1 ps before an edge counts for that edge there. In silicon a fall within the synchroniser's recovery time of an edge may take effect at the next one.
+- Whether the port takes a request at reset edges other than the first is judged only through outcomes and ``reg_ack`` timing, since the bench does not look inside the block.
+- The mutant draw of the mended RTL was not read by hand; sign-off's ``mutants`` in CI judges it.

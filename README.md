@@ -8,7 +8,9 @@ The repaired top, routed on the partition at its frozen outline (400 x 252.99 um
 
 **Status: not signed off.** `make signoff` ran to the end from a clean checkout of commit d23f64c in 5 h 13 min at 8 threads (runs/clean_checkout_signoff.rst), and the figures below that are not marked as the repaired top's come from that run. The partition `sce_part` at its frozen outline (94 x 194.4 um), with every bank at the specification's 3.0 mW, gives SIGNOFF PASS. Its timing views carry setup and hold arcs measured with the derates, since the timing model alone ignores them. The top `sce` is built on those views (die 400 x 252.99 um) through two ECO rounds, the second of which reroutes only the nets that it changes. It passes every check but the die-area goal: SIGNOFF OPEN, with the strip's utilization and the die area in `signoff/pending` after three further floorplans (runs/top_floorplan_attempts.rst). Flat timing across both levels passes setup and hold in both modes at both corners. A second clean run at commit 5603ad7 rebuilt both levels byte-identical to the first and gave the same figures, and release 1.0 is that commit (doc/release_notes.rst). That describes release 1.0. The top's RTL has changed since, as the next paragraph says.
 
-**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. New bench runs cover each fault, fail on the previous RTL and pass now at four and three lanes (runs/top_register_port.rst). The partition is unchanged, was rebuilt byte-identical to its views and gives SIGNOFF PASS again. The repaired top was rebuilt from synthesis on `views/` and closed in two ECO rounds. The second round now rebuffers the slew misses that the extracted wires show, holds the port registers to sign-off's own clock reference and reroutes only what it changes. Its sign-off passes every check but the die-area goal, as release 1.0's did, and flat timing and the own checks pass but for the strip's utilization. The figures marked "repaired top" below come from that build (commit 36b274b, runs/top_register_port.rst), the engine's views in `views/` are its own, and the rest are still release 1.0's. It was built stage by stage on a kept build folder, not by one clean `make signoff`.
+**Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. The top built with that port (commit 36b274b) passes every check of its sign-off but the die-area goal, as release 1.0's did, and flat timing and the own checks pass but for the strip's utilization (runs/top_register_port.rst). The figures marked "repaired top" below come from that build, and the engine's views in `views/` are its own. It was built stage by stage on a kept build folder, not by one clean `make signoff`.
+
+**Cfg reset at the register port.** The port was then mended once more (f59174c). A cfg reset now stops it at the first `cfg_clk` edge after `cfg_rst_n` falls, and a request that is still high at that edge is never served after the reset, so an acknowledge given before a reset can no longer answer the host's next request (doc/interface.rst, Register port). New bench sweeps fail on the previous RTL and pass now at four and three lanes. The top was rebuilt with it from synthesis, from a clean clone. Its routing was clean, and its first ECO round needed two new steps (dbb4aff) before it passed, but the second round left one M6 spacing violation between the bus input `fsbus_in_data[45]` and VSS at the die's west edge, so this top has no final database or sign-off yet (runs/top_cfg_reset.rst). The RTL on main is therefore ahead of every layout figure in this README: the "repaired top" figures and the views in `views/` belong to 36b274b, whose register port lacks this mend.
 
 **Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main has yet to run to the end. The one at 5caad77 rebuilt the partition and the top through its second ECO round with release 1.0's figures, then rebuilt the top from synthesis because the partition's views stage had outdated its stages, and was stopped. 6833865 fixes that, and the remaining steps, run on a kept build, gave release 1.0's figures (runs/clean_checkout_signoff.rst).
 
@@ -47,7 +49,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal. Upright SRAMs need a 42 um strip with a 16 um routing band, and none of four further attempts cleared global routing, the last with turned SRAMs, a chained elastic buffer and combined returns (runs/top_floorplan_attempts.rst, runs/top_strip_floorplan.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- The repaired top has not yet been rebuilt by one clean `make signoff`: its stages ran one by one on a kept build folder, and the hashes of its ECO and final stages were written after a rerun of the first ECO round gave a byte-identical database (runs/top_register_port.rst). A request sampled at the first `cfg_clk` edge after `cfg_rst_n` falls can still be performed without an acknowledge (design review U3); the interface note states it, and the repair is for the next pass of the top.
+- The top with the port mended at cfg resets is not laid out to the end: its second ECO round leaves one routing violation at a bus input pin (runs/top_cfg_reset.rst). Until it is, main's RTL has no layout, sign-off or views of its own, and the figures marked "repaired top" are those of 36b274b, which was itself built stage by stage on a kept build folder (runs/top_register_port.rst).
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
