@@ -1260,50 +1260,224 @@ module sce_tb;
   // sub-frame after a reset may or may not be corrected, so no run starts one there: the
   // first replayed sub-frame either starts beside the first live one (lead_pair) or after
   // LAYERS_VALID has been read as set.
+  // Each run has an initial block of its own, because the simulator inlines every task
+  // into the block that calls it, and a single block for all runs took half an hour to compile.
+  bit run_done = 1'b0;
+
   initial begin
     #0;
     wait (model != null);
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "resets": run_resets();
-      "reset_all": run_reset_all();
-      "registers": run_registers();
-      "grid": run_grid();
-      "stall": run_stall();
-      "elastic": run_elastic();
-      "first_swap": run_first_swap();
-      "random": run_random();
-      "cells": begin
-        run_cells();
-        run_cell_writes(5);
-      end
-      "cell_writes": run_cell_writes(8);
-      "handshake_core": begin
-        power_up();
-        handshake_sweep(1, 0, 40);
-      end
-      "handshake_cfg": begin
-        power_up();
-        handshake_sweep(0, 1, 40);
-      end
-      "handshake_both": begin
-        power_up();
-        handshake_sweep(1, 1, 40);
-      end
-      "input_budget": run_input_budget(20000.0);
-      "register_port": begin
-        run_register_port();
-        set_clocks(909, 5000);
-        run_cfg_reset_port(1, 1, 1);
-      end
-      "cfg_reset_port": run_cfg_reset_port(1, 1, 1);
-      "cfg_reset_held": run_cfg_reset_port(1, 0, 0);
-      "cfg_reset_first": run_cfg_reset_port(0, 1, 0);
-      "cfg_reset_last": run_cfg_reset_port(0, 0, 1);
-      "cfg_reset_gap": run_cfg_reset_gap();
-      default: fail({"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "latency", "resets", "reset_all", "registers", "grid", "stall", "elastic", "first_swap", "random", "cells", "cell_writes", "handshake_core", "handshake_cfg", "handshake_both", "input_budget", "register_port", "cfg_reset_port", "cfg_reset_held", "cfg_reset_first", "cfg_reset_last", "cfg_reset_gap"})) begin
+      fail({"unknown test ", test_name});
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "reset_all") begin
+      run_reset_all();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "grid") begin
+      run_grid();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "stall") begin
+      run_stall();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "elastic") begin
+      run_elastic();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "first_swap") begin
+      run_first_swap();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cells") begin
+      run_cells();
+      run_cell_writes(5);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cell_writes") begin
+      run_cell_writes(8);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "handshake_core") begin
+      power_up();
+      handshake_sweep(1, 0, 40);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "handshake_cfg") begin
+      power_up();
+      handshake_sweep(0, 1, 40);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "handshake_both") begin
+      power_up();
+      handshake_sweep(1, 1, 40);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "input_budget") begin
+      run_input_budget(20000.0);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "register_port") begin
+      run_register_port();
+      set_clocks(909, 5000);
+      run_cfg_reset_port(1, 1, 1);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cfg_reset_port") begin
+      run_cfg_reset_port(1, 1, 1);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cfg_reset_held") begin
+      run_cfg_reset_port(1, 0, 0);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cfg_reset_first") begin
+      run_cfg_reset_port(0, 1, 0);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cfg_reset_last") begin
+      run_cfg_reset_port(0, 0, 1);
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    #0;
+    wait (model != null);
+    if (test_name == "cfg_reset_gap") begin
+      run_cfg_reset_gap();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_done);
     wait_cycles(20);
     if (scoreboard.size() != 0) fail("outputs outstanding at the end of the run");
     $display("sce_tb: %0d live and %0d replayed samples accepted, %0d outputs checked, %0d frame-store words checked",
