@@ -118,3 +118,4 @@ Unchecked
 - The bench is zero-delay, and a pin falling 1 ps before an edge counts for that edge there. In silicon a fall within the synchroniser's recovery time of an edge may take effect at the next one.
 - Whether the port takes a request at reset edges other than the first is judged only through outcomes and ``reg_ack`` timing, since the bench does not look inside the block.
 - The mutant draw of the mended RTL was not read by hand; sign-off's ``mutants`` in CI judges it.
+- The twelve runs of sign-off's list took 44.6 s together, one after another, on the loaded machine (the register-port run 7.5 s of it), against the 40 s that sign-off asks for.
