@@ -657,21 +657,34 @@ if {$round == 1} {
 # partial reroute, and then a full one, each stalled on one M6 spacing fault
 # between bus input fsbus_in_data[45] and VSS. That pin lies 63 nm below an
 # M6 VSS strap, so its wire must drop to M5 west of the M5 VSS strap there,
-# and a new hold buffer's net had taken one of the two M5 tracks. In a trial
-# on the stalled database, rerouted with the 175 nets whose pins reach within
-# 1 um of the fault, it routed clean.
+# and a long hold net of the same round runs on both M5 tracks there. The
+# router kept the cheaper fault, an M6 wire past the pin's end to an M7 via
+# beside the strap, even with the 175 nets around it routed again. Where a
+# fault lies against a supply net, its gap is therefore blocked on its layer
+# while the nets around it are routed again, and the blockage is removed
+# afterwards. On the stalled database that routed clean in 13 passes.
 proc sce_eco::reroute_near_violations {report} {
     upvar lines lines
     set block [ord::get_db_block]
+    set tech [$block getTech]
     set units [$block getDbUnitsPerMicron]
     for {set attempt 1} {$attempt <= 2 && [drt::detailed_route_num_drvs] > 0} {incr attempt} {
         set input [open $report r]
         set text [read $input]
         close $input
         set boxes {}
-        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-            lappend boxes [list [expr {round(($x0 - 1.0) * $units)}] [expr {round(($y0 - 1.0) * $units)}] \
-                [expr {round(($x1 + 1.0) * $units)}] [expr {round(($y1 + 1.0) * $units)}]]
+        set blockages {}
+        set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+        foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
+            set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+            lappend boxes [lmap value $box delta {-1.0 -1.0 1.0 1.0} {expr {$value + round($delta * $units)}}]
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net isSpecial]} {
+                    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+                    break
+                }
+            }
         }
         if {[llength $boxes] == 0} { utl::error FLW 964 "no violation read from $report" }
         set rerouted 0
@@ -687,9 +700,12 @@ proc sce_eco::reroute_near_violations {report} {
                 }
             }
         }
-        lappend lines "[drt::detailed_route_num_drvs] violations left, so $rerouted nets with a pin within 1 um of one were routed again"
+        lappend lines "[drt::detailed_route_num_drvs] violations left, so $rerouted nets with a pin within 1 um of one were routed again, with [llength $blockages] gaps to a supply blocked"
         utl::warn FLW 965 [lindex $lines end]
         detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+        foreach blockage $blockages {
+            odb::dbObstruction_destroy $blockage
+        }
     }
 }
 
