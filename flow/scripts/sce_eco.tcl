@@ -652,70 +652,12 @@ if {$round == 1} {
 } else {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 }
-# Nets around each violation lose their wires and are routed again, twice at
-# most. In the second round on the top with the cfg_clk register port the
-# partial reroute, and then a full one, each stalled on one M6 spacing fault
-# between bus input fsbus_in_data[45] and VSS. That pin lies 63 nm below an
-# M6 VSS strap, so its wire must drop to M5 west of the M5 VSS strap there,
-# and a long hold net of the same round runs on both M5 tracks there. The
-# router kept the cheaper fault, an M6 wire past the pin's end to an M7 via
-# beside the strap, even with the 175 nets around it routed again. Where a
-# fault lies against a supply net, its gap is therefore blocked on its layer
-# while the nets around it are routed again, and the blockage is removed
-# afterwards. On the stalled database that routed clean in 13 passes.
-proc sce_eco::reroute_near_violations {report} {
-    upvar lines lines
-    set block [ord::get_db_block]
-    set tech [$block getTech]
-    set units [$block getDbUnitsPerMicron]
-    for {set attempt 1} {$attempt <= 2 && [drt::detailed_route_num_drvs] > 0} {incr attempt} {
-        set input [open $report r]
-        set text [read $input]
-        close $input
-        set boxes {}
-        set blockages {}
-        set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-        foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
-            set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
-            lappend boxes [lmap value $box delta {-1.0 -1.0 1.0 1.0} {expr {$value + round($delta * $units)}}]
-            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && [$net isSpecial]} {
-                    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
-                    break
-                }
-            }
-        }
-        if {[llength $boxes] == 0} { utl::error FLW 964 "no violation read from $report" }
-        set rerouted 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-            set area [$net getTermBBox]
-            foreach box $boxes {
-                lassign $box x0 y0 x1 y1
-                if {[$area xMin] <= $x1 && [$area xMax] >= $x0 && [$area yMin] <= $y1 && [$area yMax] >= $y0} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr rerouted
-                    break
-                }
-            }
-        }
-        lappend lines "[drt::detailed_route_num_drvs] violations left, so $rerouted nets with a pin within 1 um of one were routed again, with [llength $blockages] gaps to a supply blocked"
-        utl::warn FLW 965 [lindex $lines end]
-        detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
-        foreach blockage $blockages {
-            odb::dbObstruction_destroy $blockage
-        }
-    }
-}
-
 if {[dict size $touched] > 0 && $round == 2} {
     # The partial reroute of the top with the cfg_clk register port stopped
     # on DRT-1231 at a scan enable pin of an elastic-buffer flip-flop whose net
     # it had not touched. Such a pin's net loses its wires too, and the
-    # reroute runs again. Should it stop otherwise, or stall with violations
-    # that the nets around them cannot clear, every signal net is routed again
-    # from its guide, as in the first round.
+    # reroute runs again. Should it stop otherwise or stall, every signal net
+    # is routed again from its guide, as in the first round.
     set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
@@ -737,9 +679,6 @@ if {[dict size $touched] > 0 && $round == 2} {
         lappend lines "the partial reroute stopped on DRT-1231 at $pin, so [$net getName] was rerouted too"
         utl::warn FLW 978 [lindex $lines end]
     }
-    if {!$failed} {
-        sce_eco::reroute_near_violations $::env(REPORTS_DIR)/${stem}_drc.rpt
-    }
     if {$failed || [drt::detailed_route_num_drvs] > 0} {
         set cause [expr {$failed ? $message : "[drt::detailed_route_num_drvs] violations left"}]
         set rerouted 0
@@ -754,7 +693,6 @@ if {[dict size $touched] > 0 && $round == 2} {
 }
 if {[dict size $touched] > 0 && ($round == 1 || [info exists cause])} {
     detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
-    sce_eco::reroute_near_violations $::env(REPORTS_DIR)/${stem}_drc.rpt
     if {[drt::detailed_route_num_drvs] > 0} {
         utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
     }
