@@ -406,3 +406,33 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 after the first round; 1 after the second round's full reroute
      - release 1.0's outlines
      - top_cfg_reset.rst
+   * - the same top rebuilt from synthesis, second ECO round rerouting the nets around a violation in its own session
+     - 4a6b3cc
+     - second ECO round, failed on the same routing violation
+     - -39.0 at global route, -23.0 routed, -10.5 after the first round, +5.7 after the second (estimated)
+     - -20.6 after the first round
+     - -5.8 after the first round, +6.1 after the second (estimated)
+     - 0
+     - 0 after routing and the first round; 1 after the second round, also after its full reroute
+     - release 1.0's outlines
+     - top_cfg_reset.rst
+   * - the same, with the gap to the strap blocked during that reroute
+     - 839ea51
+     - second ECO round, stopped with the same violation
+     - as at 4a6b3cc, first round byte-identical
+     -
+     -
+     - 0
+     - 1 after the blocked reroute
+     - release 1.0's outlines
+     - top_cfg_reset.rst
+   * - the same, trial of the second round with the route repair in a session of its own, outside make
+     - a63f0cb
+     - second ECO round, routed clean
+     - -1.4 after the second round (extracted)
+     - -2.4 after the second round
+     - +6.1 after the second round
+     - 0
+     - 0 after the route repair session
+     - release 1.0's outlines
+     - top_cfg_reset.rst

@@ -76,9 +76,31 @@ The second round regrouped 34 early stream-port registers on four leaves and add
         bbox = (0.2990, 91.2960) - (0.3120, 91.3590) on Layer M6
     [ERROR FLW-0994] 1 routing violations left, see 5_5_eco_drc.rpt
 
-The violation lies at the bus input pin itself, on the die's west edge, against the VSS strap beside it. The routed database and the first round's have no violation there. Which change of the second round moved the access to that pin was not found.
+Second round
+------------
 
-The partition's own ECO stage, running beside a trial of that round, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
+The pin is an M6 shape from x = 0 to 0.24 um, and its top edge lies 63 nm below an M6 VSS strap that starts at x = 0.312 um, above an M5 VSS strap from x = 0.24 to 0.36 um. Its wire must therefore leave it downwards on one of the two M5 tracks west of that strap (x = 0.06 and 0.156 um), as it did after the first round. A database written after the second round's partial reroute shows why it no longer could. One of the round's hold buffers on the bus inputs drives a net (``net12605``, ``hold12606`` to ``input320``) that runs 7 um north and south inside the die's first 0.57 um, on both of those tracks at the pin's height. The router took an M6 stub past the pin's end to an M7 via at x = 0.272 um instead, within the strap's spacing.
+
+On that database, read in a session of its own, the 175 nets with a pin within 1 um of the fault, routed again with the rest kept, routed clean at the 16th pass, and 4a6b3cc made this a step of both rounds. The kept build had no stage hashes for synthesis, floorplan and placement, so make rebuilt the top from synthesis at that commit. Every stage repeated the first build's figures (global route -39.0 / -27.1 ps, routing with 0 violations, and a first round with 356 cells, +5.8 / +6.0 ps estimated and -10.5 / -5.8 ps extracted), and the second round its 262 cells. In the round's own session, though, the new step left the fault after the partial reroute twice, the full reroute left it again, and so did the step twice more::
+
+    [WARNING FLW-0965] 1 violations left, so 175 nets with a pin within 1 um of one were routed again
+    [WARNING FLW-0979] the partial reroute ended with 1 violations left, so 26937 nets were routed again
+    [WARNING FLW-0965] 2 violations left, so 175 nets with a pin within 1 um of one were routed again
+    [ERROR FLW-0994] 2 routing violations left, see 5_5_eco_drc.rpt
+
+The two violations were the same fault, listed twice. A second trial in a session of its own blocked the gap between the fault and the strap on M6 while the same nets were routed again, and routed clean in 13 passes. 839ea51 added that blockage to the step, and make ran both rounds again. The first wrote a database byte-identical to the one at 4a6b3cc. In the second the step again left the fault, and its first pass read 215 violations, as it had without the blockage, against 222 in the trial with it and 214 in the trial without. We read this as the router's incremental mode, which keeps its design between calls in one session: a blockage made after its first call is not seen, and each reroute starts from the state in which the previous one stalled. The router's source was not read to confirm it. The round was stopped during its second blocked reroute, and e2f8cd8 takes both steps out of the script again.
+
+The reroute around a violation now runs in a session of its own. When a round's routing leaves violations, the round writes its database with them and starts a new session on it, which reroutes the nets within 1 um of each violation with each gap to a supply blocked, and then places the fillers, writes the round's database and extracts it as the round does. We ran the second round with that script as a trial, through the flow's own run target on the first round's database of the rebuilt top, not by make. Its partial reroute ended as before, and the new session routed clean in 13 passes, pass for pass as in the second trial::
+
+    [WARNING FLW-0966] 1 routing violations left for the route repair session
+    [INFO FLW-0965] route repair: 175 nets with a pin within 1 um of 1 violations routed again, 1 gaps to a supply blocked
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the trial's extracted wires the round ends at -1.4 ps of setup at SS (TNS -2.4 ps) and +6.1 ps of hold at FF, with no slew or capacitance miss. The miss is the four-way add from ``g_spine[2].u_spine.psum_i_q[3]`` into ``u_correct.sum_i[5]`` (and ``sum_i[7]``, -1.0 ps), 838 ps of data behind 19 logic stages, which the round's estimate had put at +5.7 ps. The round repairs setup on placement estimates, and that gap is left to a further step.
+
+The script change reruns the first round under make, and make has not yet run the rounds with it, so the top has no final database built by make, no sign-off and none of the own checks yet.
+
+The partition's own ECO stage, running beside a trial of that round in the earlier session, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
 
 Results
 -------
@@ -88,7 +110,7 @@ Results
 
    * - Step
      - Previous top (36b274b)
-     - This top (f59174c, ECO rounds at dbb4aff)
+     - This top (f59174c, rebuilt at 4a6b3cc)
    * - global route, setup at SS / hold at FF
      - -15.3 / -8.9 ps, no overflow
      - -39.0 / -27.1 ps, no overflow
@@ -100,18 +122,18 @@ Results
      - first try stopped on 5,622 overflowed tiles; dbb4aff: -10.5 / -5.8 ps, 0 violations
    * - after the second ECO round
      - +5.3 / +5.8 ps, 0 violations
-     - +5.7 / +6.1 ps estimated, 1 routing violation left
+     - +5.7 / +6.1 ps estimated, 1 routing violation left, the same with the steps of 4a6b3cc and 839ea51; in a trial with the route repair session outside make, 0 violations and -1.4 / +6.1 ps extracted
    * - sign-off
      - open only on the die area, +5.3 / +4.5 ps
      - not run
 
-The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views.
+The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views. Its sign-off on that build, with the bench of 7723670 (the partition's files are the same at e2f8cd8), gave ``SIGNOFF PASS sce_part: 29 passed`` with +5.5 ps setup at SS and +6.9 ps hold at FF, as before. CI passed on a clean clone of 4a6b3cc with an empty HOME in 1,421 s.
 
 Unchecked
 ---------
 
-- The top with the mended port has no final database, so none of sign-off, flat timing, scan shift, the layout checks, the IR maps or the views were run on it, and the README's layout figures stay 36b274b's.
-- One clean ``make signoff`` of any top with the ``cfg_clk`` register port. This one was stopped when its first ECO round failed, and the ECO rounds then ran on the same build with the script of dbb4aff.
+- The top with the mended port has no final database built by make, so none of sign-off, flat timing, scan shift, the layout checks, the IR maps or the views were run on it, and the README's layout figures stay 36b274b's. The route repair session ran only as a trial outside make.
+- One clean ``make signoff`` of any top with the ``cfg_clk`` register port. This one was stopped when its first ECO round failed. The ECO rounds then ran on the same build with the script of dbb4aff, and make later rebuilt that top from synthesis at 4a6b3cc on the same folder.
 - The first round's estimate read setup 16.3 ps better than its extracted wires (+5.8 against -10.5 ps). The paths behind the step were not read.
 - Resets closer together than 3 ``cfg_clk`` edges (``cfg_reset_gap``) fail and are excluded by the interface note, not mended.
 - At power-up the held-request flag has no earlier edge to compare with, so the interface note asks the host to hold ``reg_req`` low through the first cfg reset. The four-state reset simulation holds it low.

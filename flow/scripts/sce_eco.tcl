@@ -1,3 +1,4 @@
+set script_file [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCE_SCRIPTS)/sce_cts_checks.tcl
 namespace eval sce_eco {}
@@ -9,7 +10,8 @@ switch $round {
     2 { set input 5_4_eco; set routed_spef 5_4_eco.spef; set stem 5_5_eco }
     default { utl::error FLW 980 "SCE_ECO_ROUND is $round, not 1 or 2" }
 }
-load_design $input.odb 5_route.sdc
+set repairing [info exists ::env(SCE_ECO_REPAIR)]
+load_design [expr {$repairing ? "${stem}_unrepaired" : $input}].odb 5_route.sdc
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/$stem.rpt
 set lines {}
@@ -31,6 +33,94 @@ proc sce_eco::figures {when} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     puts [join $lines "\n"]
     return $lines
+}
+
+# End of a round, and of its route repair session
+proc sce_eco::finish {stem report lines mode} {
+    filler_placement $::env(FILL_CELLS)
+    if {[catch {check_placement -verbose} message]} { utl::error FLW 996 "placement is not legal: $message" }
+    global_connect
+    write_db $::env(RESULTS_DIR)/$stem.odb
+
+    # Only now, with the database written, may this session extract.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$stem.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+    }
+    lappend lines {*}[sce_eco::figures "after the ECO"]
+
+    set summary [open $report $mode]
+    puts $summary [join $lines "\n"]
+    close $summary
+    report_check_types -max_slew -max_capacitance -violators >> $report
+    report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -format full_clock >> $report
+    report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report
+}
+
+# ROUTE REPAIR SESSION
+# The router keeps its design between calls in one session, so a blockage
+# made after its first call is not seen, and each reroute starts where the
+# previous one stalled. Violations that a round's routing leaves are
+# therefore repaired in a session of its own, which the round starts on the
+# database that it wrote with them. The nets with a pin within 1 um of each
+# violation lose their wires and are routed again, and where a violation
+# lies against a supply net its gap is blocked on its layer meanwhile. In
+# the second round on the top with the cfg_clk register port, the partial
+# reroute and then a full one each stalled on one M6 spacing fault between
+# bus input fsbus_in_data[45] and VSS. That pin lies 63 nm below an M6 VSS
+# strap, so its wire must drop to M5 west of the M5 VSS strap there, and a
+# long hold net of the round runs on both M5 tracks there. The router kept
+# an M6 stub past the pin's end to an M7 via beside the strap.
+if {$repairing} {
+    set tech [$block getTech]
+    set units [$block getDbUnitsPerMicron]
+    set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+    set input [open $drc_report r]
+    set text [read $input]
+    close $input
+    set boxes {}
+    set blockages {}
+    set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
+        set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+        lappend boxes [lmap value $box delta {-1.0 -1.0 1.0 1.0} {expr {$value + round($delta * $units)}}]
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isSpecial]} {
+                lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+                break
+            }
+        }
+    }
+    if {[llength $boxes] == 0} { utl::error FLW 964 "no violation read from $drc_report" }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        set area [$net getTermBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$area xMin] <= $x1 && [$area xMax] >= $x0 && [$area yMin] <= $y1 && [$area yMax] >= $y0} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+                break
+            }
+        }
+    }
+    set lines [list "route repair: $rerouted nets with a pin within 1 um of [llength $boxes] violations routed again, [llength $blockages] gaps to a supply blocked"]
+    utl::info FLW 965 [lindex $lines end]
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    if {[drt::detailed_route_num_drvs] > 0} {
+        utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left after the route repair, see ${stem}_drc.rpt"
+    }
+    if {![design_is_routed -verbose]} { utl::error FLW 995 "nets left unrouted" }
+    sce_eco::finish $stem $report $lines a
+    exit
 }
 
 # Master, place and connections of every instance, to find what repair changed
@@ -656,8 +746,8 @@ if {[dict size $touched] > 0 && $round == 2} {
     # The partial reroute of the top with the cfg_clk register port stopped
     # on DRT-1231 at a scan enable pin of an elastic-buffer flip-flop whose net
     # it had not touched. Such a pin's net loses its wires too, and the
-    # reroute runs again. Should it stop otherwise or stall, every signal net
-    # is routed again from its guide, as in the first round.
+    # reroute runs again. Should it stop otherwise, every signal net is routed
+    # again from its guide, as in the first round.
     set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 20 -verbose 1} message]
@@ -679,46 +769,31 @@ if {[dict size $touched] > 0 && $round == 2} {
         lappend lines "the partial reroute stopped on DRT-1231 at $pin, so [$net getName] was rerouted too"
         utl::warn FLW 978 [lindex $lines end]
     }
-    if {$failed || [drt::detailed_route_num_drvs] > 0} {
-        set cause [expr {$failed ? $message : "[drt::detailed_route_num_drvs] violations left"}]
+    if {$failed} {
+        set cause $message
         set rerouted 0
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
-        lappend lines "the partial reroute ended with $cause, so $rerouted nets were routed again"
+        lappend lines "the partial reroute stopped on $cause, so $rerouted nets were routed again"
         utl::warn FLW 979 [lindex $lines end]
     }
 }
 if {[dict size $touched] > 0 && ($round == 1 || [info exists cause])} {
     detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
-    if {[drt::detailed_route_num_drvs] > 0} {
-        utl::error FLW 994 "[drt::detailed_route_num_drvs] routing violations left, see ${stem}_drc.rpt"
-    }
+}
+if {[dict size $touched] > 0 && [drt::detailed_route_num_drvs] > 0} {
+    lappend lines "[drt::detailed_route_num_drvs] routing violations left for the route repair session"
+    utl::warn FLW 966 [lindex $lines end]
+    write_db $::env(RESULTS_DIR)/${stem}_unrepaired.odb
+    set summary [open $report w]
+    puts $summary [join $lines "\n"]
+    close $summary
+    exec env SCE_ECO_REPAIR=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script_file >@ stdout 2>@ stderr
+    exit
 }
 if {![design_is_routed -verbose]} { utl::error FLW 995 "nets left unrouted" }
 
-# FILLER
-filler_placement $::env(FILL_CELLS)
-if {[catch {check_placement -verbose} message]} { utl::error FLW 996 "placement is not legal: $message" }
-global_connect
-write_db $::env(RESULTS_DIR)/$stem.odb
-
-# PARASITICS OF THE ECO
-# Only now, with the database written, may this session extract.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$stem.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
-}
-lappend lines {*}[sce_eco::figures "after the ECO"]
-
-set summary [open $report w]
-puts $summary [join $lines "\n"]
-close $summary
-report_check_types -max_slew -max_capacitance -violators >> $report
-report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -format full_clock >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report
+sce_eco::finish $stem $report $lines w

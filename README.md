@@ -10,7 +10,7 @@ The repaired top, routed on the partition at its frozen outline (400 x 252.99 um
 
 **Register port repair.** After release 1.0 the top's register port moved its handshake to `cfg_clk`: the pins are registers there with their 2.0 ns budgets, each request is taken once and passed to the core domain over a link of its own, and a reset of either side can no longer repeat an acknowledge or give a stale one. Each stream port also keeps the cell size for a whole sub-frame, so a `CELL_SIZE` write in flight no longer stops the engine. The top built with that port (commit 36b274b) passes every check of its sign-off but the die-area goal, as release 1.0's did, and flat timing and the own checks pass but for the strip's utilization (runs/top_register_port.rst). The figures marked "repaired top" below come from that build, and the engine's views in `views/` are its own. It was built stage by stage on a kept build folder, not by one clean `make signoff`.
 
-**Cfg reset at the register port.** The port was then mended once more (f59174c). A cfg reset now stops it at the first `cfg_clk` edge after `cfg_rst_n` falls, and a request that is still high at that edge is never served after the reset, so an acknowledge given before a reset can no longer answer the host's next request (doc/interface.rst, Register port). New bench sweeps fail on the previous RTL and pass now at four and three lanes. The top was rebuilt with it from synthesis, from a clean clone. Its routing was clean, and its first ECO round needed two new steps (dbb4aff) before it passed, but the second round left one M6 spacing violation between the bus input `fsbus_in_data[45]` and VSS at the die's west edge, so this top has no final database or sign-off yet (runs/top_cfg_reset.rst). The RTL on main is therefore ahead of every layout figure in this README: the "repaired top" figures and the views in `views/` belong to 36b274b, whose register port lacks this mend.
+**Cfg reset at the register port.** The port was then mended once more (f59174c). A cfg reset now stops it at the first `cfg_clk` edge after `cfg_rst_n` falls, and a request that is still high at that edge is never served after the reset, so an acknowledge given before a reset can no longer answer the host's next request (doc/interface.rst, Register port). New bench sweeps fail on the previous RTL and pass now at four and three lanes. The top was rebuilt with it from synthesis, from a clean clone. Its routing was clean, and its first ECO round needed two new steps (dbb4aff) before it passed, but the second round left one M6 spacing violation between the bus input `fsbus_in_data[45]` and VSS at the die's west edge. That pin lies 63 nm below an M6 VSS strap, and a hold net of the round takes both M5 tracks by which its wire can leave the pin. Rerouting the nets around the fault cleared it in a session of its own, but never inside the round's session, where the router keeps its state between calls, so the ECO script now runs that reroute in a session of its own. A trial of the second round with it, outside make, routed clean, with setup at -1.4 ps on the extracted wires (a four-way add into `u_correct`) and hold at +6.1 ps. Make has not yet built the top with it, so this top has no final database or sign-off yet (runs/top_cfg_reset.rst). The RTL on main is therefore ahead of every layout figure in this README: the "repaired top" figures and the views in `views/` belong to 36b274b, whose register port lacks this mend.
 
 **Strip at 54%.** A fourth attempt after release 1.0 changed the strip's east-west demand: the elastic buffer as a chain of its SRAMs, the partial sums and read data combined in the spine groups, the partition's spine pins packed to the east, and the SRAMs turned between the spines. Nine floorplan candidates went to global routing and none cleared it, because the two middle SRAMs still meet 672 to 800 nets against 632 free tracks (runs/top_strip_floorplan.rst, with the method in runs/top_strip_demand.rst). Main is therefore back on release 1.0's design, floorplan and pins, with the records of the attempt kept. There is no release 1.1 (doc/release_notes.rst). A clean `make signoff` of main has yet to run to the end. The one at 5caad77 rebuilt the partition and the top through its second ECO round with release 1.0's figures, then rebuilt the top from synthesis because the partition's views stage had outdated its stages, and was stopped. 6833865 fixes that, and the remaining steps, run on a kept build, gave release 1.0's figures (runs/clean_checkout_signoff.rst).
 
@@ -49,7 +49,7 @@ The IR and power figures rest on typical-only SRAM views and the specification's
 - The top's strip cannot reach 54% and its die the 89,400 um2 goal. Upright SRAMs need a 42 um strip with a 16 um routing band, and none of four further attempts cleared global routing, the last with turned SRAMs, a chained elastic buffer and combined returns (runs/top_floorplan_attempts.rst, runs/top_strip_floorplan.rst).
 - The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the review's target of 40 ps, since the top's root delay balances the mean of the four spine groups. The top repairs the hold that this costs, because the partition's views carry its derated clock paths, but each spine group is still to be balanced against its own partition.
 - The partition's mutant draw passes at 28 of 30 and 19 of 20. A bench of the partition alone (`tb/sce_part_tb.sv`) catches the inverted reset value of `ctl_blur_done`. The other three survivors change no partition output that the specification defines: a clock gate held open on a bank's data register and on the register-read stage, and a bit of the blur's read mask. Sign-off counts that bench for mutants and coverage, but not at a release.
-- The top with the port mended at cfg resets is not laid out to the end: its second ECO round leaves one routing violation at a bus input pin (runs/top_cfg_reset.rst). Until it is, main's RTL has no layout, sign-off or views of its own, and the figures marked "repaired top" are those of 36b274b, which was itself built stage by stage on a kept build folder (runs/top_register_port.rst).
+- The top with the port mended at cfg resets is not laid out to the end. Its second ECO round left one routing violation at a bus input pin. The route repair session that now clears it has run only in a trial outside make, which also left setup 1.4 ps short on the extracted wires (runs/top_cfg_reset.rst). Until it is, main's RTL has no layout, sign-off or views of its own, and the figures marked "repaired top" are those of 36b274b, which was itself built stage by stage on a kept build folder (runs/top_register_port.rst).
 - Release 1.0 (commit 5603ad7, doc/release_notes.rst) carries these items open, and the release notes list them with their reasons. `signoff run --release` gives SIGNOFF PASS on the partition and fails on the top on the die-area goal alone.
 
 ## Layout
@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 16 minutes (948 s) on a clean clone of commit 40885a4 with an empty HOME.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 24 minutes (1,421 s) on a clean clone of commit 4a6b3cc with an empty HOME, beside a layout run on 8 cores.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
