@@ -427,7 +427,7 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - release 1.0's outlines
      - top_cfg_reset.rst
    * - the same, trial of the second round with the route repair in a session of its own, outside make
-     - a63f0cb
+     - bb79baa
      - second ECO round, routed clean
      - -1.4 after the second round (extracted)
      - -2.4 after the second round
