@@ -96,11 +96,11 @@ The reroute around a violation now runs in a session of its own. When a round's 
     [INFO FLW-0965] route repair: 175 nets with a pin within 1 um of 1 violations routed again, 1 gaps to a supply blocked
     [INFO DRT-0199]   Number of violations = 0.
 
-On the trial's extracted wires the round ends at -1.4 ps of setup at SS (TNS -2.4 ps) and +6.1 ps of hold at FF, with no slew or capacitance miss. The miss is the four-way add from ``g_spine[2].u_spine.psum_i_q[3]`` into ``u_correct.sum_i[5]`` (and ``sum_i[7]``, -1.0 ps), 838 ps of data behind 19 logic stages, which the round's estimate had put at +5.7 ps. The round repairs setup on placement estimates, and that gap is left to a further step.
+On the trial's extracted wires the round ends at -1.4 ps of setup at SS (TNS -2.4 ps) and +6.1 ps of hold at FF, with no slew or capacitance miss. The miss is the four-way add from ``g_spine[2].u_spine.psum_i_q[3]`` into ``u_correct.sum_i[5]`` (and ``sum_i[7]``, -1.0 ps), 838 ps from the launch clock pin through 25 cells, where the round's estimate had read +5.7 ps for the worst path of the design. The round estimates the nets that it changes from placement, and this gap is left to a further step.
 
 The script change reruns the first round under make, and make has not yet run the rounds with it, so the top has no final database built by make, no sign-off and none of the own checks yet.
 
-The partition's own ECO stage, running beside a trial of that round in the earlier session, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
+The partition's own ECO stage, running beside a trial of that round during the first build, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
 
 Results
 -------
@@ -127,7 +127,7 @@ Results
      - open only on the die area, +5.3 / +4.5 ps
      - not run
 
-The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views. Its sign-off on that build, with the bench of 7723670 (the partition's files are the same at e2f8cd8), gave ``SIGNOFF PASS sce_part: 29 passed`` with +5.5 ps setup at SS and +6.9 ps hold at FF, as before. CI passed on a clean clone of 4a6b3cc with an empty HOME in 1,421 s.
+The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views. Its sign-off on that build, with the bench of 7723670 (the partition's files are the same at f0bc641), gave ``SIGNOFF PASS sce_part: 29 passed`` with +5.5 ps setup at SS and +6.9 ps hold at FF, as before. CI passed on a clean clone of 4a6b3cc with an empty HOME in 1,421 s.
 
 Unchecked
 ---------
