@@ -11,7 +11,13 @@ switch $round {
     default { utl::error FLW 980 "SCE_ECO_ROUND is $round, not 1 or 2" }
 }
 set repairing [info exists ::env(SCE_ECO_REPAIR)]
-load_design [expr {$repairing ? "${stem}_unrepaired" : $input}].odb 5_route.sdc
+set swapping [info exists ::env(SCE_ECO_SWAP)]
+if {$repairing} {
+    set input ${stem}_unrepaired
+} elseif {$swapping} {
+    set input $stem
+}
+load_design $input.odb 5_route.sdc
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/$stem.rpt
 set lines {}
@@ -58,6 +64,94 @@ proc sce_eco::finish {stem report lines mode} {
     report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
         -format full_clock >> $report
     report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report
+
+    # The second round's setup margin covers the nets that it reroutes, but
+    # not always the nets around them. A setup miss on the extracted wires is
+    # mended by Vt swaps alone, in a session that does not extract.
+    if {$::round == 2 && [sta::worst_slack -max] < $::swap_margin} {
+        exec env SCE_ECO_SWAP=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::script_file \
+            >@ stdout 2>@ stderr
+    }
+}
+
+# VT SWAP SESSION
+# On the extracted wires of the second round on the top with the cfg_clk
+# register port, setup read -1.4 ps at SS on the four-way add into
+# u_correct.sum_i, where the round's estimate had read +5.7 ps, with every
+# logic cell of the path already SLVT. A cell on such a path goes to the
+# SLVT twin of its footprint, which changes no place, pin or wire, so the
+# round's extracted wires still hold. The cell with the longest delay on the
+# worst path goes first, scan flip-flops included. Cells that drive a clock
+# net stay, because the tree is balanced as built. A swap that costs hold at
+# any corner, or gains no setup, is undone.
+set swap_margin 2.0
+if {$swapping} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+    }
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set db [ord::get_db]
+    set hold_floor [sta::worst_slack -min]
+    set tried [dict create]
+    set swaps {}
+    set undone 0
+    while {[sta::worst_slack -max] < $swap_margin} {
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+        set slack [get_property $path slack]
+        set endpoint [get_property $path endpoint]
+        set candidate ""
+        set longest -1.0
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+            set previous $arrival
+            if {[get_property $pin direction] ne "output"} continue
+            if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || [dict exists $tried [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(ICG|TAP|FILL|DECAP)} $master] || ![regexp {_(L|R)$} $master]} continue
+            set twin [$db findMaster [regsub {_(L|R)$} $master _SL]]
+            if {$twin eq "NULL"} continue
+            set clock_driver 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+                    set clock_driver 1
+                }
+            }
+            if {!$clock_driver && $delay > $longest} {
+                set longest $delay
+                set candidate [list $inst $master $twin]
+            }
+        }
+        if {$candidate eq ""} {
+            utl::warn FLW 963 [format "no cell left to swap on the path to %s at %.1f ps" [get_full_name $endpoint] $slack]
+            break
+        }
+        lassign $candidate inst master twin
+        dict set tried [$inst getName] 1
+        $inst swapMaster $twin
+        if {[sta::worst_slack -min] < $hold_floor || [get_property $endpoint slack_max] <= $slack} {
+            $inst swapMaster [$db findMaster $master]
+            incr undone
+            continue
+        }
+        lappend swaps "[$inst getName] $master"
+    }
+    set lines [list "Vt swaps: [llength $swaps] cells to SLVT on the worst setup paths, $undone swaps undone"]
+    utl::info FLW 962 [lindex $lines end]
+    write_db $::env(RESULTS_DIR)/$stem.odb
+    lappend lines {*}[sce_eco::figures "after the Vt swaps"] {*}$swaps
+    set summary [open $report a]
+    puts $summary [join $lines "\n"]
+    close $summary
+    report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -format full_clock >> $report
+    report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock >> $report
+    exit
 }
 
 # ROUTE REPAIR SESSION
