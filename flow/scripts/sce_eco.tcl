@@ -12,10 +12,10 @@ switch $round {
 }
 set repairing [info exists ::env(SCE_ECO_REPAIR)]
 set swapping [info exists ::env(SCE_ECO_SWAP)]
-if {$repairing} {
-    set input ${stem}_unrepaired
-} elseif {$swapping} {
+if {$swapping} {
     set input $stem
+} elseif {$repairing} {
+    set input ${stem}_unrepaired
 }
 load_design $input.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -69,7 +69,7 @@ proc sce_eco::finish {stem report lines mode} {
     # not always the nets around them. A setup miss on the extracted wires is
     # mended by Vt swaps alone, in a session that does not extract.
     if {$::round == 2 && [sta::worst_slack -max] < $::swap_margin} {
-        exec env SCE_ECO_SWAP=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::script_file \
+        exec env -u SCE_ECO_REPAIR SCE_ECO_SWAP=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::script_file \
             >@ stdout 2>@ stderr
     }
 }
