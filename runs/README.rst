@@ -436,3 +436,23 @@ Every run that decided something, with the stage it reached. Slack is at the slo
      - 0 after the route repair session
      - release 1.0's outlines
      - top_cfg_reset.rst
+   * - top with the Vt swap session, make on a kept build; the swap session wrote over the repaired database
+     - 61210e4
+     - second ECO round, sign-off failed on routing
+     - +5.7 after the swaps (extracted)
+     - 0
+     - +6.1 after the swaps
+     - 0
+     - 1 in sign-off, the violation that the repair had cleared
+     - release 1.0's outlines
+     - top_cfg_reset.rst
+   * - both levels by make from RTL on a clean clone, then sign-off and the own checks
+     - 5d890e8, views b95ea7f
+     - GDS, sign-off OPEN (goals) after one run failed on ``record``; partition SIGNOFF PASS
+     - +5.7 (sign-off SS)
+     - 0
+     - +1.9 (sign-off FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - release 1.0's outlines, strip 26.5%
+     - top_cfg_reset.rst

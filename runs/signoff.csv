@@ -2,21 +2,21 @@ name,figure,value
 sce,bench_live_msps,550.06
 sce,bench_replay_latency_cycles,16
 sce,bench_replay_msps,550.06
-sce,bench_window_end_ns,15806.5
-sce,bench_window_start_ns,13079.5
-sce,cell_area_um2,3245.33
+sce,bench_window_end_ns,15801.1
+sce,bench_window_start_ns,13074.1
+sce,cell_area_um2,3347.54
 sce,core_area_um2,100974
 sce,die_area_um2,101196
-sce,excepted_endpoints,390
+sce,excepted_endpoints,462
 sce,exceptions,25
-sce,hold_slack_ns,0.004518
+sce,hold_slack_ns,0.001948
 sce,max_delays_ns,0.9
 sce,period_ns,0.909
-sce,power_mw,283.906
-sce,setup_slack_ns,0.005313
-sce,synth_cells,17734
-sce,timed_endpoints,22252
-sce,wire_length_um,305936
+sce,power_mw,288.363
+sce,setup_slack_ns,0.005716
+sce,synth_cells,17659
+sce,timed_endpoints,22257
+sce,wire_length_um,306405
 sce_part,bench_live_msps,550.06
 sce_part,bench_replay_latency_cycles,16
 sce_part,bench_replay_msps,550.06

@@ -98,9 +98,66 @@ The reroute around a violation now runs in a session of its own. When a round's 
 
 On the trial's extracted wires the round ends at -1.4 ps of setup at SS (TNS -2.4 ps) and +6.1 ps of hold at FF, with no slew or capacitance miss. The miss is the four-way add from ``g_spine[2].u_spine.psum_i_q[3]`` into ``u_correct.sum_i[5]`` (and ``sum_i[7]``, -1.0 ps), 838 ps from the launch clock pin through 25 cells, where the round's estimate had read +5.7 ps for the worst path of the design. The round estimates the nets that it changes from placement, and this gap is left to a further step.
 
-The script change reruns the first round under make, and make has not yet run the rounds with it, so the top has no final database built by make, no sign-off and none of the own checks yet.
-
 The partition's own ECO stage, running beside a trial of that round during the first build, was killed by the kernel for memory (19.8 GB resident) and was run again from its routed database, which make kept.
+
+Vt swaps on the extracted wires
+-------------------------------
+
+The miss of the trial sat on a path whose logic cells were all SLVT already, and its launch register ``psum_i_q[3]`` was an RVT scan flip-flop. Swapping a cell for its SLVT twin keeps its footprint, pins and wires, so no net needs routing again. 61210e4 added a last session to the second round. When the round's extracted figures read setup under 2 ps at SS, it loads the round's database and SPEF and takes the worst path again and again, swapping the cell with the longest delay on it, scan flip-flops included and tree cells, clock gates and fillers left alone. A swap is undone if it does not improve its endpoint or if it costs hold at FF.
+
+The first make run with it wrote the wrong database. The swap session was started from the route repair session and inherited its setting, so it loaded the database from before the repair, swapped the one cell there and wrote it over the repaired database. Its figures came from the repaired wires' SPEF and read +5.7 ps, but sign-off's routing check found the M6 spacing violation at ``fsbus_in_data[45]`` again, and the written database was as small as the unrepaired one (68.0 MB against 85.4 MB with fillers). 5d890e8 clears the setting for the swap session and makes it read the round's final database.
+
+Make run of the mended top
+--------------------------
+
+We cloned 5d890e8 into an empty folder and ran with an empty HOME at 8 threads, as ``make signoff`` does but as separate targets: ``make sce-eco2`` with ``SCE_PART_VIEWS=views`` beside ``make signoff-sce_part``, then ``make sce-final handoff handoff-views``, the engine's Liberty views committed (b95ea7f, the LEF unchanged), and then ``signoff run`` on the top beside the own checks. Both levels were built from their RTL. The partition's views came out byte-identical to those in ``views/``, and its sign-off gave ``SIGNOFF PASS sce_part: 29 passed``.
+
+The top's global route read -38.0 / -21.7 ps against -39.0 / -27.1 ps in the build at 4a6b3cc, on a different machine, but routing ended with 0 violations and both rounds repeated their figures and cell counts. The second round's partial reroute stopped on DRT-1231 as before and left the violation at ``fsbus_in_data[45]``. The route repair session cleared it and read -1.4 ps of setup on the extracted wires, as the trial had, and the swap session then took ``psum_i_q[3]`` alone::
+
+    [WARNING FLW-0966] 1 routing violations left for the route repair session
+    [INFO FLW-0965] route repair: 175 nets with a pin within 1 um of 1 violations routed again, 1 gaps to a supply blocked
+    after the ECO, slow: setup WNS -1.4 ps, TNS -2.4 ps; hold WNS 18.6 ps, TNS 0.0 ps
+    [INFO FLW-0962] Vt swaps: 1 cells to SLVT on the worst setup paths, 0 swaps undone
+    after the Vt swaps, slow: setup WNS 5.7 ps, TNS 0.0 ps; hold WNS 18.6 ps, TNS 0.0 ps
+    after the Vt swaps, fast: setup WNS 251.5 ps, TNS 0.0 ps; hold WNS 6.1 ps, TNS 0.0 ps
+    sce eco2: done in 2222 s
+
+Running the partition's sign-off target alone, without ``SCE_PART_VIEWS=views``, let its views stage outdate the top's stages, as it does where the top is built on the views in ``build/``. The next make target then started the top's synthesis again and was stopped at once. The databases were untouched and their inputs unchanged, so the top's stage hashes were written again by the stages' own hash commands, and make then kept every stage. ``make signoff`` sets the variable for both levels and is not affected.
+
+Sign-off of that top, run on b95ea7f with the engine's new views, passed every check but the die-area goal and ``record``. Two of its main figures had moved more than 2% from those recorded for the previous top::
+
+    fail cell_area_um2: 3347.5, recorded as 3245.3 (within 64.9)
+    fail excepted_endpoints: 462, recorded as 390 (within 0.02)
+    SIGNOFF FAIL sce (not signed off): 28 passed; failed: record; open: goals; not applicable: lock, frozen, antenna, faults
+
+The cell area grew by 3.1% with the mended port and the larger repair of this build (25,088 placed cells against 23,901). The port now takes its reset from the synchroniser's output, which the test-mode bypass drives straight from ``cfg_rst_n`` in ``shift``, so the pin now reaches 39 register inputs there (``reg_rdata``, the port's state and the synchroniser), where it reached only the registered reset before. Those inputs are under the reset pins' bound and hold exception, which we read as the rise in excepted endpoints. The exceptions themselves did not change. A second run with ``--record`` renewed the top's rows of runs/signoff.csv, which a recording run does not compare, and gave the same figures::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sce (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, faults, record
+
+The worst hold path of the sign-off run is ``scan_in[1]`` into ``u_part0`` at FF in ``func`` (+1.9 ps), timed on the partition's view. Flat timing, which sees the partition's flip-flops, reads +11.4 ps on it and +3.6 ps for the worst path of the design. The own checks all ran on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - all 25 chains of the top and the 5 of the partition shift, the ``cfg_clk`` chain at 91 flip-flops
+   * - ``make reset-x``
+     - RESET-X PASS on both levels
+   * - ``make layout-checks``
+     - fails only on the top's strip utilization, 26.5% against 54% (``signoff/pending``); SLVT 7.6% of the top's cells; channels 3.02 to 6.03 um
+   * - ``make flat-timing``
+     - passes: ``func`` setup +5.7 ps at SS and hold +3.6 ps at FF, ``shift`` +460.9 and +3.6 ps
+   * - ``make fab-latency``
+     - bus registers 24 ps before the top's reference at SS and 18 to 19 ps after it at FF
+   * - ``make ir-maps``, ``make ir-engine``
+     - 13.70 mV on VDD (in ``u_part0``, 12.01 mV of it the top's) and 12.25 mV on VSS at 1.25 times power-virus power, against 19 mV, estimates
+   * - ``make lanes3``
+     - 17 cycles of replay-to-output latency and 366.70 Msample/s of replay at three lanes
+   * - bad cases of each own check
+     - every case fails as its file says
 
 Results
 -------
@@ -110,30 +167,49 @@ Results
 
    * - Step
      - Previous top (36b274b)
-     - This top (f59174c, rebuilt at 4a6b3cc)
+     - This top, trials (f59174c to bb79baa)
+     - This top, make on a clean clone (5d890e8)
    * - global route, setup at SS / hold at FF
      - -15.3 / -8.9 ps, no overflow
      - -39.0 / -27.1 ps, no overflow
+     - -38.0 / -21.7 ps, no overflow
    * - routed
      - -19.4 / -15.9 ps, 0 violations
      - -23.0 / -18.5 ps, 0 violations
+     - 0 violations
    * - after the first ECO round
      - +5.3 / -3.7 ps
      - first try stopped on 5,622 overflowed tiles; dbb4aff: -10.5 / -5.8 ps, 0 violations
+     - -10.5 / -5.8 ps, 0 violations, 356 cells
    * - after the second ECO round
      - +5.3 / +5.8 ps, 0 violations
-     - +5.7 / +6.1 ps estimated, 1 routing violation left, the same with the steps of 4a6b3cc and 839ea51; in a trial with the route repair session outside make, 0 violations and -1.4 / +6.1 ps extracted
+     - +5.7 / +6.1 ps estimated, 1 routing violation left; with the route repair session, 0 violations and -1.4 / +6.1 ps extracted
+     - route repair: 0 violations, -1.4 / +6.1 ps; after 1 Vt swap, +5.7 / +6.1 ps, all extracted
    * - sign-off
      - open only on the die area, +5.3 / +4.5 ps
      - not run
+     - +5.7 / +1.9 ps; failed on ``record``; with ``--record``, open only on the die area
+   * - flat timing, ``func``
+     - +5.3 / +5.8 ps
+     - not run
+     - +5.7 / +3.6 ps
+   * - strip utilization, SLVT share
+     - 26.0%, 8.0%
+     - not run
+     - 26.5%, 7.6%
+   * - engine's drop at 1.25 times, VDD / VSS
+     - 13.51 / 12.08 mV
+     - not run
+     - 13.70 / 12.25 mV
 
 The partition was rebuilt from the same clean clone through routing, its ECO stage again after the kernel killed it, and its final stage and views. Its sign-off on that build, with the bench of 7723670 (the partition's files are the same at f0bc641), gave ``SIGNOFF PASS sce_part: 29 passed`` with +5.5 ps setup at SS and +6.9 ps hold at FF, as before. CI passed on a clean clone of 4a6b3cc with an empty HOME in 1,421 s.
 
 Unchecked
 ---------
 
-- The top with the mended port has no final database built by make, so none of sign-off, flat timing, scan shift, the layout checks, the IR maps or the views were run on it, and the README's layout figures stay 36b274b's. The route repair session ran only as a trial outside make.
-- One clean ``make signoff`` of any top with the ``cfg_clk`` register port. This one was stopped when its first ECO round failed. The ECO rounds then ran on the same build with the script of dbb4aff, and make later rebuilt that top from synthesis at 4a6b3cc on the same folder.
+- One clean ``make signoff``, as a single command, of any top with the ``cfg_clk`` register port. The build of 5d890e8 ran its targets separately, and the top's stage hashes were written again outside make once, as described above.
+- The IR maps were drawn from the first sign-off run of the top, the one that failed on ``record``. The second run read the same database.
+- Both sign-off runs of the top and the partition's ran in a clone outside the project's own folder, where sign-off finds no locked limits to compare, so ``lock`` was not applicable there. ``signoff lock`` on the checkout passes.
 - The first round's estimate read setup 16.3 ps better than its extracted wires (+5.8 against -10.5 ps). The paths behind the step were not read.
 - Resets closer together than 3 ``cfg_clk`` edges (``cfg_reset_gap``) fail and are excluded by the interface note, not mended.
 - At power-up the held-request flag has no earlier edge to compare with, so the interface note asks the host to hold ``reg_req`` low through the first cfg reset. The four-state reset simulation holds it low.
