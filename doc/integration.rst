@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition has been rebuilt at its frozen outline and passes sign-off. The top has been rebuilt on the partition's views, which now carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals (runs/top_views_derated.rst, runs/clean_checkout_signoff.rst). ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. Figures below come from ``make signoff`` on a clean checkout of commit d23f64c, whose figures equal those of the build at ace723b. Release 1.0 is tagged on commit 5603ad7, where a second clean run gave the same databases and figures. Since release 1.0 the top's register port has its handshake on ``cfg_clk`` and its stream ports keep the cell size for a whole sub-frame. That top was rebuilt on the same partition views and floorplan, and its sign-off again passes every check but the die-area goal. The clock latencies, ``fab_clk`` latencies, scan chains, power and the top's own drop below are those of the repaired top (commit 36b274b, runs/top_register_port.rst), and so are the engine's views in ``views/``. The outline and pins did not change. The register port has since been mended at cfg resets (interface note, Register port), and the top with that RTL is not yet laid out to the end, so every layout figure here is still 36b274b's.
+These notes are for the team that places Pyroxenite-SCE in the SoC. The block is not signed off yet. The partition at its frozen outline passes sign-off. The top is built on the partition's views, which carry its derated setup and hold arcs, and meets timing in sign-off and in flat timing across both levels, but its strip and die miss the specification's utilization and die-area goals. ``make handoff`` builds the engine's LEF, Liberty, netlist, SPEF, SDC and GDS from the routed top, and the LEF and Liberty are kept in ``views/``, where sign-off holds them to the build. The figures below come from one build of commit 5d890e8 on a clean clone, in which make built both levels from their RTL (runs/top_cfg_reset.rst), and the engine's views in ``views/`` are that top's. Release 1.0 is commit 5603ad7. Since then the top's register port has its handshake on ``cfg_clk`` and is mended at cfg resets (interface note, Register port), and its stream ports keep the cell size for a whole sub-frame. The outline and pins are release 1.0's.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Clocks and resets
 - The three resets are asynchronous at the pins and are synchronised inside. Their minimum low times are in the interface note.
 - ``test_mode`` must be tied low in functional operation. In scan shift all three clocks run at 10 ns from their own pins.
 
-Each port budget counts from the mean clock arrival at the top's own registers of its clock, which the block's trees put this long after the clock pin. An SoC that balances its own tree against the block allows for these latencies. They come from ``make flat-timing`` on the repaired top (commit 36b274b), midway between early and late arrival.
+Each port budget counts from the mean clock arrival at the top's own registers of its clock, which the block's trees put this long after the clock pin. An SoC that balances its own tree against the block allows for these latencies. They come from ``make flat-timing``, midway between early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -32,23 +32,23 @@ Each port budget counts from the mean clock arrival at the top's own registers o
      - FF (ps)
    * - ``core_clk``
      - 3,360
-     - 526.5
-     - 298.5
+     - 537.9
+     - 306.6
    * - ``fab_clk``
      - 6
-     - 389.4
-     - 224.9
+     - 392.2
+     - 224.8
    * - ``cfg_clk``
-     - 92
-     - 140.3
-     - 79.4
+     - 93
+     - 141.2
+     - 79.8
 
 Power
 -----
 
 - Supply enters only from M9 bumps on a 50 um pitch, VDD and VSS alternating, over the block. Each partition sits at the same phase of the bump grid.
-- At power-virus power the sign-off run of the repaired top (commit 36b274b) reads 283.9 mW for the whole engine, 65.0 mW of it in each partition, so each rail carries about 451 mA at 0.63 V. The top's own grid drops 9.46 mV on VDD and 8.35 mV on VSS there, against 1.9%. This rests on the specification's SRAM power and is an estimate.
-- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of the partition and the repaired top (commit 36b274b), with every bank at 3.0 mW, that gives 13.51 mV on VDD and 12.08 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 11.82 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
+- At power-virus power the top's sign-off run reads 288.4 mW for the whole engine, 66.1 mW of it in each partition, so each rail carries about 458 mA at 0.63 V. The top's own grid drops 9.61 mV on VDD and 8.49 mV on VSS there, against 1.9%. This rests on the specification's SRAM power and is an estimate.
+- The static drop limit is 3% of 0.63 V at 1.25 times power-virus power, shared as 1.9% for the top and 0.5% for each partition at power-virus power. ``make ir-engine`` adds each partition's own drop to the top's drop at its supply pins and scales both to 1.25 times, one map per rail. On the sign-off runs of both levels, with every bank at 3.0 mW, that gives 13.70 mV on VDD and 12.25 mV on VSS against 19 mV (runs/ir_engine_VDD.png, runs/ir_engine_VSS.png). The worst VDD point lies in ``u_part0`` near the south edge, where the top's grid contributes 12.01 mV and the partition's own 1.69 mV. Both figures rest on the specification's estimated SRAM power and are estimates.
 - SRAM power is the specification's estimate: 3.0 mW for each of the 32 banks, the rate of a slice bank for a whole sub-frame, and 1.125 mW for each elastic-buffer macro under the power virus.
 
 Timing budgets
@@ -81,9 +81,9 @@ Port budgets count from the mean clock arrival at the port registers, with ``BUF
      - each chain's clock, in ``shift``
      - 3.0 ns
 
-The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The partition's registers are clocked 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` at SS, on average. The flow aims the top's ``fab_clk`` registers about 27 ps after the partitions' registers, because balanced to them the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. Where they came on the top that the README's figures describe (commit 36b274b) is in the table below.
+The frame-store bus has no register in the top, so its budgets count from the mean clock arrival at the top's six ``fab_clk`` registers (the four partition reset stages ``part_fab_rst_n`` in the spine groups and the two stages of ``u_fab_reset_sync``), which carry no bus data. The partition's registers are clocked 328.5 ps after ``core_clk`` and 189.4 ps after ``fab_clk`` at SS, on average. The flow aims the top's ``fab_clk`` registers about 27 ps after the partitions' registers, because balanced to them the first routed pass put about 190 hold buffers for the bus inputs into the 3 um west margin, and global routing then overflowed there. Where they came is in the table below.
 
-The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the repaired top (commit 36b274b) and the partition at its frozen outline (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
+The registers that really capture and launch the bus are the first pass-through stage in ``u_part0`` and the last in ``u_part3``. Their ``fab_clk`` latency, from ``make fab-latency`` on the top and the partition (flat, both netlists and SPEF), in ps from the ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -98,54 +98,54 @@ The registers that really capture and launch the bus are the first pass-through 
    * - SS
      - ``u_part0`` capture (``fsbus_in_*``)
      - 272
-     - 340.6
-     - 376.9
-     - 413.5
-     - -12.5
+     - 332.2
+     - 367.9
+     - 403.7
+     - -24.3
    * - SS
      - ``u_part3`` launch (``fsbus_out_*``)
      - 272
-     - 351.1
-     - 388.1
-     - 425.3
-     - -1.3
+     - 332.9
+     - 368.7
+     - 404.6
+     - -23.5
    * - SS
      - top reference registers
      - 6
-     - 323.7
-     - 389.4
-     - 453.8
+     - 325.6
+     - 392.2
+     - 460.1
      - 0
    * - FF
      - ``u_part0`` capture
      - 272
-     - 210.4
-     - 238.8
-     - 266.4
-     - +14.0
+     - 214.6
+     - 243.2
+     - 270.9
+     - +18.4
    * - FF
      - ``u_part3`` launch
      - 272
-     - 217.6
-     - 246.4
-     - 274.5
-     - +21.5
+     - 215.4
+     - 244.0
+     - 271.9
+     - +19.3
    * - FF
      - top reference registers
      - 6
-     - 185.8
-     - 224.9
-     - 263.9
+     - 185.7
+     - 224.8
+     - 264.3
      - 0
 
-The mean is midway between the early and late arrival, as the constraints count it. At SS the bus registers are clocked about 1 to 13 ps before the reference, so an SoC that times the bus against its own view of the capture registers sees that much less setup margin on the inputs and that much more on the outputs. At FF they are clocked 14 to 22 ps after it, which costs the inputs that much hold margin against the 0 ps minimum input delay. Flat timing of the repaired top leaves every path at least 5.8 ps of hold at FF.
+The mean is midway between the early and late arrival, as the constraints count it. At SS the bus registers are clocked about 24 ps before the reference, so an SoC that times the bus against its own view of the capture registers sees that much less setup margin on the inputs and that much more on the outputs. At FF they are clocked 18 to 19 ps after it, which costs the inputs that much hold margin against the 0 ps minimum input delay. Flat timing leaves every path at least 3.6 ps of hold at FF.
 
 In ``shift`` the reset pins are bounded only at the registers that they reach. Through the synchroniser bypass they also reach ``live_tready``, ``replay_tready`` and ``reg_ack`` through gates, and these outputs are not observed during scan shift.
 
 Scan
 ----
 
-There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The scan flip-flops output the inverse of the bit they hold, so a chain with an odd number of flip-flops inverts. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be high. The lengths are those that ``make scan-shift`` traced and shifted through on the repaired top (commit 36b274b).
+There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each partition, three ``core_clk`` chains, one ``fab_clk`` chain and one ``cfg_clk`` chain in the top. The scan flip-flops output the inverse of the bit they hold, so a chain with an odd number of flip-flops inverts. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be high. The lengths are those that ``make scan-shift`` traced and shifted through.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +173,12 @@ There are 25 chains: four ``core_clk`` chains and one ``fab_clk`` chain in each 
    * - 24
      - top
      - ``cfg_clk``
-     - 90
+     - 91
 
 Open items
 ----------
 
-- The repaired top's strip is 26.0% full against the specification's 54%, and the die is 101,196 um2 against its goal of 89,400 um2. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst).
-- The partitions' port registers are clocked 48 to 66 ps after the spine registers that feed them at SS, against the design review's target of 40 ps. The top repairs the hold that this costs, and each spine group is still to be balanced against its own partition.
+- The top's strip is 26.5% full against the specification's 54%, and the die is 101,196 um2 against its goal of 89,400 um2. Upright elastic-buffer SRAMs need a 42 um strip with a 16 um routing band, and none of three further floorplans cleared global routing (runs/top_floorplan_attempts.rst).
+- The partitions' port registers are clocked 37 to 59 ps after the spine registers that feed them at SS, against the design review's target of 40 ps. The top repairs the hold that this costs, and each spine group is still to be balanced against its own partition.
 - SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the specification's estimates, so the power and IR figures are estimates.
 - Release 1.0 (commit 5603ad7) carries these items open, as the release notes record. ``signoff run --release`` passes on the partition and fails on the top on its die-area goal alone.

@@ -76,6 +76,6 @@ After release 1.0
 
 Main has changed the top's RTL since release 1.0, so it is not a release. The register port's handshake is on ``cfg_clk``, with its pins registered there against their 2.0 ns budgets, and it takes each request once and passes it to the core domain over a link of its own. A reset of either side can no longer repeat an acknowledge, give one that belongs to an earlier access, or acknowledge a read with zero. Each stream port keeps the cell size for a whole sub-frame, so a ``CELL_SIZE`` write in flight no longer stops the engine or leaves a port out of step with its source. The core reset's minimum is now 4 ``core_clk`` cycles, and 3 ``cfg_clk`` cycles plus 2 ns. The bench covers each fault, and every run passes at four and three lanes.
 
-The partition was rebuilt byte-identical to its views and gives SIGNOFF PASS. The repaired top was rebuilt on the same views and floorplan, and its sign-off is open only on the die-area goal, as release 1.0's was, with flat timing and the own checks passing but for the strip's utilization (runs/top_register_port.rst). It has not been rebuilt by one clean ``make signoff``, so release 1.0 stays the current release.
+The register port was then mended at cfg resets. A cfg reset stops the port at the first ``cfg_clk`` edge after ``cfg_rst_n`` falls, so no request is taken and no result loaded there, and a request that is still high at that edge is not served after the reset, so an acknowledge given before the reset cannot answer the host's next request. The host lowers ``reg_req`` after a cfg reset and repeats an access that was not acknowledged, and ``cfg_rst_n`` stays high for at least 3 ``cfg_clk`` edges between two resets (interface note, Resets and Register port). The bench's register-port run covers both faults at four and three lanes.
 
-The register port was then mended at cfg resets. A cfg reset stops the port at the first ``cfg_clk`` edge after ``cfg_rst_n`` falls, so no request is taken and no result loaded there, and a request that is still high at that edge is never served after the reset, so an acknowledge given before the reset cannot answer the host's next request. The host lowers ``reg_req`` after a cfg reset and repeats an access that was not acknowledged, and ``cfg_rst_n`` stays high for at least 3 ``cfg_clk`` edges between two resets (interface note, Resets and Register port). The bench's register-port run covers both faults at four and three lanes. The top rebuilt with this RTL routes clean and passes its first ECO round, but its second round leaves one routing violation, so it has no final database, sign-off or views yet (runs/top_cfg_reset.rst). The layout figures above are still those of 36b274b, whose port lacks this mend.
+Make rebuilt both levels of commit 5d890e8 from their RTL on a clean clone. The partition came out byte-identical to its views and gives SIGNOFF PASS. The top's sign-off is open only on the die-area goal, as release 1.0's was, with +5.7 ps of setup at SS and +1.9 ps of hold at FF, and flat timing and the own checks pass but for the strip's utilization (runs/top_cfg_reset.rst). The build ran the steps of ``make signoff`` as separate targets, so release 1.0 stays the current release.
