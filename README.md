@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 
 ## Use
 
-- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 24 minutes (1,421 s) on a clean clone of commit 4a6b3cc with an empty HOME, beside a layout run on 8 cores.
+- `make ci` is the test command: lint, the model test, the four-state reset simulation and its bad cases, the bench, mutants and coverage of both levels, the partition flow through placement, the top's synthesis on views of the placed partition, the early sign-off of both levels and the floorplan check with its bad cases. `.ci/run` installs the packages and calls it. It took 25 minutes (1,506 s) on a clean clone of commit 9a1a3b4 with an empty HOME, on an otherwise idle machine.
 - `make bench` runs the sign-off lock, design, bench, mutant and coverage checks of both levels.
 - `make sce_part-final` takes the partition to GDS and `make sce-final` the top, each through ECO stages on its routed database (`sce_part-eco`; `sce-eco`, which reroutes every net, and `sce-eco2`, which reroutes only the nets that it changes); `make sce-part-abstract` writes the partition's LEF and Liberty from its routed database, each corner in two sessions (one measures the derated setup and hold arcs, the other writes the model with them), and the copies in `views/` are held to them by sign-off's `rebuilt` check. Each stage is redone when the content of its inputs changes. `make view-arcs-cases` shows the arc patch stopping on two bad views.
 - `make handoff` writes the engine's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS from the routed top into `build/handoff`, `make handoff-pins` writes the pin table of the integration notes from that LEF, and `make fab-latency` reports the `fab_clk` latency at the frame-store bus's first and last registers. `make handoff-views` copies the engine's LEF and Liberty into `views/`, where sign-off's `rebuilt` check holds them to a fresh `make handoff`.
